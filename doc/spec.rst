@@ -1,0 +1,796 @@
+.. ------------------------------------------------------------------
+.. spec.rst  Specification of the jsi structural indexer
+.. ------------------------------------------------------------------
+
+===========================
+Outrigger-JSI Specification
+===========================
+
+1 Design
+========
+
+Outrigger-JSI is the structural indexer of one parse engine. It reads JSON
+text as 64-byte words from a 512-bit AXI4-Stream input, one document per
+packet, and writes a tape of 32-bit entries to a 512-bit AXI4-Stream output.
+The tape holds one entry for each operator (``{ } [ ] : ,``) that lies outside
+a string, giving the operator and its byte offset in the document. Quotes and
+scalar values get no entry, because the next stage of the engine finds each
+value after the operator in front of it. On the way the block checks UTF-8,
+escape sequences, control characters and bracket nesting. The first error of
+a document ends its tape with an error entry, and the first error since
+software last cleared it is also shown in the APB registers.
+
+The block is one flat level with the top module ``jsi``, built on the ASAP7
+PDK. The datapath runs on the core clock ``clk`` at 1.1 GHz and the APB
+registers on ``pclk`` at 100 MHz, asynchronous to it. Events are counted and
+the first error is captured in the core, because a document can end in every
+core cycle, and the core copies them to the APB side as a repeated snapshot.
+
+At full rate the block takes one word in every cycle and writes one tape beat
+of up to 16 entries in every cycle. The front of the pipeline (input stage,
+input buffer, classifier, escape unit and validator) turns each word into a
+mask of operators with the document's first error beside it. The back
+(compactor, depth stack, tape packer, tape buffer and tape output) turns the
+mask into entries, checks bracket nesting and packs the entries into beats.
+The front holds on its clock gates whenever the back cannot take a word.
+
+2 Document format
+=================
+
+2.1 Words and documents
+-----------------------
+
+Byte ``i`` of an input word is ``s_axis_tdata[8i+7:8i]``, and
+``s_axis_tkeep[i]`` keeps it. A document is made of the kept bytes of the
+beats from the first beat after a beat with ``s_axis_tlast`` set, or after a
+core reset, up to and including the next beat with ``s_axis_tlast`` set.
+Offsets count from 0 at the first byte of the document.
+
+The keep bits of a beat must be contiguous from byte 0. A beat without
+``s_axis_tlast`` must keep all 64 bytes, while a last beat may keep from 0 to
+64 bytes, so that an empty last beat ends a document without adding a byte. A
+beat that breaks either rule gives a FORMAT error at the offset of its byte 0,
+and none of its bytes are checked.
+
+2.2 Checks of each byte
+-----------------------
+
+Each document is checked byte by byte. The state below starts empty at the
+first byte of every document:
+
+* the offset of the byte,
+* whether the byte lies inside a string,
+* the escape state (none, after a backslash, or inside ``\uXXXX`` with 1 to 4
+  hex digits still to come),
+* the UTF-8 state (the continuation bytes still expected and the range
+  allowed for the next one),
+* the depth stack of 64 one-bit levels (0 for an object, 1 for an array),
+* the maximum length that applies to the document (section 2.4).
+
+For each byte ``b`` at offset ``o`` the steps below are taken in order while
+the document has no error. The first step that gives an error ends the checks
+of the document. Byte values are given in hex.
+
+1. If ``o`` equals the maximum length, the byte gives LENGTH.
+2. UTF-8 is checked on every byte, inside and outside strings. While a
+   continuation byte is expected, ``b`` must lie in 80 to BF, except that the
+   first continuation after E0 must lie in A0 to BF, after ED in 80 to 9F,
+   after F0 in 90 to BF and after F4 in 80 to 8F. A byte outside its range
+   gives UTF8, and a valid continuation byte is not checked further. While no
+   continuation is expected, a byte below 80 is ASCII, C2 to DF expect one
+   continuation byte, E0 to EF two, and F0 to F4 three. The bytes 80 to C1 and
+   F5 to FF give UTF8.
+3. Inside a string with an escape open, the escape is checked before anything
+   else. After a backslash, one of ``" \ / b f n r t`` closes the escape and
+   ``u`` expects four hex digits. Every other byte gives ESCAPE, control bytes
+   and UTF-8 lead bytes included. Each of the four bytes after ``\u`` must be
+   one of 0 to 9, ``a`` to ``f`` or ``A`` to ``F``, or it gives UNICODE.
+4. Otherwise inside a string, a byte below 20 gives CONTROL_IN_STRING. A quote
+   closes the string, a backslash opens an escape, and any other byte is
+   string content.
+5. Outside a string, a quote opens a string and a backslash gives
+   BACKSLASH_OUTSIDE. A byte below 20 other than tab (09), line feed (0A) and
+   carriage return (0D) gives CONTROL_OUTSIDE, and this includes the zero
+   byte. ``{`` and ``[`` give DEPTH_OVERFLOW when the depth is already 64, and
+   otherwise push their kind and give an entry. ``}`` and ``]`` give
+   UNDERFLOW at depth 0 and MISMATCH when the top of the stack is of the other
+   kind, and otherwise pop the stack and give an entry. ``:`` and ``,`` give
+   an entry. Every other byte outside a string (scalars, whitespace and
+   non-ASCII bytes) gives nothing.
+
+2.3 End of a document
+---------------------
+
+When a document of length ``L`` ends without an error, the first of these
+conditions that holds gives an error at offset ``L``: a UTF-8 continuation
+still expected (UTF8_TRUNCATED), an escape still open inside a string
+(OPEN_ESCAPE), a string still open (OPEN_STRING), and a depth above 0
+(OPEN_BRACKETS).
+
+After the first error the rest of the document is read and dropped. The error
+entry is therefore the last entry of its document, and a document reports at
+most one error.
+
+2.4 Maximum length
+------------------
+
+The MAX_LENGTH register limits the length of a document to a value from 0 to
+0xFFFFFF bytes, and its reset value is 0xFFFFFF. A longer document gets
+LENGTH at the offset equal to the limit, so offsets never wrap. The core takes
+the value that applies to a document when the document's first word reaches
+the validator and keeps it to the document's end. Section 10.4 describes how
+a new value reaches the core.
+
+3 Tape format
+=============
+
+3.1 Entries
+-----------
+
+An entry has 32 bits. Bits 31:8 hold the offset of the byte in its document
+and bits 7:0 hold the operator byte or, in the error entry, the error code of
+section 4. The rules of section 2 make every entry non-zero. An error entry
+never equals an operator entry, because the error codes lie between 0x01 and
+0x1F while the operators are printable characters.
+
+3.2 Beats
+---------
+
+A tape beat has 16 lanes. Lane ``i`` is ``m_axis_tdata[32i+31:32i]``, and the
+four bits ``m_axis_tkeep[4i+3:4i]`` are all set when lane ``i`` is kept and
+all clear when it is not. The split of a document's entries into beats is
+free within these rules:
+
+* A beat holds entries of one document only, in order, in lanes 0 to n-1.
+  Lanes that are not kept are all zero, and kept lanes are never zero.
+* Exactly one beat of each document has ``m_axis_tlast`` set, and it is the
+  document's last beat. It holds 0 to 16 entries, and 0 when the document has
+  no entries.
+* Every other beat holds 1 to 16 entries. Beats of fewer than 16 entries
+  before the last one appear when the packer closes a row on its timeout
+  (section 6.4).
+* The kept lanes of a document's beats, taken in order, are exactly the
+  entries that section 2 gives for the document.
+
+4 Error codes
+=============
+
+The error codes and the offsets that they report are listed below. Code 0
+means that there is no error, and the codes 0x10 to 0x1F are not used.
+
+====  =================  ==============================  =====================
+Code  Name               Cause                           Offset reported
+====  =================  ==============================  =====================
+0x01  FORMAT             Keep bits break the rule of     Byte 0 of the beat
+                         section 2.1
+0x02  LENGTH             Document longer than            The maximum length
+                         MAX_LENGTH
+0x03  UTF8               Invalid UTF-8 byte              The byte
+0x04  UTF8_TRUNCATED     Document ends inside a UTF-8    Document length
+                         sequence
+0x05  CONTROL_IN_STRING  Byte below 0x20 in a string     The byte
+0x06  CONTROL_OUTSIDE    Control or zero byte outside a  The byte
+                         string
+0x07  ESCAPE             Invalid byte after a backslash  The byte
+0x08  UNICODE            Non-hex digit in ``\uXXXX``     The byte
+0x09  BACKSLASH_OUTSIDE  Backslash outside a string      The byte
+0x0A  MISMATCH           Closing bracket of the other    The bracket
+                         kind
+0x0B  UNDERFLOW          Closing bracket at depth 0      The bracket
+0x0C  DEPTH_OVERFLOW     Opening bracket at depth 64     The bracket
+0x0D  OPEN_ESCAPE        Document ends inside an escape  Document length
+0x0E  OPEN_STRING        Document ends inside a string   Document length
+0x0F  OPEN_BRACKETS      Document ends with open         Document length
+                         brackets
+====  =================  ==============================  =====================
+
+A document reports its error at the lowest offset, because the first error
+ends the checks. Within one byte the order of the steps in section 2.2
+decides. FORMAT is found before any byte of its beat is checked, so it comes
+before every other error of that beat. The errors at the document end are
+looked for only when no byte gave an error, in the order of section 2.3.
+
+5 Throughput and latency
+========================
+
+5.1 Throughput condition
+------------------------
+
+The block accepts one word in every cycle, with ``s_axis_tready`` held high
+under a continuous ``s_axis_tvalid`` and ``m_axis_tready`` always high, while
+both of these hold:
+
+* no word holds more than ``TAPE_LANES`` operators outside strings, counted up
+  to the document's first error,
+* no document has more entries, its error entry included, than 16 times its
+  number of words.
+
+A word with ``n`` operators takes ``ceil(n / TAPE_LANES)`` passes of the
+compactor, and the front holds while the extra passes run.
+
+5.2 Latency
+-----------
+
+Latency is counted from the ``clk`` edge that accepts a word (edge 0) to the
+edge that transfers the tape beat holding an entry of that word. The error
+entry found at the document end belongs to the document's last word. With
+``m_axis_tready`` always high and the throughput condition met, the latency is
+at most 19 cycles. The specification's limit is 20 cycles.
+
+5.3 Bench figures
+-----------------
+
+The testbench reports the two figures below. The sign-off configuration holds
+them to the limits in the last column.
+
+=================  =======================================  ============
+Figure             Definition                               Limit
+=================  =======================================  ============
+accept_rate_pct    100 times the accepted words divided by  At least 100
+                   (last - first + 1), where first and
+                   last are the cycles of the first and
+                   the last accepted word. It is printed
+                   by the workload run.
+latency_cycles     The largest latency of section 5.2 in    At most 20
+                   the run. It is printed only by runs in
+                   which ``m_axis_tready`` is always high
+                   and every word meets the throughput
+                   condition.
+=================  =======================================  ============
+
+The workload run holds ``s_axis_tvalid`` and ``m_axis_tready`` high and sends
+ordinary JSON (records, arrays, long strings and some documents with errors)
+in which every word meets the throughput condition.
+
+6 Units and pipeline
+====================
+
+6.1 Units
+---------
+
+The units are listed below in the order of the data flow. Each is one module
+in its own file.
+
+==============  =====================  ==========================================
+Unit            Module                 Function
+==============  =====================  ==========================================
+Input stage     ``jsi_input_stage``    Registers the beat next to the west pins,
+                                       checks the keep bits and drives
+                                       ``s_axis_tready``
+Input buffer    ``jsi_input_buffer``   128-word FIFO on four 64x256 macros
+                                       (``jsi_input_ram``), with the last flag,
+                                       byte count and format flag of each word
+                                       in flops
+Classifier      ``jsi_classifier``     Class bits of each of the 64 bytes
+Escape unit     ``jsi_escape``         Odd backslash runs and the in-string
+                                       mask, with both carries kept from word
+                                       to word
+Validator       ``jsi_validator``      UTF-8, escape, control byte, length and
+                                       format checks, and the operator mask cut
+                                       at the first error
+Compactor       ``jsi_compactor``      Rank of each operator by prefix popcount
+                                       and ``TAPE_LANES`` output slots, plus one
+                                       slot for the error entry
+Depth stack     ``jsi_depth_stack``    Bracket checks of all slots in one cycle
+Tape packer     ``jsi_tape_packer``    Staging rows of 16 entries, row close and
+                                       the document events
+Tape buffer     ``jsi_tape_buffer``    128-row FIFO on eight 128x64 register
+                                       files (``jsi_tape_ram``)
+Tape output     ``jsi_tape_output``    Output register next to the east pins
+Status          ``jsi_status``         Counters, first error, snapshot source
+                                       and the receivers of the clear and of
+                                       MAX_LENGTH, in ``clk``
+Registers       ``jsi_registers``      APB registers and the snapshot receiver,
+                                       in ``pclk``
+==============  =====================  ==========================================
+
+The wrappers ``jsi_sync`` (two-flop synchronizer), ``jsi_reset_sync`` (reset
+synchronizer) and ``jsi_clock_gate`` (kit clock gate) hold every synchronizer
+and clock gate of the design.
+
+The validator passes each word to the back with its operator mask, the
+document offset of its byte 0, its last flag, and the document's first error
+found by the front as a code and a position from 0 to 64 within the word.
+Position 64 places an error found at the end of a document just past the
+last byte of a full word.
+
+6.2 Stage budget
+----------------
+
+The table gives, for a word accepted at edge 0 at full rate with the tape
+stream ready, the edge by which each unit has loaded its output registers.
+The budget binds at two points. The front must load the validator output
+registers by edge 9, and the back must transfer the tape beat by edge 19. The
+RTL column holds the counts of the RTL as built, and a dash marks a count that
+has not yet been entered from the RTL's report.
+
+===================  ======  =====
+Unit                 Budget  RTL
+===================  ======  =====
+Input stage          1       \-
+Input buffer         5       \-
+Classifier           6       \-
+Escape unit          7       \-
+Validator            9       \-
+Compactor            12      \-
+Depth stack          13      \-
+Tape packer          15      \-
+Tape buffer          17      \-
+Tape output          18      \-
+Tape beat transfer   19      \-
+===================  ======  =====
+
+6.3 Loops and holds
+-------------------
+
+Two loops carry state from word to word and must close in one cycle. The
+escape unit computes its masks and the quote parity for both values of the
+incoming backslash carry, and the registered carries only select between
+them. The in-string mask for all 64 lanes is formed from the registered carry
+in the following stage, so the fan-out is outside the loop. The depth stack's
+loop is its base depth and the one-bit stack update.
+
+The back drives ``front_enable`` from a register, decided from registered
+state only. At every edge at which it is 1 the front advances one step, and at
+every edge at which it is 0 each front stage from the buffer read onwards
+holds on its clock gate, the escape and string carries included. The input
+stage and the write side of the input buffer keep accepting while the buffer
+has room. ``front_enable`` is 0 while the compactor takes extra passes, while
+the staging cannot take a full pass, and while the tape buffer has less free
+space than the words in flight can fill.
+
+6.4 Staging and row close
+-------------------------
+
+The packer appends up to ``TAPE_LANES`` + 1 entries in each pass to its
+staging rows and writes at most one row of 16 entries into the tape buffer in
+each cycle. It writes each row as soon as the row is full. At the end of a
+document it closes the last row with the last flag, and a document with no
+entries gives an empty last row. Before the document end it closes a partial
+row only when the row has waited 1 cycle, the tape buffer is empty and the
+output register can take the row.
+
+The staging has at least one row more than ``ceil((TAPE_LANES + 16) / 16)``,
+plus room for the passes already between the compactor and the staging (three
+rows at ``TAPE_LANES`` = 16 before that room is added). The extra row is
+needed because the last word of a document can close a full row and the last
+row in the same cycle, as in documents of three words holding 16, 15 and 16
+operators. The budget of section 6.2 allows each row one cycle of waiting in
+the staging, which covers both the row timeout and a last row held behind a
+full one.
+
+6.5 Sizing parameter
+--------------------
+
+``TAPE_LANES`` is a parameter of the top, with a default of 16 and a legal
+range of 12 to 24. The compactor's select network and the packer's append
+network grow with it, so it sets most of the block's size. It is set to the
+value in range whose forecast of placed cells comes nearest the target of
+section 15, with hold and clock tree cells allowed for, and the count is
+checked again after the first full pass. The throughput condition follows
+``TAPE_LANES`` up to the 16 entries that a tape beat can carry.
+
+7 Memories
+==========
+
+The twelve macros are kit macros, each kind behind one wrapper module. They
+are listed below.
+
+============  ======================  =====  ============  =====================
+Buffer        Macro                   Count  Size (um)     Organization
+============  ======================  =====  ============  =====================
+Input buffer  ``fakeram7_64x256``     4      33.25 x 46.8  64 addresses of two
+                                                           words. Macros 0 and 1
+                                                           hold the low and high
+                                                           half of the even word,
+                                                           macros 2 and 3 those
+                                                           of the odd word.
+Tape buffer   ``fakeregfile_128x64``  8      8.36 x 33.6   128 rows of 16
+                                                           entries. Macro ``m``
+                                                           holds entries ``2m``
+                                                           and ``2m+1`` of each
+                                                           row.
+============  ======================  =====  ============  =====================
+
+The 64x256 macro has one port, so the input buffer writes two words together
+on even cycles and reads two words together on odd cycles, which sustains one
+word per cycle each way. A lone word is written alone, so no word waits for a
+partner. The register files have one write and one read port, and a row is
+never read in the cycle in which it is written.
+
+The project's behavioural models have the ports of the kit's LEF files,
+because the kit ships an empty stub for the 64x256 macro and a model with the
+wrong ports for the register file. Both models read synchronously and hold
+their output until the next read. A write leaves the output unchanged, and
+the register file writes only the bits whose ``wmask_in`` bit is set.
+
+The macros have only a typical timing view, with a clock-to-output time of
+218 ps and setup and hold times of 50 ps. They are timed with a derate of
+10%. Every figure that rests on these abstract views (timing through the
+macros, macro power and the drop that it causes) is an estimate.
+
+8 Clocks and modes
+==================
+
+The clocks of each mode are listed below. The SDC clock names equal the port
+names.
+
+=========  ================  ========================  ====================
+Mode       ``clk``           ``pclk``                  Held by case analysis
+=========  ================  ========================  ====================
+``func``   909 ps (1.1 GHz)  10 ns, asynchronous to    ``scan_en`` = 0,
+                             ``clk``                   ``test_mode`` = 0
+``shift``  10 ns             10 ns                     ``scan_en`` = 1,
+                                                       ``test_mode`` = 1
+=========  ================  ========================  ====================
+
+The uncertainty is 27 ps for setup and 8 ps for hold on every clock in both
+modes. ``func`` is the main mode. Every clock gate is an ICG cell of the kit
+inside ``jsi_clock_gate``, with its test enable driven by ``scan_en``.
+
+9 Resets
+========
+
+9.1 Reset structure
+-------------------
+
+Each domain has its own reset pin, ``rst_n`` for ``clk`` and ``presetn`` for
+``pclk``, both active low. The pin is asserted asynchronously into a two-flop
+reset synchronizer of flops with an asynchronous clear, which are kept out of
+the scan chains. In ``test_mode`` the synchronizer is bypassed from the pin.
+Its output passes through two ordinary flops in series. The first gives the
+port reset, which drops ``s_axis_tready`` and ``m_axis_tvalid`` in the core
+and ``pready`` on the APB side at the next edge. The second gives the logic
+reset, which resets all other control flops synchronously one cycle later,
+because the ASAP7 scan flop has no asynchronous reset. Wide data registers
+that a valid bit qualifies, and the snapshot's data registers, have no reset.
+
+The synchronizer holds its output for at least two edges after the pin is
+released, so a reset pulse of any length resets the whole domain. Both clocks
+must run for the reset to take effect. The port timing around each reset is
+given in Outrigger-JSI Ports and Registers, section 8.
+
+9.2 Core reset alone
+--------------------
+
+A core reset in mid-traffic has this outcome:
+
+* The pipeline and both buffers are emptied, and ``s_axis_tready`` and
+  ``m_axis_tvalid`` stay low until the core is out of reset.
+* The word accepted at the edge at which ``s_axis_tready`` falls, every word
+  accepted before it that has not been fully processed, and every document
+  whose tape has not been fully transferred are lost. A tape beat transferred
+  before ``m_axis_tvalid`` falls is intact, but its document has no last beat.
+* The first byte accepted after the reset starts a new document.
+* The counters and the first error in the core are cleared, and the core
+  falls back to the default maximum length until the APB side has sent the
+  register value (section 10.4).
+* The APB registers stay readable and keep the last complete snapshot until
+  the first snapshot after the reset, and ``STATUS.CORE_RESET`` shows the
+  reset (section 10.5).
+
+9.3 APB reset alone
+-------------------
+
+An APB reset in mid-traffic never stops either stream. It returns every APB
+register to its reset value and holds ``pready`` low while the APB side is in
+reset. ``MAX_LENGTH`` returns to its reset value, which is sent to the core
+after the reset. Until then the core keeps the value it holds. The counts in
+the core are kept, and the APB registers read them as 0 until the first
+snapshot after the reset. The core sees the APB reset through a synchronizer
+and clears its first error as a clear would, because the clear tag of the APB
+side starts again from its reset value. The first error shown after the reset therefore comes from a document
+completed during the APB reset or after it, never from one completed before
+it.
+
+9.4 Both resets
+---------------
+
+The two resets are independent. When both are asserted, each domain has the
+outcome of its own reset, and the handshakes between them start from idle.
+
+10 Clock-domain crossings
+=========================
+
+10.1 Crossings
+--------------
+
+Every signal that crosses between ``clk`` and ``pclk`` is listed below.
+Control bits cross on ``jsi_sync`` two-flop synchronizers. Multi-bit values are
+held stable by a handshake and captured by an enable that follows from a
+synchronizer in the capturing domain.
+
+=========================  =========  ==============  ======================
+Signal                     From       To              Scheme
+=========================  =========  ==============  ======================
+Snapshot request           ``clk``    ``pclk``        Two-flop synchronizer
+Snapshot acknowledge       ``pclk``   ``clk``         Two-flop synchronizer
+Snapshot data              ``clk``    ``pclk``        Held by the handshake
+Clear tag                  ``pclk``   ``clk``         Two-flop synchronizer
+Length request             ``pclk``   ``clk``         Two-flop synchronizer
+Length acknowledge         ``clk``    ``pclk``        Two-flop synchronizer
+Length value (24 bits)     ``pclk``   ``clk``         Held by the handshake
+Core reset flag            ``clk``    ``pclk``        Two-flop synchronizer
+Reset flag acknowledge     ``pclk``   ``clk``         Two-flop synchronizer
+APB logic reset            ``pclk``   ``clk``         Two-flop synchronizer
+``rst_n``, ``presetn``     pin        own domain      Reset synchronizer
+=========================  =========  ==============  ======================
+
+Every handshake is four-phase: the request rises, the acknowledge rises, the
+request falls and the acknowledge falls. Each handshake returns to idle when
+either side is seen in reset.
+
+10.2 Snapshot
+-------------
+
+The core keeps the document count, the error count, the first error since it
+was last cleared (code, offset and document number) and its copy of the clear
+tag. It loads these into the snapshot's data registers and raises the request
+in the same cycle, and it does so again as soon as the previous handshake has
+ended, so snapshots repeat without a pause. The data registers change only
+while no request is open. The APB side captures all of them at once when it
+sees the request and then raises the acknowledge, so every set of values that
+it shows comes from one core cycle.
+
+A document is completed when the packer writes its last row into the tape
+buffer, which is before its last beat leaves on the tape stream. The counts
+and the first error include a document from the cycle after its completion.
+
+10.3 Clear of the first error
+-----------------------------
+
+A write of 1 to ``CONTROL.ERROR_CLEAR`` while ``STATUS.CLEAR_BUSY`` is 0
+flips the clear tag on the APB side. The tag crosses to the core on a
+synchronizer. When the synchronized tag differs from the core's copy, the
+core clears its first error and takes the new tag. When a clear and the
+capture of a new first error fall in the same ``clk`` cycle, the clear is
+applied first and the new error is kept. Snapshots carry the core's tag, and
+while the tag of the APB side differs from that of the last snapshot, the
+clear is busy and the first error reads as absent.
+
+10.4 Maximum length transfer
+----------------------------
+
+The APB side holds ``MAX_LENGTH`` and sends it whole to the core with a
+request and acknowledge handshake. The value is stable from the rise of the
+request until the acknowledge is seen, and the core captures it when it sees
+the request. A write while a transfer is open is sent when the open transfer
+ends. After a core reset the core uses 0xFFFFFF, and the APB side starts a
+transfer of the register by itself when it sees the core leave reset.
+
+10.5 Core reset flag
+--------------------
+
+The core sets a flag on each of its resets and clears it only after the APB
+side has acknowledged it, so that even a reset shorter than a ``pclk`` cycle
+is seen. While the APB side sees the flag, it cancels any pending capture of
+a snapshot and answers the flag, and ``STATUS.CORE_RESET`` reads 1. Until the
+acknowledge has been seen high and then low, the core keeps the snapshot data
+unchanged and opens no request. The APB side therefore shows either the last
+snapshot from before the reset or the first one after it, never a mixture of
+the two and never a cleared record.
+
+10.6 Largest lags
+-----------------
+
+Each phase of a handshake takes at most three periods of the receiving clock:
+up to one period until the first synchronizer flop samples the change, one
+more for the second flop, and one for the register that acts on it. With
+``Tp`` = 10 ns for ``pclk`` and ``Tc`` = 0.909 ns for ``clk``, a whole
+handshake takes at most ``6 Tp + 6 Tc`` = 65.5 ns. A core reset takes up to
+``5 Tc`` from the rise of ``rst_n`` until the logic leaves reset (up to three
+edges through the synchronizer and up to two through the port and logic reset
+flops).
+
+The worst case for a completed document is that a snapshot is loaded in the
+cycle in which the counts take the document. That snapshot's whole handshake
+must end before the next one is loaded, and the next one then needs its first
+phase to reach the APB side. The lag is ``Tc + (6 Tp + 6 Tc) + 3 Tp`` =
+``9 Tp + 7 Tc``. The clear tag flips at the edge of the write itself, while a
+length transfer starts at the ``pclk`` edge after the write. The other lags
+follow in the same way and are listed below, where a clear is a write of
+``CONTROL.ERROR_CLEAR`` and a length is a write of ``MAX_LENGTH`` with or
+without a transfer already open.
+A register added to any phase in the RTL adds one period of that phase's
+receiving clock.
+
+=============================  ==============================  =================  =====
+Event                          Until                           Worst case         ns
+=============================  ==============================  =================  =====
+Document completed             APB registers show it           ``9 Tp + 7 Tc``    96.4
+Clear written                  Core clears its first error     ``3 Tc``           2.7
+Clear written                  ``CLEAR_BUSY`` reads 0          ``9 Tp + 9 Tc``    98.2
+Length written, none open      Core holds the value            ``Tp + 3 Tc``      12.7
+Length written, none open      ``MAX_LENGTH_BUSY`` reads 0     ``6 Tp + 6 Tc``    65.5
+Length written, one open       Core holds the value            ``6 Tp + 9 Tc``    68.2
+Length written, one open       ``MAX_LENGTH_BUSY`` reads 0     ``12 Tp + 12 Tc``  130.9
+``rst_n`` falls                ``CORE_RESET`` reads 1          ``3 Tp + 4 Tc``    33.6
+``rst_n`` rises                ``CORE_RESET`` reads 0          ``6 Tp + 8 Tc``    67.3
+``rst_n`` rises                Core holds the register value   ``6 Tp + 11 Tc``   70.0
+``rst_n`` rises                First snapshot after the reset  ``9 Tp + 11 Tc``   100.0
+``presetn`` rises              First snapshot after the reset  ``8 Tp + 3 Tc``    82.7
+=============================  ==============================  =================  =====
+
+The largest snapshot lag is therefore 100 ns, which is 10 ``pclk`` cycles,
+and it follows a core reset. In normal operation the APB registers show a
+document at most 10 ``pclk`` cycles after its completion, and so at most that
+long after its last beat leaves on the tape stream.
+
+11 Scan and clock gating
+========================
+
+The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
+domain and chain 15 the ``pclk`` domain, so no chain changes clock and no
+lock-up latch is needed. The first two flops of each reset synchronizer stay
+out of the chains. The flop swap and the chain stitching are done in the
+layout flow, and until the chains are stitched the RTL ties ``scan_out`` low.
+
+The ASAP7 scan flop has only an inverted output, so the data inverts at each
+flop of a chain. Every clock gate passes the clock while ``scan_en`` is 1, so
+the whole chain shifts in ``shift`` mode.
+
+12 Floorplan
+============
+
+12.1 Area
+---------
+
+The outline is a rectangle of about 1.2 wide to 1 high, fixed at RTL freeze
+so that the synthesized cells, scan flops included, and the macros fill 53%
+of the core. The table below gives the estimate that sets the first
+floorplan. The standard-cell area is an estimate until the first synthesis
+replaces it, and the core size then follows from the same rule.
+
+=================================  ===========
+Item                               Area (um2)
+=================================  ===========
+Standard cells (estimate)          7,000
+Four ``fakeram7_64x256``           6,224
+Eight ``fakeregfile_128x64``       2,247
+Sum                                15,471
+Core at 53%                        29,190
+=================================  ===========
+
+At an aspect of 1.2, a core of 29,190 um2 is 187 um wide and 156 um high. The
+die adds a margin for the pins on every side, which the floorplan script
+sets.
+
+12.2 Regions
+------------
+
+Data flows from west to east, and the floorplan follows it. The regions are
+listed below.
+
+==================  ========================================================
+Region              Contents
+==================  ========================================================
+West                The four 64x256 macros as a 2x2 block, the west column
+                    mirrored so that all pins face a central channel of
+                    about 25 um, which holds the write pair and read
+                    registers. The south row holds bytes 0 to 31 of each
+                    word and the north row bytes 32 to 63.
+Middle              Classifier, escape unit, validator and compactor, with
+                    byte lanes stacked from lane 0 in the south to lane 63
+                    in the north, in the order of the macro rows.
+East                Depth stack, tape packer and the eight register files
+                    as two columns of four facing a shared channel, with
+                    the output register between them and the east pins.
+South middle        APB registers, synchronizers and the ``pclk`` tree.
+North-east corner   A keep-out of 20 x 20 um at the corner of the die for
+                    the chip's thermal and process monitor, with no cells,
+                    no pins and no wires on M1 to M7, supply wires
+                    included.
+==================  ========================================================
+
+The sizes that follow from the macros bind the placement. The 2x2 block is
+2 x 33.25 + 25 = 91.5 um wide and 2 x 46.8 = 93.6 um high, so it takes about
+half the core width rather than a third, and the middle and east regions
+share the remaining 96 um. A column of four register files is 4 x 33.6 =
+134.4 um high, which leaves 21.6 um of the core height. The columns must
+therefore stand west of the keep-out or end below it. Rows narrower than
+14 um beside a macro get no tap cells and are avoided.
+
+12.3 Pins
+---------
+
+The pins are placed by edge as listed below. The tape pins use M4 and M6.
+
+=========  ========================================================  =====
+Edge       Ports                                                     Pins
+=========  ========================================================  =====
+West       ``s_axis_*``                                              579
+East       ``m_axis_*``, below the keep-out                          579
+South      APB ports, ``irq``, ``clk``, ``rst_n``, ``pclk``,         124
+           ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``,
+           ``scan_out``
+=========  ========================================================  =====
+
+On the east edge 579 pins share about 136 um below the keep-out, an average
+pitch of 0.235 um, against a track pitch of 0.048 um on M4 and 0.064 um on
+M6.
+
+12.4 Layers and grid
+--------------------
+
+Signals route on M2 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps that also pick up the macros' M4 supply pins, and a mesh on M8 and M9.
+The block's supply pins are on M9. The grid below M8 is cut out at the
+keep-out. The macros' clock pins are left off the tree during clock tree
+synthesis and joined to the register tree afterwards, about 20 ps ahead of
+the register leaves, because the hold time of the 2,208 macro inputs
+(section 7) would otherwise cost thousands of delay cells.
+
+13 Technology set-up
+====================
+
+A script in the flow generates the technology set-up from the installed kit
+at build time. It only tightens or removes, so the kit's decks still apply.
+It gives:
+
+* signal routing on M2 to M7, with M8 and M9 for power only,
+* a don't-use list made of the platform's own list and ``DFFHQx4_ASAP7_75t_*``,
+  which has no scan equivalent,
+* the clock-buffer, hold-buffer, tie and tap cell lists,
+* a resistance and capacitance per unit length for each layer, for
+  estimation before extraction, derived from the kit's extraction rules,
+* a setup and a hold margin for each stage of the flow.
+
+The layer values and their derivation are kept with the set-up script. The
+stage margins are chosen so that the post-CTS and global-route slacks land
+within the correlation targets of section 15.
+
+14 Constraints
+==============
+
+The constraints are written by mode in ps and fF and are summarized below.
+
+======================  =====================================================
+Item                    Value
+======================  =====================================================
+Clocks                  Section 8, with the uncertainty given there
+Stream ports, ``func``  Input delay 410 ps, output delay 365 ps, counted
+                        from the mean clock arrival at the registers
+APB ports and ``irq``,  Input delay 4.5 ns, output delay 5.0 ns, counted
+``func``                from the mean clock arrival at the registers
+Ports in every mode     Driven by ``BUFx2_ASAP7_75t_R``, loaded with 4 fF
+Derates                 5% early and late on cells and nets, and 10% on the
+                        macros
+Crossings               ``set_max_delay -ignore_clock_latency`` of at most
+                        one ``clk`` period with ``set_false_path -hold`` on
+                        each path of section 10.1, never a clock group or a
+                        blanket false path
+Reset pins              Asynchronous inputs, bounded to their synchronizers
+                        in the same way
+Shift mode and scan     The project's own budgets, each with its reason in
+ports                   the constraints
+======================  =====================================================
+
+The bound on the crossings holds the handshake's data steady at its capture,
+because the capture follows the request by at least two periods of the
+capturing clock.
+
+15 Targets
+==========
+
+The implementation targets are listed below. Timing holds at SS, 0.63 V and
+100 C with 5% OCV, and hold also at FF. The functional limits are those of
+section 5.
+
+=======================================  ====================================
+Target                                   Limit
+=======================================  ====================================
+Setup at 1.1 GHz                         No negative slack
+Hold at SS and FF                        No negative slack
+Placed cells                             About 50,000, with 12 macros
+SLVT cells                               At most 35% of cells
+Static IR drop, each rail                At most 3%, taking 3 mW for each
+                                         128x64 and 5 mW for each 64x256
+                                         macro at full rate
+Global-route wire capacitance            Within 10% of OpenRCX extraction
+                                         for 95% of nets longer than 20 um
+Post-CTS and global-route WNS            Each within 25 ps of sign-off WNS
+=======================================  ====================================
+
+The sign-off command measures the slack, the cell count and the drop. The
+SLVT share and the two correlation targets are measured by the project's own
+scripts.
