@@ -1,0 +1,39 @@
+// ------------------------------------------------------------------
+// jsi_reset_sync.sv  Reset synchronizer with port and logic resets
+// ------------------------------------------------------------------
+
+module jsi_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic port_reset,
+  output logic logic_reset
+);
+
+  logic first_stage_n;
+  logic second_stage_n;
+  logic reset_held;
+
+  // Asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage_n  <= 1'b0;
+      second_stage_n <= 1'b0;
+    end else begin
+      first_stage_n  <= 1'b1;
+      second_stage_n <= first_stage_n;
+    end
+  end
+
+  // Test bypass
+  assign reset_held = test_mode ? !reset_n : !second_stage_n;
+
+  // The logic reset follows the port reset by one cycle on assertion, but
+  // both release at the same edge, so no port takes a transfer while the
+  // logic behind it is still held.
+  always_ff @(posedge clk) begin
+    port_reset  <= reset_held;
+    logic_reset <= port_reset & reset_held;
+  end
+
+endmodule
