@@ -30,12 +30,25 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "jsi_tb",
-    "files": ["model/jsi_model.sv", "tb/jsi_tb.sv"],
+    "files": ["model/jsi_model.sv", "tb/jsi_documents.sv", "tb/jsi_scoreboard.sv", "tb/jsi_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=operators",
+      "+test=tkeep",
+      "+test=depth",
+      "+test=split",
+      "+test=max_length",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=sparse"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/jsi_model.sv",

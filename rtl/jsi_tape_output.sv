@@ -1,0 +1,73 @@
+// ------------------------------------------------------------------
+// jsi_tape_output.sv  Tape stream output register
+// ------------------------------------------------------------------
+
+module jsi_tape_output
+  import jsi_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          core_port_reset,
+  input  logic                          core_reset,
+  input  logic                          scan_en,
+
+  input  logic                          beat_valid,
+  output logic                          beat_ready,
+  input  logic [ROW_ENTRIES*32-1:0]     beat_data,
+  input  logic                          beat_last,
+
+  output logic [ROW_ENTRIES*32-1:0]     m_axis_tdata,
+  output logic [ROW_ENTRIES*4-1:0]      m_axis_tkeep,
+  output logic                          m_axis_tlast,
+  output logic                          m_axis_tvalid,
+  input  logic                          m_axis_tready
+);
+
+  logic                   load;
+  logic                   data_clk;
+  logic [ROW_ENTRIES-1:0] lane_kept;
+  logic [ROW_ENTRIES-1:0] keep;
+
+  assign beat_ready = ~m_axis_tvalid | m_axis_tready;
+  assign load       = beat_valid & beat_ready;
+
+  // Kept lanes
+  always_comb begin
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      lane_kept[i]           = |beat_data[32*i +: 32];
+      m_axis_tkeep[4*i +: 4] = {4{keep[i]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_port_reset) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (load) begin
+      m_axis_tvalid <= 1'b1;
+    end else if (m_axis_tready) begin
+      m_axis_tvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      keep         <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
+      keep         <= lane_kept;
+      m_axis_tlast <= beat_last;
+    end
+  end
+
+  // Output data
+  jsi_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    m_axis_tdata <= beat_data;
+  end
+
+endmodule
