@@ -21,3 +21,12 @@ sdc  = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# A one-cycle bubble in the workload must fail the throughput goal
+[[fault]]
+patch = "tests/faults/workload_bubble.patch"
+fails = "goals"
