@@ -5,7 +5,7 @@
 module jsi
   import jsi_pkg::*;
 #(
-  parameter int TAPE_LANES = 16
+  parameter int TAPE_LANES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -46,7 +46,7 @@ module jsi_tape_packer
   logic [3:0]                                   column;
   logic [2:0]                                   ready_count;
 
-  logic [31:0]                                  staging [ROWS][ROW_ENTRIES];
+  wire  [ROWS-1:0][ROW_ENTRIES-1:0][31:0]       staging;
   logic [ROWS-1:0][4:0]                         row_fill;
   logic [ROWS-1:0]                              row_end;
   logic [ROWS-1:0]                              row_error;
@@ -153,7 +153,8 @@ module jsi_tape_packer
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     for (genvar s = 0; s < ROW_ENTRIES; s++) begin : g_entry
-      logic entry_clk;
+      logic        entry_clk;
+      logic [31:0] entry_value;
 
       jsi_clock_gate u_entry_gate (
         .clk         (clk),
@@ -163,8 +164,10 @@ module jsi_tape_packer
       );
 
       always_ff @(posedge entry_clk) begin
-        staging[r][s] <= slot_data[r][s];
+        entry_value <= slot_data[r][s];
       end
+
+      assign staging[r][s] = entry_value;
     end
   end
 
@@ -202,12 +205,15 @@ module jsi_tape_packer
 
   // Lanes past the fill are driven to zero, since the tape output keeps
   // exactly the non-zero lanes.
+  logic [ROW_ENTRIES-1:0][31:0] head_row;
+
   assign row_valid = ready_count != 3'd0;
   assign row_last  = row_end[head];
+  assign head_row  = staging[head];
 
   always_comb begin
     for (int s = 0; s < ROW_ENTRIES; s++) begin
-      row_data[32*s +: 32] = (5'(s) < row_fill[head]) ? staging[head][s] : 32'd0;
+      row_data[32*s +: 32] = (5'(s) < row_fill[head]) ? head_row[s] : 32'd0;
     end
   end
 
