@@ -34,7 +34,9 @@ covered, not the result of the run.
        rate.
      - High
      - The tape holds only the six operators outside strings, and the
-       throughput condition counts them.
+       throughput condition counts them. At the ``TAPE_LANES`` of 12 chosen
+       for size, a word of 14 operators such as this one still takes two
+       passes (the Outrigger-JSI Specification, sections 5.1 and 6.5).
      - workload, with ``accept_rate_pct`` at 100
    * - 1.2
      - At ``TAPE_LANES`` = 24, back-to-back words of 64 operators give 24, 24
@@ -117,10 +119,11 @@ covered, not the result of the run.
        the clock tree. A netlist sized to 50,000 cells at synthesis lands at
        55,000 to 62,000 placed.
      - Medium
-     - ``TAPE_LANES`` is set on a forecast of placed cells with hold and tree
-       cells allowed for and checked again after the first full pass, and
-       the macros' clock pins join the tree about 20 ps ahead of the
-       register leaves.
+     - ``TAPE_LANES`` is set to 12, the value in range whose forecast of
+       placed cells, with hold and tree cells allowed for, comes nearest the
+       placed-cell target (the Outrigger-JSI Specification, section 6.5). The
+       count is checked again after the first full pass, and the macros' clock
+       pins join the tree about 20 ps ahead of the register leaves.
      - The sizing record of the trial netlist in the run records, and the
        placed cell count of the first full pass
    * - 1.12
@@ -139,16 +142,16 @@ covered, not the result of the run.
        the core applies it only at the first word of a document.
      - max_length
    * - 2.2
-     - With ``TAPE_LANES`` = 16, documents of three words holding 16, 15 and
-       16 operators make the last word close a full row and the last row in
-       one cycle. With two staging rows the compactor stalls, so full rate
-       and the latency of 19 cycles are lost.
+     - Documents of three words holding ``TAPE_LANES``, ``TAPE_LANES`` - 1
+       and ``TAPE_LANES`` operators make the last word close a full row and
+       the last row in one cycle. With two staging rows the compactor
+       stalls, so full rate and the latency of 19 cycles are lost.
      - High
-     - The staging has one row more than ``ceil((TAPE_LANES + 16) / 16)``
-       plus room for the passes in flight. The latency was recomputed with
-       a closed row ahead of a partial row, and the budget gives each row
-       one cycle of waiting.
-     - operators
+     - A staging of ``ceil((TAPE_LANES + 16) / 16) + 1`` rows, one more than
+       the plan's, while passes in flight wait on the packer's ready. The
+       latency was recomputed with a closed row ahead of a partial row, and
+       the budget gives each row one cycle of waiting.
+     - operators, with documents of 12, 11 and 12 operators
    * - 2.3
      - A snapshot loaded before a clear reached the core is captured after
        the clear and shows the cleared error again.

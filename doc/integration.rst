@@ -16,6 +16,12 @@ corner, the netlist, the SPEF and the SDC of each mode. The ports and
 registers are specified in Outrigger-JSI Ports and Registers, and the design
 in the Outrigger-JSI Specification.
 
+The block is built with a ``TAPE_LANES`` of 12. It therefore takes one word in
+every cycle only while each word holds at most 12 operators outside strings,
+and a word of 13 to 16 operators takes two compactor passes, during which the
+front holds (the specification, section 5.1). Upstream traffic that depends on
+full rate should be checked against this condition.
+
 2 Clocks
 ========
 
@@ -69,7 +75,8 @@ middle is read as a new document and will usually end in error.
 
 After a core reset the core applies the default maximum length until the APB
 side has sent the register again. Where a smaller limit matters, the
-upstream waits until ``STATUS.MAX_LENGTH_BUSY`` reads 0 before it sends.
+upstream waits until ``STATUS.CORE_RESET`` and ``STATUS.MAX_LENGTH_BUSY`` both
+read 0 before it sends.
 
 3.3 Downstream after a core reset
 ---------------------------------
@@ -84,9 +91,14 @@ document.
 -------------
 
 An APB reset never stops the streams. It returns ``MAX_LENGTH`` and
-``IRQ_ENABLE`` to their reset values, so software must write them again
-before it relies on them. The counts are kept in the core. Software that needs
-a known first error writes a clear once the reset has ended.
+``IRQ_ENABLE`` to their reset values, so software must write them again before
+it relies on them. The counts are kept in the core. For a short time after
+``presetn`` rises the core still clears its first error, so an error of a
+document that completes then is counted but usually not kept as the first
+error (the specification, section 9.3). Traffic whose first error matters
+should start a few ``pclk`` cycles after the reset, and the testbench waits 8
+``pclk`` cycles. Software that needs a known first error writes a clear once
+the reset has ended.
 
 4 Scan
 ======
@@ -122,8 +134,9 @@ pins, because the block's drop is analysed with the supply fed there.
 
 The static drop inside the block is held to the limit of the specification,
 section 15, on each rail. This is the block's share of the chip's budget, and
-the drop of the top's grid adds to it. The twelve macros alone draw 44 mW at full rate (3 mW for each
-128x64 register file and 5 mW for each 64x256 macro), which is an estimate.
+the drop of the top's grid adds to it. The twelve macros alone draw 44 mW at
+full rate (3 mW for each 128x64 register file and 5 mW for each 64x256 macro),
+which is an estimate.
 
 The north-east corner of the block holds the keep-out for the chip's thermal
 and process monitor (the specification, section 12.2). The block places no

@@ -98,8 +98,10 @@ is tied low.
 ``s_axis_tready`` is a register output and does not depend on
 ``s_axis_tvalid`` in the same cycle. While the throughput condition of the
 specification, section 5.1, holds and ``m_axis_tready`` stays high,
-``s_axis_tready`` stays high. It falls when the input buffer fills, which
-happens when the tape stream is held or a word needs extra compactor passes.
+``s_axis_tready`` stays high. It is the registered result of the input
+buffer's room check (the specification, section 7), so it falls when the
+buffer fills, which happens when the tape stream is held or words need extra
+compactor passes.
 The upstream may leave gaps between beats, inside a document as well as
 between documents, and the block ignores the input ports in every cycle in
 which ``s_axis_tvalid`` is low.
@@ -111,9 +113,10 @@ The block offers a beat whenever a row is ready and sends one beat in each
 cycle while ``m_axis_tready`` is high. While ``m_axis_tvalid`` is high and
 ``m_axis_tready`` low, the beat is held unchanged. ``m_axis_tdata``,
 ``m_axis_tkeep`` and ``m_axis_tlast`` have a defined value only while
-``m_axis_tvalid`` is high. The consumer may hold ``m_axis_tready`` low for any
-time, and the block then holds its input once the tape buffer and input
-buffer have filled.
+``m_axis_tvalid`` is high. ``m_axis_tdata`` has no reset, while
+``m_axis_tkeep`` and ``m_axis_tlast`` are cleared by a core reset. The
+consumer may hold ``m_axis_tready`` low for any time, and the block then holds
+its input once the tape buffer and input buffer have filled.
 
 4 APB access
 ============
@@ -126,12 +129,13 @@ register that is high only in the last cycle of an access phase, so in normal
 operation an access has no wait state. ``prdata`` and ``pslverr`` are valid
 while ``pready`` is high. A read returns the register's value at the edge that
 ends the setup phase. A write takes effect at the edge that ends the access
-phase, and it writes each byte whose ``pstrb`` bit is set. Reads ignore
-``pstrb``.
+phase. ``MAX_LENGTH`` takes each of its bytes 0 to 2 whose ``pstrb`` bit is
+set and ignores byte 3. A write to ``CONTROL``, ``IRQ_ENABLE`` or
+``IRQ_STATUS`` acts only when ``pstrb[0]`` is set. Reads ignore ``pstrb``.
 
-Only word-aligned addresses are mapped, so an access with ``paddr[1:0]``
-other than 0 is refused. Bits that a register does not define read 0, and
-writes to them are ignored.
+The address is decoded on all 12 bits, so an access to any address other than
+the eleven of section 6, unaligned addresses included, is refused. Bits that
+a register does not define read 0, and writes to them are ignored.
 
 4.2 Errors
 ----------
@@ -145,8 +149,9 @@ without an error.
 ===========
 
 ``irq`` is a register that holds the AND of ``IRQ_STATUS.ERROR`` and
-``IRQ_ENABLE.ERROR`` and is updated at the same ``pclk`` edge as those bits. It stays high until software
-clears ``IRQ_STATUS.ERROR`` or ``IRQ_ENABLE.ERROR``.
+``IRQ_ENABLE.ERROR`` and is updated at the same ``pclk`` edge as those bits.
+It stays high until software clears ``IRQ_STATUS.ERROR`` or
+``IRQ_ENABLE.ERROR``.
 
 6 Register map
 ==============
@@ -212,11 +217,12 @@ Register            Bits   Field                Meaning
 the core's counters and first error as carried by the last snapshot (the
 specification, section 10.2). A document is counted when it is completed,
 whether it ended in error or not. Both counts start from 0 at a core reset and
-wrap at 2^32. The first error is that of the first document completed in
-error since the last clear, APB reset or core reset. ``ERROR_DOCUMENT`` is the number
-of documents completed before that document since the core reset, so the
-first document after a reset is document 0. The registers of one snapshot
-always agree with each other.
+wrap at 2^32. The first error is that of the first document completed in error
+since the last clear, APB reset or core reset, with the exception after an APB
+reset that the specification, section 9.3, describes. ``ERROR_DOCUMENT`` is
+the number of documents completed before that document since the core reset,
+so the first document after a reset is document 0. The registers of one
+snapshot always agree with each other.
 
 ``ERROR_VALID`` is 1 when the last snapshot holds a first error and carries
 the same clear tag as the APB side. While it is 0, the three ``ERROR_*``
@@ -228,12 +234,12 @@ new tag arrives. ``IRQ_STATUS.ERROR`` is set at most one ``pclk`` cycle after
 ------------------
 
 A read of ``MAX_LENGTH`` returns the value last written, not the value that
-the core holds. A write starts a transfer to the core, or queues one while a
-transfer is open (the specification, section 10.4). ``MAX_LENGTH_BUSY`` is 1
-while a transfer is open or waiting, and a transfer waits while
-``CORE_RESET`` is 1. Whenever ``MAX_LENGTH_BUSY`` reads 0, the core holds the
-value that ``MAX_LENGTH`` reads, except in the time between the fall of
-``rst_n`` and the rise of ``CORE_RESET``.
+the core holds. Every write starts a transfer to the core, whatever its
+``pstrb``, or queues one while a transfer is open (the specification, section
+10.4). ``MAX_LENGTH_BUSY`` is 1 while a transfer is open or waiting, and a
+transfer waits while ``CORE_RESET`` is 1. Whenever ``MAX_LENGTH_BUSY`` reads
+0, the core holds the value that ``MAX_LENGTH`` reads, except in the time
+between the fall of ``rst_n`` and the rise of ``CORE_RESET``.
 
 7.4 Core reset flag
 -------------------
@@ -269,8 +275,10 @@ Event               Port                  Behaviour
 ``presetn`` low     ``pready``            Low
 ``presetn`` falls   ``irq``               Low from ``pclk`` edge 5 at the
                                           latest
-``presetn`` rises   ``pready``            The first access ends after at
-                                          most 4 wait states
+``presetn`` rises   ``pready``            An access that starts at the
+                                          release gets 3 wait states, or 4
+                                          when the first synchronizer flop
+                                          goes metastable
 ``presetn`` any     Stream ports          Unaffected
 ==================  ====================  ==================================
 
@@ -316,8 +324,8 @@ correct. The lags are those of the specification, section 10.6.
        the register. Of several writes during one transfer, only the last
        value is sent.
    * - A write to ``MAX_LENGTH`` with ``pstrb`` at 0
-     - A transfer may or may not follow. Either way the core ends up holding
-       the value that the register reads.
+     - The register keeps its value, and a transfer of that value follows as
+       after any other write.
    * - A write to ``MAX_LENGTH`` while a document streams
      - Each document keeps the value it started with. A document whose first
        word is accepted after ``MAX_LENGTH_BUSY`` reads 0 following the write
@@ -335,8 +343,9 @@ correct. The lags are those of the specification, section 10.6.
        reads 0 by the first snapshot after the reset.
    * - An APB reset at any time
      - The counts read 0 until the first snapshot after the reset, and then
-       show the core's counts, which the reset leaves alone. The first error
-       is cleared as by a clear (the specification, section 9.3).
+       show the core's counts, which the reset leaves alone. The core
+       withdraws an open snapshot request and clears its first error as by a
+       clear (the specification, section 9.3).
    * - An APB reset while a clear is open
      - The reset completes the clear in the core, and ``CLEAR_BUSY`` reads 0
        after the reset.

@@ -200,13 +200,15 @@ The block accepts one word in every cycle, with ``s_axis_tready`` held high
 under a continuous ``s_axis_tvalid`` and ``m_axis_tready`` always high, while
 both of these hold:
 
-* no word holds more than ``TAPE_LANES`` operators outside strings, counted up
-  to the document's first error,
+* no word holds more than ``min(TAPE_LANES, 16)`` operators outside strings,
+  counted up to the document's first error, which is 12 operators at the
+  ``TAPE_LANES`` of 12 that the block is built with (section 6.5),
 * no document has more entries, its error entry included, than 16 times its
   number of words.
 
 A word with ``n`` operators takes ``ceil(n / TAPE_LANES)`` passes of the
-compactor, and the front holds while the extra passes run.
+compactor, and the front holds while the extra passes run. A word of 13 to 16
+operators therefore takes two passes.
 
 5.2 Latency
 -----------
@@ -214,8 +216,9 @@ compactor, and the front holds while the extra passes run.
 Latency is counted from the ``clk`` edge that accepts a word (edge 0) to the
 edge that transfers the tape beat holding an entry of that word. The error
 entry found at the document end belongs to the document's last word. With
-``m_axis_tready`` always high and the throughput condition met, the latency is
-at most 19 cycles. The specification's limit is 20 cycles.
+``m_axis_tready`` always high and the throughput condition met, the stage
+budget of section 6.2 bounds the latency at 19 cycles, within the limit that
+section 5.3 gives.
 
 5.3 Bench figures
 -----------------
@@ -258,7 +261,8 @@ Input stage     ``jsi_input_stage``    Registers the beat next to the west pins,
                                        checks the keep bits and drives
                                        ``s_axis_tready``
 Input buffer    ``jsi_input_buffer``   128-word FIFO on four 64x256 macros
-                                       (``jsi_input_ram``), with the last flag,
+                                       (``jsi_input_ram``) with head and tail
+                                       read registers, and with the last flag,
                                        byte count and format flag of each word
                                        in flops
 Classifier      ``jsi_classifier``     Class bits of each of the 64 bytes
@@ -269,13 +273,16 @@ Validator       ``jsi_validator``      UTF-8, escape, control byte, length and
                                        format checks, and the operator mask cut
                                        at the first error
 Compactor       ``jsi_compactor``      Rank of each operator by prefix popcount
-                                       and ``TAPE_LANES`` output slots, plus one
-                                       slot for the error entry
-Depth stack     ``jsi_depth_stack``    Bracket checks of all slots in one cycle
+                                       and ``TAPE_LANES`` output slots, one pass
+                                       per ``TAPE_LANES`` operators
+Depth stack     ``jsi_depth_stack``    Bracket checks of all slots and the stack
+                                       update, and one more slot for the error
+                                       entry
 Tape packer     ``jsi_tape_packer``    Staging rows of 16 entries, row close and
                                        the document events
 Tape buffer     ``jsi_tape_buffer``    128-row FIFO on eight 128x64 register
-                                       files (``jsi_tape_ram``)
+                                       files (``jsi_tape_ram``), with a bypass
+                                       to the output register
 Tape output     ``jsi_tape_output``    Output register next to the east pins
 Status          ``jsi_status``         Counters, first error, snapshot source
                                        and the receivers of the clear and of
@@ -301,24 +308,41 @@ The table gives, for a word accepted at edge 0 at full rate with the tape
 stream ready, the edge by which each unit has loaded its output registers.
 The budget binds at two points. The front must load the validator output
 registers by edge 9, and the back must transfer the tape beat by edge 19. The
-RTL column holds the counts of the RTL as built, and a dash marks a count that
-has not yet been entered from the RTL's report.
+RTL column gives the edges of the RTL as built, measured in simulation.
 
-===================  ======  =====
+===================  ======  ========
 Unit                 Budget  RTL
-===================  ======  =====
-Input stage          1       \-
-Input buffer         5       \-
-Classifier           6       \-
-Escape unit          7       \-
-Validator            9       \-
-Compactor            12      \-
-Depth stack          13      \-
-Tape packer          15      \-
-Tape buffer          17      \-
-Tape output          18      \-
-Tape beat transfer   19      \-
-===================  ======  =====
+===================  ======  ========
+Input stage          1       0
+Input buffer         5       3
+Classifier           6       4
+Escape unit          7       6
+Validator            9       8
+Compactor            12      11
+Depth stack          13      13
+Tape packer          15      14
+Tape buffer          17      Bypassed
+Tape output          18      15 to 17
+Tape beat transfer   19      16 to 18
+===================  ======  ========
+
+The input register loads at the edge that accepts the word. The input buffer
+writes the word into its macros at edge 1 and reads it at edge 2, and its head
+register holds it from edge 3. The escape unit and the validator have two
+stages each, and the back takes the word at edge 9. The three stages of the
+compactor rank the operators within each group of eight bytes, add the group
+offsets, which repeats once for every further ``TAPE_LANES`` operators, and
+select the byte of each rank. The two stages of the depth stack form the
+level sums and then make the bracket checks and update the stack. The packer
+appends the entries to its staging at edge 14.
+
+A full row, or the last row of a document, goes from the staging straight to
+the output register at edge 15, because the tape buffer is empty at full rate
+and is bypassed. A partial row waits for its timeout (section 6.4) and reaches
+the output register at edge 16, or at edge 17 when a closed row is ahead of
+it. The largest back latency measured is 9 cycles, from the back taking a
+word at edge 9 to the transfer at edge 18, and the workload run of section
+5.3 reported ``latency_cycles`` of 18.
 
 6.3 Loops and holds
 -------------------
@@ -328,47 +352,86 @@ escape unit computes its masks and the quote parity for both values of the
 incoming backslash carry, and the registered carries only select between
 them. The in-string mask for all 64 lanes is formed from the registered carry
 in the following stage, so the fan-out is outside the loop. The depth stack's
-loop is its base depth and the one-bit stack update.
+loop is its base depth and the one-bit stack update in its second stage,
+after the level sums of its first.
 
-The back drives ``front_enable`` from a register, decided from registered
-state only. At every edge at which it is 1 the front advances one step, and at
-every edge at which it is 0 each front stage from the buffer read onwards
-holds on its clock gate, the escape and string carries included. The input
-stage and the write side of the input buffer keep accepting while the buffer
-has room. ``front_enable`` is 0 while the compactor takes extra passes, while
-the staging cannot take a full pass, and while the tape buffer has less free
-space than the words in flight can fill.
+The back drives ``front_enable`` from a register. The compactor has a
+two-entry input, its first stage and one skid register, and ``front_enable``
+is loaded with the condition that the skid register will be empty after the
+edge. At every edge at which ``front_enable`` is 1 the front advances one step
+and the back takes the presented word, into the skid register when the first
+stage is held. At every edge at which it is 0, each front stage from the
+buffer read onwards holds on its clock gate, the escape and string carries
+included. The input stage and the write side of the input buffer keep
+accepting while the buffer has room (section 7). ``front_enable`` resets to 0
+and rises in the cycle after ``core_reset`` is released.
+
+Every hold in the back reaches ``front_enable`` through the skid register. The
+first stage of the compactor holds while the second runs extra passes, and
+each stage of the back holds while the stage after it cannot take its output.
+``front_enable`` does not predict the space in the tape buffer. While the tape
+buffer is full the staging keeps its rows and takes a pass only when it has
+room for it, the hold passes back stage by stage to the skid register, and no
+row is lost.
 
 6.4 Staging and row close
 -------------------------
 
 The packer appends up to ``TAPE_LANES`` + 1 entries in each pass to its
-staging rows and writes at most one row of 16 entries into the tape buffer in
-each cycle. It writes each row as soon as the row is full. At the end of a
-document it closes the last row with the last flag, and a document with no
-entries gives an empty last row. Before the document end it closes a partial
-row only when the row has waited 1 cycle, the tape buffer is empty and the
-output register can take the row.
+staging rows. A row closes as soon as it is full, and one closed row leaves
+the staging in each cycle. It goes into the tape buffer or, while the tape
+buffer is empty and the output register can take a beat, straight into the
+output register. At the end of a document the packer closes the last row with
+the last flag, and a document with no entries gives an empty last row.
 
-The staging has at least one row more than ``ceil((TAPE_LANES + 16) / 16)``,
-plus room for the passes already between the compactor and the staging (three
-rows at ``TAPE_LANES`` = 16 before that room is added). The extra row is
-needed because the last word of a document can close a full row and the last
-row in the same cycle, as in documents of three words holding 16, 15 and 16
-operators. The budget of section 6.2 allows each row one cycle of waiting in
-the staging, which covers both the row timeout and a last row held behind a
-full one.
+Before the document end a partial row closes on its timeout, at the earliest
+at the edge after the one that opened it. It closes only while no closed row
+waits ahead of it in the staging, the tape buffer is empty and the output
+register can take the row.
+
+The staging has ``ceil((TAPE_LANES + 16) / 16) + 1`` rows, which is three rows
+at a ``TAPE_LANES`` of 12 and also of 16. The packer takes a pass only when
+its entries fit in the rows that remain after the row leaving at the same
+edge, and the passes behind it wait in the depth stack and the compactor. The
+row above ``ceil((TAPE_LANES + 16) / 16)`` is needed because the last word of a
+document can close a full row and the last row in the same cycle, as in
+documents of three words holding ``TAPE_LANES``, ``TAPE_LANES`` - 1 and
+``TAPE_LANES`` operators. The budget of section 6.2 allows each row one cycle
+of waiting in the staging, which covers both the row timeout and a last row
+held behind a full one.
+
+The packer marks each completed document with registered pulses in the cycle
+after the document's last row leaves the staging (section 10.2).
 
 6.5 Sizing parameter
 --------------------
 
-``TAPE_LANES`` is a parameter of the top, with a default of 16 and a legal
-range of 12 to 24. The compactor's select network and the packer's append
-network grow with it, so it sets most of the block's size. It is set to the
-value in range whose forecast of placed cells comes nearest the target of
-section 15, with hold and clock tree cells allowed for, and the count is
-checked again after the first full pass. The throughput condition follows
-``TAPE_LANES`` up to the 16 entries that a tape beat can carry.
+``TAPE_LANES`` is a parameter of the top with a legal range of 12 to 24. The
+RTL's default is 12, and the block is built with it. The compactor's select
+network and the packer's append network grow with ``TAPE_LANES``, so it sets
+most of the block's size. It is set to the value in range whose forecast of
+placed cells comes nearest the target of section 15, with hold and clock tree
+cells allowed for.
+
+The sizing figures are listed below. The synthesized counts are measured by
+ORFS synthesis at the slow corner, and the placed count by placing the
+netlist at 16. The forecasts add an allowance for tree and hold cells and are
+estimates. A dash marks a figure that the sizing runs did not produce, and
+the full record is the sizing record among the run records.
+
+==========================  ==============  =============================
+Figure                      12              16
+==========================  ==============  =============================
+Synthesized cells           59,404          65,406
+Placed standard cells       \-              67,217, plus 5,740 tap cells
+Placed cells, forecast      About 64,500    About 70,700
+==========================  ==============  =============================
+
+The forecast grows further at 24, so 12 is the value in range nearest the
+target. It is the lowest legal value and still lies about 29% above the
+target. The count is checked again after the first full pass. The throughput
+condition follows ``TAPE_LANES`` up to the 16 entries that a tape beat can
+carry (section 5.1).
 
 7 Memories
 ==========
@@ -392,11 +455,22 @@ Tape buffer   ``fakeregfile_128x64``  8      8.36 x 33.6   128 rows of 16
                                                            row.
 ============  ======================  =====  ============  =====================
 
-The 64x256 macro has one port, so the input buffer writes two words together
-on even cycles and reads two words together on odd cycles, which sustains one
-word per cycle each way. A lone word is written alone, so no word waits for a
-partner. The register files have one write and one read port, and a row is
-never read in the cycle in which it is written.
+The 64x256 macro has one port. Macros 0 and 1 form the even bank and macros
+2 and 3 the odd bank, and in each cycle the input buffer can write one word to
+one bank and read one word from the other, which sustains one word per cycle
+each way. When a write and a read want the same bank, the write wins and the
+read waits a cycle. This can only happen after ``front_enable`` was low. Two
+registers after the macros, the head and the tail, hold the read data. A read
+that has been issued is captured at the next edge even while ``front_enable``
+is 0, because a write to the same bank at that edge would replace the macro's
+output.
+
+``s_axis_tready`` is the registered result of a room check. It admits a word
+while the words stored in the macros plus the word arriving from the input
+register come to at most 126.
+
+The register files have one write and one read port, and a row is never read
+in the cycle in which it is written.
 
 The project's behavioural models have the ports of the kit's LEF files,
 because the kit ships an empty stub for the 64x256 macro and a model with the
@@ -442,8 +516,9 @@ Its output passes through two ordinary flops in series. The first gives the
 port reset, which drops ``s_axis_tready`` and ``m_axis_tvalid`` in the core
 and ``pready`` on the APB side at the next edge. The second gives the logic
 reset, which resets all other control flops synchronously one cycle later,
-because the ASAP7 scan flop has no asynchronous reset. Wide data registers
-that a valid bit qualifies, and the snapshot's data registers, have no reset.
+because the ASAP7 scan flop has no asynchronous reset. Both release at the
+same edge. Wide data registers that a valid bit qualifies, and the snapshot's
+data registers, have no reset.
 
 The synchronizer holds its output for at least two edges after the pin is
 released, so a reset pulse of any length resets the whole domain. Both clocks
@@ -477,11 +552,17 @@ register to its reset value and holds ``pready`` low while the APB side is in
 reset. ``MAX_LENGTH`` returns to its reset value, which is sent to the core
 after the reset. Until then the core keeps the value it holds. The counts in
 the core are kept, and the APB registers read them as 0 until the first
-snapshot after the reset. The core sees the APB reset through a synchronizer
-and clears its first error as a clear would, because the clear tag of the APB
-side starts again from its reset value. The first error shown after the reset therefore comes from a document
-completed during the APB reset or after it, never from one completed before
-it.
+snapshot after the reset.
+
+The core sees the APB reset through a synchronizer, for up to about 4 ``pclk``
+cycles after ``presetn`` rises. While it sees the reset, the core withdraws an
+open snapshot request, loads no snapshot and clears its first error in every
+cycle, as a clear would, because the clear tag of the APB side starts again
+from its reset value. A document that completes in this time is counted, but
+its error is kept as the first error only when its ``document_done`` pulse
+falls in the last cycle of the window. The first error shown after the reset
+therefore comes from a document completed at the end of the APB reset or after
+it, never from one completed before it.
 
 9.4 Both resets
 ---------------
@@ -532,9 +613,12 @@ while no request is open. The APB side captures all of them at once when it
 sees the request and then raises the acknowledge, so every set of values that
 it shows comes from one core cycle.
 
-A document is completed when the packer writes its last row into the tape
-buffer, which is before its last beat leaves on the tape stream. The counts
-and the first error include a document from the cycle after its completion.
+A document is completed at the edge at which its last row leaves the
+staging, into the tape buffer or straight into the output register, which is
+before its last beat leaves on the tape stream. The packer raises
+``document_done`` as a registered pulse in the following cycle, with the
+document's error beside it, and the counts and the first error take the
+document at the edge that ends the pulse.
 
 10.3 Clear of the first error
 -----------------------------
@@ -547,6 +631,11 @@ capture of a new first error fall in the same ``clk`` cycle, the clear is
 applied first and the new error is kept. Snapshots carry the core's tag, and
 while the tag of the APB side differs from that of the last snapshot, the
 clear is busy and the first error reads as absent.
+
+The core's copy of the tag restarts at 0 after a core reset. When the APB
+side holds a tag of 1, the core therefore takes one clear that nobody wrote,
+within about 3 ``clk`` cycles of the release. It finds no error to clear,
+because no document completes that soon after a reset.
 
 10.4 Maximum length transfer
 ----------------------------
@@ -575,46 +664,48 @@ the two and never a cleared record.
 
 Each phase of a handshake takes at most three periods of the receiving clock:
 up to one period until the first synchronizer flop samples the change, one
-more for the second flop, and one for the register that acts on it. With
-``Tp`` = 10 ns for ``pclk`` and ``Tc`` = 0.909 ns for ``clk``, a whole
-handshake takes at most ``6 Tp + 6 Tc`` = 65.5 ns. A core reset takes up to
-``5 Tc`` from the rise of ``rst_n`` until the logic leaves reset (up to three
-edges through the synchronizer and up to two through the port and logic reset
-flops).
+more for the second flop, and one for the register that acts on it. A status
+bit that software reads straight from a synchronizer needs only the first
+two. The figures assume that every synchronizer flop settles within its
+period. With ``Tp`` = 10 ns for ``pclk`` and ``Tc`` = 0.909 ns for ``clk``, a
+whole handshake takes at most ``6 Tp + 6 Tc`` = 65.5 ns. A core reset takes up
+to ``3 Tc`` from the rise of ``rst_n`` until the logic leaves reset, two edges
+through the synchronizer and one through the port and logic reset flops,
+which release together. An APB reset takes up to ``3 Tp`` in the same way.
 
-The worst case for a completed document is that a snapshot is loaded in the
-cycle in which the counts take the document. That snapshot's whole handshake
-must end before the next one is loaded, and the next one then needs its first
-phase to reach the APB side. The lag is ``Tc + (6 Tp + 6 Tc) + 3 Tp`` =
-``9 Tp + 7 Tc``. The clear tag flips at the edge of the write itself, while a
-length transfer starts at the ``pclk`` edge after the write. The other lags
-follow in the same way and are listed below, where a clear is a write of
-``CONTROL.ERROR_CLEAR`` and a length is a write of ``MAX_LENGTH`` with or
-without a transfer already open.
-A register added to any phase in the RTL adds one period of that phase's
+The worst case for a document is that a snapshot is loaded at the edge at
+which the counts take the document. That snapshot's whole handshake must end
+before the next one is loaded, and the next one then needs its first phase to
+reach the APB side, which gives ``(6 Tp + 6 Tc) + 3 Tp``. The clear tag flips
+at the edge of the write itself, while a length transfer starts at the
+``pclk`` edge after the write. The other lags follow from the RTL in the same
+way and are listed below, where a clear is a write of ``CONTROL.ERROR_CLEAR``
+and a length is a write of ``MAX_LENGTH`` with or without a transfer already
+open. A register added to any phase adds one period of that phase's
 receiving clock.
 
 =============================  ==============================  =================  =====
 Event                          Until                           Worst case         ns
 =============================  ==============================  =================  =====
-Document completed             APB registers show it           ``9 Tp + 7 Tc``    96.4
+Counts take a document         APB registers show it           ``9 Tp + 6 Tc``    95.5
 Clear written                  Core clears its first error     ``3 Tc``           2.7
 Clear written                  ``CLEAR_BUSY`` reads 0          ``9 Tp + 9 Tc``    98.2
 Length written, none open      Core holds the value            ``Tp + 3 Tc``      12.7
 Length written, none open      ``MAX_LENGTH_BUSY`` reads 0     ``6 Tp + 6 Tc``    65.5
 Length written, one open       Core holds the value            ``6 Tp + 9 Tc``    68.2
-Length written, one open       ``MAX_LENGTH_BUSY`` reads 0     ``12 Tp + 12 Tc``  130.9
-``rst_n`` falls                ``CORE_RESET`` reads 1          ``3 Tp + 4 Tc``    33.6
-``rst_n`` rises                ``CORE_RESET`` reads 0          ``6 Tp + 8 Tc``    67.3
-``rst_n`` rises                Core holds the register value   ``6 Tp + 11 Tc``   70.0
-``rst_n`` rises                First snapshot after the reset  ``9 Tp + 11 Tc``   100.0
-``presetn`` rises              First snapshot after the reset  ``8 Tp + 3 Tc``    82.7
+Length written, one open       ``MAX_LENGTH_BUSY`` reads 0     ``11 Tp + 12 Tc``  120.9
+``rst_n`` falls                ``CORE_RESET`` reads 1          ``2 Tp + 3 Tc``    22.7
+``rst_n`` rises                ``CORE_RESET`` reads 0          ``5 Tp + 6 Tc``    55.5
+``rst_n`` rises                Core holds the register value   ``6 Tp + 9 Tc``    68.2
+``rst_n`` rises                First snapshot after the reset  ``9 Tp + 10 Tc``   99.1
+``presetn`` rises              First snapshot after the reset  ``6 Tp + 3 Tc``    62.7
 =============================  ==============================  =================  =====
 
-The largest snapshot lag is therefore 100 ns, which is 10 ``pclk`` cycles,
-and it follows a core reset. In normal operation the APB registers show a
-document at most 10 ``pclk`` cycles after its completion, and so at most that
-long after its last beat leaves on the tape stream.
+The largest lag is that of ``MAX_LENGTH_BUSY`` after a length written during
+an open transfer, about 12 ``pclk`` cycles. A stand-alone simulation of the
+status and register blocks, which is not part of the testbench, measured at
+most 88.4 ns from the counts taking a document to the APB registers showing
+it.
 
 11 Scan and clock gating
 ========================
@@ -666,7 +757,7 @@ Region              Contents
 ==================  ========================================================
 West                The four 64x256 macros as a 2x2 block, the west column
                     mirrored so that all pins face a central channel of
-                    about 25 um, which holds the write pair and read
+                    about 25 um, which holds the head and tail read
                     registers. The south row holds bytes 0 to 31 of each
                     word and the north row bytes 32 to 63.
 Middle              Classifier, escape unit, validator and compactor, with
