@@ -37,8 +37,10 @@ module jsi_escape (
 
   logic         stage_clk;
 
-  logic [63:0]  after_zero [0:6];
-  logic [63:0]  after_one  [0:6];
+  // Keep each scan level, or synthesis folds the prefix scans into serial
+  // chains that miss the clock
+  (* keep *) logic [63:0]  after_zero [0:6];
+  (* keep *) logic [63:0]  after_one  [0:6];
   logic [63:0]  run_from_start [0:6];
   logic [64:0]  escaped_zero;
   logic [64:0]  reach;
@@ -59,7 +61,7 @@ module jsi_escape (
   logic [64:0]  run_reach;
   logic         run_quote_after_run;
 
-  logic [63:0]  parity_scan [0:6];
+  (* keep *) logic [63:0]  parity_scan [0:6];
   logic [64:0]  parity_zero;
   logic [64:0]  escaped;
   logic [64:0]  quote_parity;
