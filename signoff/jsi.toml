@@ -1,3 +1,7 @@
+# ------------------------------------------------------------------
+# jsi.toml  Sign-off configuration of the jsi block
+# ------------------------------------------------------------------
+
 include = "signoff/jsi.limits.toml"
 design  = "design.json"
 
@@ -13,6 +17,22 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# The scan ports stand in the RTL with scan_out tied low; the flow swaps the
+# flops for scan flops and stitches the chains in the layout
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout; functional mode holds scan_en and test_mode low"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
 
 [[mode]]
 name = "func"

@@ -1,0 +1,112 @@
+# ------------------------------------------------------------------
+# Makefile  Flow targets of the jsi block
+# ------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK      ?= build/flow
+CORES     ?= 8
+RTL       ?=
+
+WORK_DIR := $(abspath $(WORK))
+RESULTS  := $(WORK_DIR)/results/asap7/jsi/base
+TECH_MK  := $(WORK_DIR)/tech/tech.mk
+
+export FLOW_HOME
+
+.PHONY: tech synth floorplan place cts early check-floorplan clean-flow
+
+# ------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------
+
+$(TECH_MK): flow/tech/make_tech.tcl
+	tclsh flow/tech/make_tech.tcl $(WORK_DIR)/tech
+
+tech: $(TECH_MK)
+
+-include $(TECH_MK)
+
+# ------------------------------------------------------------------
+# ORFS stages
+# ------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_DIR) \
+  NUM_CORES=$(CORES) \
+  OPENROAD_EXE=$(shell command -v openroad) \
+  YOSYS_EXE=$(shell command -v yosys) \
+  DONT_USE_CELLS="$(JSI_DONT_USE_CELLS)" \
+  $(if $(RTL),VERILOG_FILES="$(abspath $(RTL))")
+
+synth: $(TECH_MK)
+	$(ORFS) synth
+
+floorplan: $(TECH_MK)
+	$(ORFS) floorplan
+
+place: $(TECH_MK)
+	$(ORFS) place
+
+cts: $(TECH_MK)
+	$(ORFS) cts
+
+# ------------------------------------------------------------------
+# Checks on the placed database
+# ------------------------------------------------------------------
+
+# Both read the placed database as it stands and fail when it is missing,
+# so a check never starts a rebuild.
+early:
+	signoff run signoff/jsi.toml --early $(RESULTS)/3_place.odb --out $(WORK_DIR)/early
+
+check-floorplan:
+	JSI_ODB=$(RESULTS)/3_place.odb JSI_CONFIG=$(WORK_DIR)/tech/tech.mk \
+	  openroad -no_init -exit -threads 4 flow/scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(WORK_DIR)/results $(WORK_DIR)/logs $(WORK_DIR)/reports $(WORK_DIR)/objects $(WORK_DIR)/tech
+
+# ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+picture:
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(WORK_DIR)/picture.def" > $(WORK_DIR)/picture.tcl
+	openroad -no_init -exit $(WORK_DIR)/picture.tcl
+	klayout -zz -r flow/scripts/layout_picture.py -rd def=$(WORK_DIR)/picture.def \
+	  -rd lefs=$(PICTURE_LEFS) -rd out=runs/jsi_placed.png
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+CI_WORK    = build/ci
+CI_RESULTS = $(abspath $(CI_WORK))/results/asap7/jsi/base
+
+ci: ci-function ci-place ci-early ci-floorplan
+	@echo "ci: 4 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/jsi.toml --only lock,design,bench,mutants --out $(CI_WORK)/function
+
+# Through global placement, whose hooks stop on an unconstrained endpoint, an
+# unmatched constraint, an illegal macro or an unconnected supply
+ci-place:
+	$(MAKE) --no-print-directory WORK=$(CI_WORK) tech
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(CI_WORK)) NUM_CORES=$(CORES) \
+	  OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys) \
+	  DONT_USE_CELLS="$$(sed -n 's/^export JSI_DONT_USE_CELLS *= *//p' $(CI_WORK)/tech/tech.mk)" \
+	  $(CI_RESULTS)/3_3_place_gp.odb
+
+ci-early:
+	signoff run signoff/jsi.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_WORK)/early
+
+ci-floorplan:
+	JSI_ODB=$(CI_RESULTS)/3_3_place_gp.odb JSI_CONFIG=$(CI_WORK)/tech/tech.mk \
+	  openroad -no_init -exit -threads 4 flow/scripts/check_floorplan.tcl
+
+.PHONY: picture ci ci-function ci-place ci-early ci-floorplan

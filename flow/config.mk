@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------
+# config.mk  ORFS design configuration of the jsi block
+# ------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = jsi
+export DESIGN_NICKNAME = jsi
+
+export JSI_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export JSI_FLOW    := $(JSI_ROOT)/flow
+export JSI_SCRIPTS := $(JSI_FLOW)/scripts
+
+export NUM_CORES ?= 8
+
+# ------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------
+
+# Written by flow/tech/make_tech.tcl before any stage runs. The platform
+# overwrites DONT_USE_CELLS, so the Makefile passes JSI_DONT_USE_CELLS
+# in its place on the command line.
+include $(WORK_HOME)/tech/tech.mk
+
+# ------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------
+
+JSI_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(JSI_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(JSI_ROOT)/,$(JSI_RTL))
+
+export SDC_FILE               = $(JSI_FLOW)/constraints/func.sdc
+export JSI_SDC_FILE           = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+
+# Every array in the RTL is meant as flops, since the SRAMs are macros.
+# slang would infer memories from them, and memory_map leaves a memory
+# unmapped when its entries have clock gates of their own.
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
+
+export SYNTH_SCRIPT       = $(JSI_FLOW)/yosys/synth.tcl
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export JSI_UTILIZATION      = 53
+export JSI_ASPECT           = 1.2
+export JSI_CORE_MARGIN      = 2.16
+export JSI_KEEPOUT          = 20
+
+export PRE_FLOORPLAN_TCL    = $(JSI_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL   = $(JSI_SCRIPTS)/floorplan_setup.tcl
+export IO_CONSTRAINTS       = $(JSI_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(JSI_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(JSI_SCRIPTS)/macro_check.tcl
+
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+export TAPCELL_TCL          = $(JSI_SCRIPTS)/tapcell.tcl
+export PDN_TCL              = $(JSI_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL         = $(JSI_SCRIPTS)/pdn_finish.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_GLOBAL_PLACE_TCL   = $(JSI_SCRIPTS)/place_gate.tcl
+export POST_RESIZE_TCL        = $(JSI_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(JSI_SCRIPTS)/place_check.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Timing repair after the tree runs in the hook, after the SDC is read
+# again with the tree built, so that port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
