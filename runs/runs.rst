@@ -20,5 +20,5 @@ trial-16   placement    -38.0     -158       not read   not run  n/a   8,185 (sy
 size-12    synthesis    n/a       n/a        n/a        n/a      n/a   7,552 + macros sizing
 size-24    synthesis    n/a       n/a        n/a        n/a      n/a   9,953 + macros sizing
 final-12   placement    -66.1     -387.5     -6.7       not run  n/a   8,591 + macros placement
-final2-12  placement    F2_WNS    F2_TNS     F2_HOLD    not run  n/a   F2_AREA + macros placement
+final2-12  placement    +41.8     0          -3.7       not run  n/a   8,568 + macros placement
 ========== ============ ========= ========== ========== ======== ===== ============= ==========
