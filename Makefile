@@ -13,6 +13,9 @@ TECH_MK  := $(WORK_DIR)/tech/tech.mk
 
 export FLOW_HOME
 
+# The flow reaches placement so far
+.DEFAULT_GOAL := place
+
 .PHONY: tech synth floorplan place cts early check-floorplan clean-flow
 
 # ------------------------------------------------------------------

@@ -56,5 +56,6 @@ above 50,000 and 12 lies nearest. The throughput condition then allows 12
 operators per word, and a word of 13 to 16 operators takes two compactor
 passes. The front of the pipeline (input stage to validator) holds about
 28,000 cells on its own, which the lane count does not move, so the target of
-about 50,000 placed cells is missed by roughly 28%. The count is checked
-again after the first full pass to GDS.
+about 50,000 placed cells is missed by roughly 28%. The 12-lane block placed with 60,782 standard cells and 5,691 taps (run
+``final2-12``, after the escape unit fix of the placement record), inside the
+forecast. The count is checked again after the first full pass to GDS.

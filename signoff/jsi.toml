@@ -6,7 +6,7 @@ include = "signoff/jsi.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/jsi/base/1_synth.v"
+synth = "build/flow/results/asap7/jsi/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/jsi/base/6_final.odb"
 gds   = "build/flow/results/asap7/jsi/base/6_final.gds"
 
@@ -29,6 +29,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout; functional mode holds scan_en and test_mode low"
+
+# ------------------------------------------------------------------
+# Port budgets of the project's own
+# ------------------------------------------------------------------
+
+# Scan ports in functional mode take the stream budgets, since they sit
+# beside the stream pins and share the core clock
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.365]
+
+# Shift runs at 10 ns; the tester gets 40% of the period on each side
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # ------------------------------------------------------------------
 # Modes
