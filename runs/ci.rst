@@ -1,0 +1,44 @@
+.. ------------------------------------------------------------------
+.. ci.rst  Early sign-off and floorplan check on the CI database
+.. ------------------------------------------------------------------
+
+===============================================
+Early sign-off and floorplan check (CI steps)
+===============================================
+
+``make ci`` was run on a clean clone of commit 05db9e8 with the CI
+environment (empty home folder, ``CI=true``). The bench, mutants and the flow
+through global placement passed. The early sign-off then failed on its sdc
+check, because no budget entry of the configuration covered the shift mode.
+
+::
+
+  SIGNOFF FAIL jsi (not signed off): 3 passed; failed: sdc
+
+Commit 2b87f36 added the shift-mode budgets (4.0 ns each way of the 10 ns
+shift clock) and the func-mode budgets of the scan ports. The two remaining
+steps were run again on the same global-placement database.
+
+::
+
+  PASS  placement    2 of 2 items passed, 11 s
+  PASS  constrained  19 of 19 items passed, 100 s
+  PASS  exceptions   3 of 3 items passed, 100 s
+  PASS  sdc          21 of 21 items passed, 102 s
+  SIGNOFF PARTIAL jsi (not signed off): 4 passed
+
+  PASS         utilization        53.4% of the core (52 to 65), 0 unplaced
+  PASS         aspect             core 196.61 x 163.89 um, aspect 1.200 (1.15 to 1.25)
+  PASS         keep-out           180.93 148.21 to 200.93 168.21 um: no cell, row, pin or M1 to M7 shape, M1 to M7 obstructed
+  PASS         pin-sides          west 579, east 579 (below the keep-out), south 124
+  PASS         macros             input buffer 2x2, west column MY, channel 25.0 um; tape buffer 2x4 facing a shared channel
+  PASS         routing-layers     signals M2 to M7, supply pins on M9, M8 and M9 for supplies only
+  NOT CHECKED  scan-chains        chains are not stitched yet: no scan_in port drives a cell (11305 scan flops)
+
+The scan chain item is not checked until the chains are stitched, and it is
+listed in ``signoff/pending``. The floorplan check was seen to fail on a
+database with one pin moved to the west edge (pin sides, exit code 1). The
+flow's gates were each seen to stop a run on one planted fault: a misspelt
+port in the SDC, a removed output delay, a macro moved by 1 nm and a tap cell
+with its supply disconnected. Those trials ran on a small stand-in netlist in
+a scratch area and are not part of CI.
