@@ -93,7 +93,7 @@ ci: ci-function ci-place ci-early ci-floorplan
 	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/jsi.toml --only lock,design,bench,mutants --out $(CI_WORK)/function
+	signoff run signoff/jsi.toml --only lock,design,bench,mutants,coverage --out $(CI_WORK)/function
 
 # Through global placement, whose hooks stop on an unconstrained endpoint, an
 # unmatched constraint, an illegal macro or an unconnected supply

@@ -22,17 +22,18 @@ Figure                   Measured Limit   Run
 The mutant check drew 30 mutants over all modules and 20 in control logic.
 Before the last bench changes it caught 27 of 30 and 17 of 20, against bars
 of 26 and 14. Each survivor then got a check aimed at it, and the run after
-those changes caught 29 of 30 and 20 of 20. The survivors and what answered
-each are listed below.
+those changes caught 29 of 30 and 20 of 20. A later backpressure phase,
+added for branch coverage, holds the tape stream until the tape buffer is
+full and also caught the last survivor, so the current bench catches 30 of
+30 and 20 of 20 (runs/coverage.rst). The survivors and what answered each are
+listed below.
 
 ===== ========================================================= ==========================================
 No.   Mutant                                                    Answer
 ===== ========================================================= ==========================================
-4     clock gate test enable stuck at 1                         open: it shows only with scan_en high,
-                                                                which functional mode holds low; the
-                                                                sign-off command could not set it aside
-                                                                because the packer's staging reads as a
-                                                                memory cell that its prover cannot model
+4     clock gate test enable stuck at 1                         caught by backpressure: the tape stream
+                                                                is held until the tape buffer is full,
+                                                                so the compactor's third stage must hold
 7     ``u_escape.after_one[226]`` stuck at 0                    caught by split: backslash runs ending at
                                                                 every lane of the second word
 15    reset bypass ``!reset_n`` stuck at 1 in test mode         caught by core_reset: traffic, a core

@@ -2,7 +2,7 @@
 # jsi.toml  Sign-off configuration of the jsi block
 # ------------------------------------------------------------------
 
-include = "signoff/jsi.limits.toml"
+include = ["signoff/jsi.limits.toml", "signoff/jsi_coverage.toml"]
 design  = "design.json"
 
 [files]

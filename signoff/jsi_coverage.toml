@@ -1,0 +1,3 @@
+# ------------------------------------------------------------------
+# jsi_coverage.toml  Coverage exclusions of the jsi block
+# ------------------------------------------------------------------
