@@ -726,25 +726,37 @@ the whole chain shifts in ``shift`` mode.
 12.1 Area
 ---------
 
-The outline is a rectangle of about 1.2 wide to 1 high, fixed at RTL freeze
-so that the synthesized cells, scan flops included, and the macros fill 53%
-of the core. The table below gives the estimate that sets the first
-floorplan. The standard-cell area is an estimate until the first synthesis
-replaces it, and the core size then follows from the same rule.
+The outline is a rectangle of about 1.2 wide to 1 high, in which the
+synthesized cells, scan flops included, and the macros fill 53% of the core.
+It was fixed at RTL freeze from the frozen netlist, as the table below
+derives it. Each of the 11,305 flops of the netlist is counted at the area of
+its scan flop, which replaces it after the floorplan.
 
 =================================  ===========
 Item                               Area (um2)
 =================================  ===========
-Standard cells (estimate)          7,000
-Four ``fakeram7_64x256``           6,224
-Eight ``fakeregfile_128x64``       2,247
-Sum                                15,471
-Core at 53%                        29,190
+Standard cells, with scan flops    8,596.0
+Four ``fakeram7_64x256``           6,224.4
+Eight ``fakeregfile_128x64``       2,247.2
+Sum                                17,067.6
+Core at 53%                        32,203.0
 =================================  ===========
 
-At an aspect of 1.2, a core of 29,190 um2 is 187 um wide and 156 um high. The
-die adds a margin for the pins on every side, which the floorplan script
-sets.
+At an aspect of 1.2, a core of 32,203 um2 is 196.58 um wide and 163.82 um
+high. The width is rounded up to the 0.054 um site and the height to the
+0.27 um row, which gives the core and die below. The die adds 2.16 um (eight
+rows) on every side for the pins.
+
+=======  ===================  ================  ===========
+Item     Width x height (um)  Lower left (um)   Area (um2)
+=======  ===================  ================  ===========
+Core     196.614 x 163.890    (2.160, 2.160)    32,223.1
+Die      200.934 x 168.210    (0, 0)            33,799.1
+=======  ===================  ================  ===========
+
+The flow takes the outline as fixed values and derives it again from the
+netlist at the floorplan, and stops when the two differ, so that the
+outline can change only with a new derivation in this section.
 
 12.2 Regions
 ------------

@@ -68,6 +68,11 @@ export ABC_AREA           = 0
 # Floorplan
 # ------------------------------------------------------------------
 
+# Outline fixed at RTL freeze from the frozen netlist (specification,
+# section 12.1). The floorplan hook derives it again and stops when the
+# netlist no longer gives it.
+export CORE_AREA            = 2.160 2.160 198.774 166.050
+export DIE_AREA             = 0.000 0.000 200.934 168.210
 export JSI_UTILIZATION      = 53
 export JSI_ASPECT           = 1.2
 export JSI_CORE_MARGIN      = 2.16

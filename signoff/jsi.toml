@@ -31,6 +31,52 @@ stage  = "layout"
 reason = "scan flops and chains are added in the layout; functional mode holds scan_en and test_mode low"
 
 # ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+# Control bits of the four-phase handshakes, each on a jsi_sync pair in
+# the capturing domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.clear_tag", "u_registers.length_request",
+          "u_registers.reset_flag_acknowledge", "u_registers.snapshot_acknowledge",
+          "u_status.length_acknowledge", "u_status.reset_flag", "u_status.snapshot_request",
+          "u_apb_reset.logic_reset"]
+reason = "handshake requests, acknowledges and the APB logic reset, on two-flop synchronizers (specification, section 10.1)"
+
+# Snapshot words are held by the snapshot handshake while the register
+# block loads them on the synchronized request
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status.snapshot_document_count", "u_status.snapshot_error_count",
+          "u_status.snapshot_error_code", "u_status.snapshot_error_offset",
+          "u_status.snapshot_error_document", "u_status.snapshot_clear_tag"]
+to     = ["u_registers.view_*"]
+reason = "held stable from request to acknowledge; loaded on the synchronized snapshot request (specification, section 10.2)"
+
+# The maximum length is held by its own handshake while the core loads it
+# on the synchronized length request
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.length_value"]
+to     = ["u_status.max_length"]
+reason = "held stable from request to acknowledge; loaded on the synchronized length request (specification, section 10.4)"
+
+# Asynchronous assertion, synchronous release. Shift mode bypasses the
+# synchronizers with test_mode, so the entries cover functional mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin into its reset synchronizer (specification, section 9.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset pin into its reset synchronizer (specification, section 9.1)"
+
+# ------------------------------------------------------------------
 # Port budgets of the project's own
 # ------------------------------------------------------------------
 

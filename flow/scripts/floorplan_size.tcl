@@ -53,11 +53,18 @@ set margin $::env(JSI_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
+set derived_core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set derived_die [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
 
 utl::info FLW 903 [format "cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_area $flop_count $macro_area]
-utl::info FLW 904 "core $::env(CORE_AREA), die $::env(DIE_AREA)"
+utl::info FLW 904 "derived core $derived_core, die $derived_die"
+
+# The outline is fixed in the configuration. A netlist that no longer
+# derives it stops the run, since the outline may change only with a
+# reason recorded in the specification.
+if {$derived_core ne [join $::env(CORE_AREA)] || $derived_die ne [join $::env(DIE_AREA)]} {
+  utl::error FLW 905 "fixed outline (core $::env(CORE_AREA), die $::env(DIE_AREA)) differs from the derived one"
+}
 
 # ------------------------------------------------------------------
 # Floorplan repair margin
