@@ -13,10 +13,10 @@ TECH_MK  := $(WORK_DIR)/tech/tech.mk
 
 export FLOW_HOME
 
-# The flow reaches placement so far
-.DEFAULT_GOAL := place
+# The default goal builds the block to GDS
+.DEFAULT_GOAL := final
 
-.PHONY: tech synth floorplan place cts early check-floorplan clean-flow
+.PHONY: tech synth floorplan place cts grt route final stage early check-floorplan clean-flow
 
 # ------------------------------------------------------------------
 # Technology set-up
@@ -53,6 +53,20 @@ place: $(TECH_MK)
 
 cts: $(TECH_MK)
 	$(ORFS) cts
+
+grt: $(TECH_MK)
+	$(ORFS) grt
+
+route: $(TECH_MK)
+	$(ORFS) route
+
+final: $(TECH_MK)
+	$(ORFS) finish
+
+# Reruns the named ORFS steps on the saved databases, without remaking
+# what they depend on (for example STEPS="do-4_1_cts do-4_cts")
+stage: $(TECH_MK)
+	$(ORFS) $(STEPS)
 
 # ------------------------------------------------------------------
 # Checks on the placed database
@@ -113,3 +127,10 @@ ci-floorplan:
 	  openroad -no_init -exit -threads 4 flow/scripts/check_floorplan.tcl
 
 .PHONY: picture ci ci-function ci-place ci-early ci-floorplan
+
+# ------------------------------------------------------------------
+# Checks of the project's own
+# ------------------------------------------------------------------
+
+-include checks/own.mk
+-include checks/scan.mk

@@ -34,6 +34,10 @@ mask of operators with the document's first error beside it. The back
 mask into entries, checks bracket nesting and packs the entries into beats.
 The front holds on its clock gates whenever the back cannot take a word.
 
+The RTL is frozen at commit c4ea246, the last commit that changed it. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, and the change names it.
+
 2 Document format
 =================
 

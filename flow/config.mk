@@ -110,4 +110,20 @@ export POST_DETAIL_PLACE_TCL  = $(JSI_SCRIPTS)/place_check.tcl
 # Timing repair after the tree runs in the hook, after the SDC is read
 # again with the tree built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(JSI_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(JSI_SCRIPTS)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(JSI_SCRIPTS)/grt_report.tcl
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+# The hooks print the slack of each stage, so the stock metrics, which
+# take minutes a stage, are left out
+export SKIP_REPORT_METRICS = 1

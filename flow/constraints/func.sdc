@@ -24,11 +24,16 @@ if {$tree_built} {
 # Mode
 # ------------------------------------------------------------------
 
-# Functional mode: scan shift is off, so every scan flop takes D
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves both test pins free, so that its timing repair also
+# sees the scan shift paths. Sign-off reads the file without the flag.
+if {![info exists ::env(JSI_FLOW_TEST_PINS_FREE)]} {
 
-# Functional mode: the reset synchronizers are not bypassed
-set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: scan shift is off, so every scan flop takes D
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Functional mode: the reset synchronizers are not bypassed
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ------------------------------------------------------------------
 # Port electrical environment

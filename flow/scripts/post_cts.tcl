@@ -1,18 +1,179 @@
 # ------------------------------------------------------------------
-# post_cts.tcl  Constraints read again and repair after the tree
+# post_cts.tcl  Macro clocks joined, constraints read again, repair
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Constraints with the tree built
 # ------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the registers, which exists
-# only once the tree is built, so the SDC is read again here.
+# only once the tree is built, so the SDC is read again here. From here
+# on scan_en and test_mode stay free, so that repair also sees the shift
+# paths, which have their own hold checks.
 set ::clock_tree_built 1
+set ::env(JSI_FLOW_TEST_PINS_FREE) 1
 read_sdc $::env(JSI_SDC_FILE)
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Register arrivals
+# ------------------------------------------------------------------
+
+proc jsi_tree_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc jsi_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc jsi_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+# Walks the clk tree from the port, through clock gates too. Only a
+# buffer ahead of every clock gate is a place where a macro may join,
+# since the macros take the free-running clock.
+set taps {}
+set arrivals {}
+set frontier [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $frontier]} {
+  set next {}
+  foreach item $frontier {
+    lassign $item net gated
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[jsi_tree_cell $inst] || [string match ICG* $master]} {
+        set output [jsi_output_iterm $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+        set behind_gate [expr {$gated || [string match ICG* $master]}]
+        lappend next [list [$output getNet] $behind_gate]
+        if {!$behind_gate} {
+          set arrival [jsi_arrival $inst [[$output getMTerm] getName]]
+          lappend taps [list $inst [$output getNet] $arrival]
+        }
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+        lappend arrivals [jsi_arrival $inst CLK]
+      }
+    }
+  }
+  set frontier $next
+}
+if {![llength $taps] || ![llength $arrivals]} {
+  utl::error FLW 963 "no clock tree found below clk"
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# ------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------
+
+# Each macro gets a clock buffer of its own beside its clock pins, since
+# a register leaf cannot take the pins' 25 fF each and the wire to them.
+# The buffer's input joins the tap where the clock arrives about 20 ps
+# ahead of the registers' mean at the macro, and near it. That eases the
+# macro's input hold, which is the largest in the block, at little cost
+# to its reads. A tap feeds at most one macro buffer.
+set lead 20.0
+set wire_cost 0.5
+set goal [expr {$register_mean - $lead}]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+set macro_pins [dict create]
+foreach entry $::jsi_macro_clock_pins {
+  lassign $entry inst_name pin
+  dict lappend macro_pins $inst_name $pin
+}
+
+proc jsi_pick_tap {taps used x y target wire_cost} {
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap driver net arrival
+    if {[$net getName] in $used} { continue }
+    lassign [$driver getLocation] tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set cost [expr {abs($arrival - $target) + $wire_cost * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { utl::error FLW 967 "no free clock tap left" }
+  return $best
+}
+
+# Buffers first, at the pins, legalized into the rows
+set buffers [dict create]
+set targets [dict create]
+set index 0
+dict for {inst_name pins} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins { [$inst findITerm $pin] connect $net }
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set buffers $inst_name $buffer
+  dict set targets $inst_name [expr {$goal - 30.0}]
+  incr index
+}
+detailed_placement
+
+# Three rounds of tap choice, each correcting a macro's target by the
+# error of the round before, since the buffer and its wire add a delay
+# that depends on the distance
+for {set round 0} {$round < 3} {incr round} {
+  set used {}
+  dict for {inst_name buffer} $buffers {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    lassign [$buffer getLocation] x y
+    set tap [jsi_pick_tap $taps $used $x $y [dict get $targets $inst_name] $wire_cost]
+    $input connect $tap
+    lappend used [$tap getName]
+  }
+  estimate_parasitics -placement
+  dict for {inst_name pins} $macro_pins {
+    set error [expr {[jsi_arrival [$block findInst $inst_name] [lindex $pins 0]] - $goal}]
+    dict set targets $inst_name [expr {[dict get $targets $inst_name] - $error}]
+  }
+}
+
+foreach entry $::jsi_macro_clock_pins {
+  lassign $entry inst_name pin
+  set arrival [jsi_arrival [$block findInst $inst_name] $pin]
+  set source [[[[dict get $buffers $inst_name] findITerm A] getNet] getName]
+  utl::info FLW 964 [format "%s/%s from %s at %.1f ps, registers' mean %.1f ps" \
+    $inst_name $pin $source $arrival $register_mean]
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+report_clock_skew -setup
+report_clock_latency -clocks clk
+
 set ::env(SETUP_SLACK_MARGIN) $::env(JSI_SETUP_MARGIN_CTS)
 set ::env(HOLD_SLACK_MARGIN) $::env(JSI_HOLD_MARGIN_CTS)
+repair_design_helper
 repair_timing_helper
 
 detailed_placement
 # check_placement stops the run on any violation
 check_placement -verbose
 estimate_parasitics -placement
+utl::info FLW 965 "post-CTS setup WNS [format %.1f [sta::worst_slack -max]] ps"
+utl::info FLW 966 "post-CTS hold WNS [format %.1f [sta::worst_slack -min]] ps"
+report_tns

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# grt_report.tcl  Slack after global routing
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+utl::info FLW 980 "global-route setup WNS [format %.1f [sta::worst_slack -max]] ps"
+utl::info FLW 981 "global-route hold WNS [format %.1f [sta::worst_slack -min]] ps"
+report_tns
