@@ -90,11 +90,33 @@ clean-flow:
 
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
+# The routed block, once it exists, and the placed one before that
+PICTURE_STAGE = $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
+PICTURE_NAME  = $(if $(wildcard $(RESULTS)/6_final.odb),jsi_routed,jsi_placed)
+
 picture:
-	echo "read_db $(RESULTS)/3_place.odb; write_def $(WORK_DIR)/picture.def" > $(WORK_DIR)/picture.tcl
+	echo "read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(WORK_DIR)/picture.def" > $(WORK_DIR)/picture.tcl
 	openroad -no_init -exit $(WORK_DIR)/picture.tcl
 	klayout -zz -r flow/scripts/layout_picture.py -rd def=$(WORK_DIR)/picture.def \
-	  -rd lefs=$(PICTURE_LEFS) -rd out=runs/jsi_placed.png
+	  -rd lefs=$(PICTURE_LEFS) -rd out=runs/$(PICTURE_NAME).png
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# From a clean build to GDS, then the sign-off command and the project's
+# own checks. Every step runs, and the target fails if any of them did.
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory picture
+	status=0; \
+	signoff run signoff/jsi.toml || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 # ------------------------------------------------------------------
 # Continuous integration
