@@ -31,6 +31,18 @@ stage  = "layout"
 reason = "scan flops and chains are added in the layout; functional mode holds scan_en and test_mode low"
 
 # ------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------
+
+# No register holds bits 31 to 24, so the top write byte and its strobe
+# are never read
+[[allow]]
+what   = "unread_input"
+names  = ["pstrb[3]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+          "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "MAX_LENGTH ignores byte 3 and no other register defines bits 31 to 24 (Outrigger-JSI Ports and Registers, section 4.1)"
+
+# ------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------
 
