@@ -310,7 +310,127 @@ proc run_checks {} {
   } elseif {!$stitched} {
     record "NOT CHECKED" scan-chains "chains are not stitched yet: no scan_in port drives a cell ($scan_flops scan flops)"
   } else {
-    record "NOT CHECKED" scan-chains "$stitched scan_in ports drive cells, but tracing the chains is not implemented yet"
+    check_chains $block $scan_flops
+  }
+}
+
+# ------------------------------------------------------------------
+# Chain tracing
+# ------------------------------------------------------------------
+
+proc buffer_like {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+# Scan inputs and scan ports reached from a net, through buffers and
+# inverters that hold repair may have put on the shift path
+proc chain_sinks {net} {
+  set sinks {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend sinks $inst
+        } elseif {[buffer_like $inst]} {
+          set out [output_net $inst]
+          if {$out ne "NULL"} { lappend next $out }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend sinks [$bterm getName] }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+# Clock port that reaches a flop, through buffers and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc check_chains {block scan_flops} {
+  set wrong {}
+  set lengths {}
+  set seen [dict create]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set expected [expr {$chain < 15 ? "clk" : "pclk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    set ended 0
+    while {$length <= $scan_flops} {
+      set sinks [chain_sinks $net]
+      if {[llength $sinks] != 1} {
+        lappend wrong "chain $chain breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $sinks] scan loads)"
+        break
+      }
+      set sink [lindex $sinks 0]
+      if {[string match scan_out* $sink]} {
+        if {$sink ne "scan_out\[$chain\]"} { lappend wrong "chain $chain ends on $sink" }
+        set ended 1
+        break
+      }
+      if {[dict exists $seen [$sink getName]]} {
+        lappend wrong "[$sink getName] is in two chains or a loop"
+        break
+      }
+      dict set seen [$sink getName] $chain
+      if {[clock_port $sink] ne $expected} {
+        lappend wrong "chain $chain holds [$sink getName] on [clock_port $sink]"
+      }
+      if {[regexp {^u_(core|apb)_reset\.} [$sink getName]]} {
+        lappend wrong "chain $chain holds reset synchronizer flop [$sink getName]"
+      }
+      set last $sink
+      incr length
+      set net [[$sink findITerm QN] getNet]
+    }
+    if {$ended && $last ne "" && [string match *first_stage* [$last getName]]} {
+      lappend wrong "chain $chain ends on synchronizer first stage [$last getName]"
+    }
+    lappend lengths $length
+  }
+
+  set reset_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^u_(core|apb)_reset\.} [$inst getName]]} {
+      incr reset_flops
+    }
+  }
+  set chained [dict size $seen]
+  if {$chained + $reset_flops != $scan_flops} {
+    lappend wrong "$chained flops chained, $reset_flops reset synchronizer flops left out, of $scan_flops scan flops"
+  }
+  if {[llength $wrong]} {
+    record FAIL scan-chains "[lrange $wrong 0 3]"
+  } else {
+    record PASS scan-chains "16 chains, $chained flops ([lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end] each), one clock each, $reset_flops reset synchronizer flops out"
   }
 }
 
