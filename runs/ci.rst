@@ -42,3 +42,29 @@ flow's gates were each seen to stop a run on one planted fault: a misspelt
 port in the SDC, a removed output delay, a macro moved by 1 nm and a tap cell
 with its supply disconnected. Those trials ran on a small stand-in netlist in
 a scratch area and are not part of CI.
+
+CI run of the first full pass
+=============================
+
+``.ci/run`` was run on a clean clone of commit 49f2a2f with an empty home
+folder and ``CI=true``. It passed in 17 minutes (16 m 51 s wall, 8
+threads), with coverage now among the function checks and the outline fixed
+in the flow's configuration.
+
+::
+
+  PASS  coverage     3 of 3 items passed, 59 s
+  PASS  bench        16 of 16 items passed, 59 s
+  PASS  mutants      2 of 2 items passed, 220 s
+  PASS  sdc          21 of 21 items passed, 74 s
+  ci: 4 passed, 0 failed
+
+Since then the floorplan check traces the scan chains. The chains are
+stitched before the clock tree, which CI does not reach, so in CI the item
+still reads NOT CHECKED. On the tree database of run ``pass1`` it passed,
+and with one scan input cut it failed:
+
+::
+
+  PASS         scan-chains        16 chains, 11301 flops (223 to 739 each), one clock each, 4 reset synchronizer flops out
+  FAIL         scan-chains        {chain 7 breaks after u_tape_packer.g_row\[1\].g_entry\[11\].entry_value\[11\]$_DFF_P_ (0 scan loads)} ...

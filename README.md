@@ -83,10 +83,15 @@ flow. The flow writes everything under `build/`.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: bench and mutants, flow through global placement, early sign-off, floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stages, a database saved after each |
+| `make` (`make final`) | the block to GDS (`6_final.odb`, `.gds`, `.v`) from the committed files |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | the flow stages, a database saved after each |
+| `make stage STEPS="do-5_1_grt ..."` | the named ORFS steps again on the saved databases, without remaking what they read |
+| `make signoff` | a clean build to GDS, the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
+| `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
+| `make check-scan`, `make check-scan-bad` | the scan shift simulation of the final netlist, and on two planted chain faults |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check |
-| `make picture` | the layout picture in `runs/` |
+| `make picture` | the layout picture in `runs/`, of the routed block once it exists |
 
 ## Layout of the repository
 
