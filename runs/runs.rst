@@ -7,18 +7,31 @@ Flow runs
 ==========
 
 Each run of the flow that decided something is listed below with the stage it
-reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 27 ps
-setup uncertainty, placement-estimated wires and an ideal clock. Hold is the
-worst hold slack before any hold repair. Overflow and DRC count need global and
-detailed routing, which no run has reached yet. Area is the standard-cell area
-without taps, plus 8,270 um2 of macros.
+reached. Timing is the flow's own at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 27 ps setup uncertainty, with placement-estimated wires and an
+ideal clock up to placement, propagated clocks from the tree on, and
+global-route wires at global routing. Hold is the worst hold slack over both
+corners at that stage, before any hold repair up to placement. Area is the
+standard-cell area without taps plus 8,270 um2 of macros up to placement, and
+the flow's design area (taps and macros included) from the tree on. The
+sign-off figures of the routed block are in the sign-off record.
 
-========== ============ ========= ========== ========== ======== ===== ============= ==========
-Run        Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow DRC   Area (um2)    Record
-========== ============ ========= ========== ========== ======== ===== ============= ==========
-trial-16   placement    -38.0     -158       not read   not run  n/a   8,185 (synth) sizing
-size-12    synthesis    n/a       n/a        n/a        n/a      n/a   7,552 + macros sizing
-size-24    synthesis    n/a       n/a        n/a        n/a      n/a   9,953 + macros sizing
-final-12   placement    -66.1     -387.5     -6.7       not run  n/a   8,591 + macros placement
-final2-12  placement    +41.8     0          -3.7       not run  n/a   8,568 + macros placement
-========== ============ ========= ========== ========== ======== ===== ============= ==========
+========== ============ ========= ========== ========== ======== ===== =============== ==========
+Run        Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow DRC   Area (um2)      Record
+========== ============ ========= ========== ========== ======== ===== =============== ==========
+trial-16   placement    -38.0     -158       not read   not run  n/a   8,185 (synth)   sizing
+size-12    synthesis    n/a       n/a        n/a        n/a      n/a   7,552 + macros  sizing
+size-24    synthesis    n/a       n/a        n/a        n/a      n/a   9,953 + macros  sizing
+final-12   placement    -66.1     -387.5     -6.7       not run  n/a   8,591 + macros  placement
+final2-12  placement    +41.8     0          -3.7       not run  n/a   8,568 + macros  placement
+pass1      placement    +41.7     0          not read   not run  n/a   17,199 total    clock_tree
+pass1-cts1 tree         -433.6    -379,327   not read   not run  n/a   stopped         clock_tree
+pass1-cts2 tree         +10.4     0          -19.5      not run  n/a   not read        clock_tree
+exp-icg    tree         -458.5    -153,786   -412.5     not run  n/a   not read        clock_tree
+pass1      global route +9.4      0          +10.0      0        n/a   not read        route
+pass1      routed       signoff   signoff    signoff    0        0     18,665 total    route
+========== ============ ========= ========== ========== ======== ===== =============== ==========
+
+The ``pass1-cts1`` and ``exp-icg`` figures are before repair, and
+``pass1-cts1`` was stopped during repair. The DRC count of ``pass1`` is the
+detailed router's; the deck's count is in the sign-off record.

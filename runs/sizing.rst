@@ -59,3 +59,36 @@ passes. The front of the pipeline (input stage to validator) holds about
 about 50,000 placed cells is missed by roughly 28%. The 12-lane block placed with 60,782 standard cells and 5,691 taps (run
 ``final2-12``, after the escape unit fix of the placement record), inside the
 forecast. The count is checked again after the first full pass to GDS.
+
+Count after the first full pass
+===============================
+
+The routed block of run ``pass1`` (``6_final.odb``) holds the cells listed
+below, counted by master and instance name.
+
+==================================================  ==========
+Cells                                               Count
+==================================================  ==========
+Standard cells, taps, ties and fill excluded        76,811
+Tie cells                                           544
+Placed cells (the two rows above)                   77,355
+Of them, hold buffers (``hold*``)                   13,294
+Of them, clock tree cells                           2,949
+Tap cells                                           5,691
+Fill cells                                          94,119
+Macros                                              12
+==================================================  ==========
+
+The clock tree cells are those named ``clkbuf*``, ``clkload*`` and
+``delaybuf*``. The placed count is 55% above the target of about 50,000, and 27% above the
+placed count before the tree (60,782). Of the hold buffers, 9,284 lie on
+scan-in paths: the shift paths join flops whose clocks differ by up to the
+334 ps of skew between gated and free registers (``runs/clock_tree.rst``),
+and the flow repairs their hold, since it leaves ``scan_en`` free. The
+forecast's allowance of 3,000 tree and hold cells was therefore far short.
+
+``TAPE_LANES`` stays 12. It is the lowest legal value, so the miss cannot be
+corrected with it. The open item ``cells`` lists the count, and the next
+pass should first cut the shift-path hold buffers, by ordering each chain
+along the clock tree's leaves as well as by place and by a better balanced
+tree.
