@@ -123,7 +123,7 @@ sdc  = ["flow/constraints/shift.sdc"]
 # Faults
 # ------------------------------------------------------------------
 
-# A one-cycle bubble in the workload must fail the throughput goal
+# A one-cycle bubble in the workload must fail the bench's throughput check
 [[fault]]
 patch = "tests/faults/workload_bubble.patch"
-fails = "goals"
+fails = "bench"
