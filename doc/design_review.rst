@@ -124,15 +124,19 @@ covered, not the result of the run.
        placed-cell target (the Outrigger-JSI Specification, section 6.5). The
        count is checked again after the first full pass, and the macros' clock
        pins join the tree about 20 ps ahead of the register leaves.
-     - The sizing record of the trial netlist in the run records, and the
-       placed cell count of the first full pass
+     - The sizing record in the run records, with the placed cell count of
+       the first full pass (run ``pass1``, 77,355 cells, 13,294 of them hold
+       buffers), and the clock tree record of the same run, which gives the
+       macros' clock arrivals (415 to 478 ps against a goal of 445 ps)
    * - 1.12
      - A ``clk`` limit of 0.909 ns given without modes would also bind the
        10 ns shift clock.
      - Medium
      - None needed, because the locked limits give ``clk`` and ``pclk`` one
        entry for ``func`` and one for ``shift``.
-     - The sign-off run in both modes in the first full pass
+     - The full sign-off run of the first full pass in both modes (run
+       ``pass1``, the sign-off record), whose shift-mode timing met at every
+       corner against the 10 ns clock
    * - 2.1
      - ``MAX_LENGTH`` changed from 0x00FFFF to 0x010000 while a 2,000-byte
        document streams. Crossing bit by bit, the core can take a mixture

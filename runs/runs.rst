@@ -29,9 +29,10 @@ pass1-cts1 tree         -433.6    -379,327   not read   not run  n/a   stopped  
 pass1-cts2 tree         +10.4     0          -19.5      not run  n/a   not read        clock_tree
 exp-icg    tree         -458.5    -153,786   -412.5     not run  n/a   not read        clock_tree
 pass1      global route +9.4      0          +10.0      0        n/a   not read        route
-pass1      routed       signoff   signoff    signoff    0        0     18,665 total    route
+pass1      routed       -92.8     -12,740    +1.7       0        0     18,665 total    signoff
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 The ``pass1-cts1`` and ``exp-icg`` figures are before repair, and
-``pass1-cts1`` was stopped during repair. The DRC count of ``pass1`` is the
-detailed router's; the deck's count is in the sign-off record.
+``pass1-cts1`` was stopped during repair. The routed figures of ``pass1`` are the
+sign-off command's, with extracted parasitics, and its DRC count is the
+detailed router's, which the deck confirmed.

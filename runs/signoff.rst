@@ -1,0 +1,127 @@
+.. ------------------------------------------------------------------
+.. signoff.rst  Full sign-off runs of the routed block
+.. ------------------------------------------------------------------
+
+=============================
+Sign-off of the first pass
+=============================
+
+``signoff run signoff/jsi.toml`` was run in full on the routed block of run
+``pass1`` (``6_final.odb`` and ``6_final.gds``, RTL frozen at c4ea246, flow
+of commit ca2a909), in both modes (``func`` and ``shift``) and at the slow,
+typical and fast corners with extracted parasitics. It took 13 minutes 43
+seconds.
+
+First run
+=========
+
+The verdict was SIGNOFF FAIL. Most failures were rows of the open list
+that nothing failed under any more, which the command asks to remove:
+
+::
+
+  FAIL  drc          3 of 4 items passed, 568 s
+          fail pending/*: nothing fails under the pending row jsi:drc: remove the row
+
+Such rows stood for gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, drc, lvs, corners and
+parasitics, so each of those checks passed on the routed block. Lock,
+design, coverage, bench, mutants, exceptions, constrained, sdc and goals
+passed outright. The check faults stopped with an error, because its entry
+named goals:
+
+::
+
+  ERROR faults       0 of 1 items passed, 0 s
+          error workload_bubble: fails = 'goals' is not a check that can catch a fault
+
+The workload run of the bench now fails itself when its accept rate falls
+below 100%, and the fault names bench. Run alone, faults then passed 1 of 1
+and bench 16 of 16.
+
+The misses that remain are listed below.
+
+==========  ================================================================
+Check       Miss
+==========  ================================================================
+slack       setup/func/SS -92.8 ps, 435 of 24,345 endpoints, TNS -12.74 ns;
+            every other mode and corner, and hold everywhere, met
+clocks      port register skew at SS 76.4 ps against 45.5 ps (97 of 1,377
+            port registers), also at TT and FF; clock pin slew at TT
+            100.7 ps against 60 ps on 14 pins
+electrical  slew on the ``scan_en`` net, 11,946 pins over, worst 342 ns;
+            11 ``scan_out`` ports with no buffer
+ir          3.34% on VDD and 3.07% on VSS against 3%
+record      no row in ``runs/signoff.csv`` before the first recorded run
+==========  ================================================================
+
+Recorded run
+============
+
+With the fault entry corrected and the open list rewritten, the command
+was run again in full with ``--record`` on the same routed block (14
+minutes 16 seconds). It wrote the 15 main figures to ``runs/signoff.csv``,
+which later runs are compared with.
+
+::
+
+  SIGNOFF OPEN jsi (not signed off): 25 passed; open: ir, slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, record
+
+The worst slack of each mode and corner is listed below (setup and hold on
+register and port paths together, in ps). The TNS is zero wherever the worst
+slack is positive.
+
+======  ======  ==========  =============  =========
+Mode    Corner  Setup WNS   Setup TNS      Hold WNS
+======  ======  ==========  =============  =========
+func    SS      -92.8       -12,740        +14.0
+func    TT      +102.3      0              +7.7
+func    FF      +180.9      0              +1.7
+shift   SS      +5,326      0              +14.0
+shift   TT      +5,533      0              +7.7
+shift   FF      +5,650      0              +1.7
+======  ======  ==========  =============  =========
+
+The block is not signed off. The antenna check does not apply, because the
+kit has no antenna rules, and the deck's DRC and the traced LVS passed.
+
+The setup miss lies in the back. Its worst path runs from the tape
+packer's head pointer through three buffers to a 93-load select net and a
+long wire (229 ps into one OA211), to the tape output's keep register:
+
+::
+
+    93   82.1098    0.0360    0.1496    0.8266 v place11173/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.6647    0.0308    0.2293    1.0559 v _085767_/Y (OA211x2_ASAP7_75t_R)
+                                       -0.0928   slack (VIOLATED)
+
+The flow's own slack at global routing was +9.4 ps for the same path
+group, so its global-route wires read this net about 100 ps short. The
+project's capacitance correlation shows the same bias on the whole block
+(``runs/checks.rst``).
+
+The ``scan_en`` net was never buffered. The flow holds ``scan_en`` by case
+analysis until the tree, and repair after the tree did not treat the net,
+so 11,367 pins hang on one input buffer. The same net made the router's
+antenna check after detailed routing take 33 minutes for each of its two
+calls. The ``scan_out`` ports were joined straight to the last flop's
+output by the stitching script.
+
+The port register skew follows from the tree's skew between gated and free
+registers (``runs/clock_tree.rst``). The drop exceeds 3% at the tape buffer
+macros, whose 3 mW each the analysis adds there.
+
+Fixes for the next pass
+=======================
+
+These were not made in this pass, because each needs the flow to run again
+from placement or a routed ECO. They are listed with the open items.
+
+- Buffer ``scan_en`` and ``test_mode`` before the tree, and put an output
+  buffer on each ``scan_out`` when the chains are stitched.
+- Repair setup at global routing against the extracted bias, or add an ECO
+  round on the routed block with the sign-off parasitics.
+- Balance the port registers to the mean arrival after the tree, and bring
+  the gated subtrees nearer the free registers.
+- Strengthen the grid over the tape buffer columns.
