@@ -15,62 +15,76 @@ macros for the input buffer and eight 128x64 register files for the tape
 buffer. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`.
 
-![Placed block](runs/jsi_placed.png)
+![Routed block](runs/jsi_routed.png)
 
-The picture shows the placed block of run `final2-12` (commit given below): the
-input buffer as a 2x2 macro block in the west, the tape buffer as two columns
-of four register files in the east, and the 20 x 20 um keep-out at the
-north-east corner.
+The picture shows the routed block of run `pass1`: the input buffer as a 2x2
+macro block in the west, the tape buffer as two columns of four register
+files in the east, and the 20 x 20 um keep-out at the north-east corner.
+Standard cells, fill and the power grid cover the rest of the core.
 
 ## Status
 
-The block is not signed off. It has been taken through synthesis, floorplan,
-power grid and placement at the slow corner with timing repair at both
-corners. Clock tree synthesis, routing, GDS and the full `signoff run` are the
-next work. The figures below come from commit 05db9e8 (RTL of c4ea246, flow of 05db9e8; runs `final2-12` in `runs/placement.rst` and the bench and mutant runs in `runs/bench.rst`).
+The block is not signed off. The first full pass (run `pass1`) took the
+frozen RTL through synthesis, floorplan, scan stitching, clock tree, global
+and detailed routing, fill and GDS, and the full `signoff run` in both modes
+ended in SIGNOFF OPEN: 25 checks passed, and ir, slack, clocks and electrical
+are open. The figures below come from commit f2ba413's flow (RTL frozen at
+c4ea246), built as run `pass1` and signed off with the configuration of
+this commit; the records are `runs/clock_tree.rst`, `runs/route.rst`,
+`runs/signoff.rst`, `runs/sizing.rst`, `runs/checks.rst` and `runs/scan.rst`.
 
-The table lists the specification's targets against what has been measured
-so far.
+The RTL is frozen at commit c4ea246, and the outline is fixed at a core of
+196.614 x 163.890 um in a die of 200.934 x 168.210 um, derived in the
+specification, section 12.1. The block is one flat level, so no timing
+across a hierarchy is needed.
+
+The table lists the specification's targets against the routed block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | placed setup WNS +41.8 ps, TNS 0 (estimated wires, ideal clock) | `final2-12` placement |
-| Hold | 8 ps uncertainty, SS and FF | -3.7 ps at SS before hold repair (no clock tree yet) | `final2-12` placement |
+| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -92.8 ps, TNS -12.74 ns (435 endpoints) at SS; +102.3 ps at TT, +180.9 ps at FF; shift +5.3 ns | `pass1` sign-off |
+| Hold | 8 ps uncertainty, every corner | met in both modes, worst +1.7 ps at FF | `pass1` sign-off |
+| Port register skew | 5% of the period (45.5 ps) from the mean | 76.4 ps at SS, 97 of 1,377 port registers over | `pass1` sign-off |
 | Accepted words per cycle | 100% under the throughput condition | `accept_rate_pct` 100 | bench `workload` |
 | Latency, acceptance to tape | at most 20 cycles | `latency_cycles` 18 | bench `workload` |
-| Placed cells | about 50,000 | 60,782 standard cells (plus 5,691 taps), before tree and hold cells | `final2-12` placement |
-| Starting utilization | 53% | 53% after placement (50% from the netlist before the scan flop swap) | `final2-12` placement |
-| SLVT share | at most 35% of cells | 7.4% after placement | `final2-12` placement |
-| Static IR drop | within 3% per rail | not run | |
-| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | not run | |
-| Post-CTS and global-route WNS against sign-off | within 25 ps | not run | |
+| Placed cells | about 50,000 | 77,355 standard cells (13,294 hold buffers, 2,949 tree cells), plus 5,691 taps | `pass1` routed |
+| Starting utilization | 53% | 53% at the floorplan, 58% routed | `pass1` |
+| SLVT share | at most 35% of cells | 6.7% of standard cells (5,165 of 77,355) | `pass1` routed |
+| Static IR drop | within 3% per rail | 3.34% VDD, 3.07% VSS | `pass1` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations; the deck's check passed | `pass1` sign-off |
+| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 20.1% within 10% (global route reads 18% low) | `pass1`, `runs/checks.rst` |
+| Post-CTS and global-route WNS against sign-off | within 25 ps | +10.4 and +9.4 ps against -92.8 ps | `pass1` |
 
-`TAPE_LANES` is 12, chosen from the sizing runs (`runs/sizing.rst`): words with
-up to 12 operators outside strings are taken at full rate, and words with 13
-to 16 take two compactor passes. The placed count misses the target of about
-50,000 by about a fifth, which the record explains.
+`TAPE_LANES` is 12, its lowest legal value, so the cell count cannot be
+corrected with it (`runs/sizing.rst`).
 
 What is closed:
 - the specification, interface, review table and integration notes (`doc/`);
-- the RTL of every unit, the byte-serial reference model and the self-checking
-  bench, whose twelve runs pass on the RTL, with the mutant check passing;
-- the technology set-up, the constraints of both modes, synthesis, floorplan,
-  power grid and placement;
-- CI (`make ci`): lock, design, bench and mutants, the flow through global
-  placement with its gates, `signoff run --early` on the placed database and
-  the floorplan check.
+- the RTL of every unit, frozen; the reference model and the self-checking
+  bench, whose twelve runs pass, with mutants, coverage (lines and branches
+  100%) and the planted throughput fault passing;
+- on the routed block: gate-level simulation, equivalence and RTL
+  comparison, structure, crossings, placement, macros, grid, routing,
+  corners, parasitics, power, DRC, LVS (traced, the kit has no deck), SDC,
+  constraints and exceptions;
+- sixteen scan chains, traced by the floorplan check and flushed by the
+  project's scan shift simulation of the final netlist (`make check-scan`);
+- the four-state reset simulation and the SLVT share (`make check-own`);
+- CI (`make ci`), which passed on a clean clone in 17 minutes.
 
-What is open (also in `signoff/pending`):
-- clock tree synthesis with the macros joined after the tree, routing, GDS and
-  the full sign-off run in both modes;
-- scan chain stitching and the scan shift simulation;
-- coverage, gate-level simulation, equivalence and crossings on the final
-  netlist;
-- the project's own scripts for the four-state simulation, the SLVT share, the
-  capacitance correlation and the WNS correlation;
-- RTL freeze and the final outline;
-- one surviving mutant, a clock gate's test enable, which shows only in scan
-  mode (`runs/bench.rst`).
+What is open (also in `signoff/pending`), with the cause found for each in
+`runs/signoff.rst`:
+- setup at SS, in the back's select nets, which global routing reads about
+  100 ps short, with the capacitance and WNS correlations that show it;
+- port register skew and clock pin slew, from a tree that leaves gated
+  registers up to 334 ps from the free ones;
+- the `scan_en` net, never buffered (342 ns slew), and the `scan_out` ports
+  without buffers;
+- IR drop at the tape buffer macros;
+- the placed cell count, 55% over, mostly hold buffers on scan-in paths;
+- the four reset synchronizer flops that are scan flops outside every chain
+  and toggle while shifting (`runs/scan.rst`), which the stitching script
+  should put in the chains.
 
 ## Building
 
