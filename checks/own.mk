@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# own.mk  Sign-off scripts of the project's own
+# ------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+
+OWN_RESULTS ?= build/flow/results/asap7/jsi/base
+OWN_LOGS    ?= build/flow/logs/asap7/jsi/base
+OWN_TECH    ?= build/flow/tech
+OWN_WORK    ?= build/own
+OWN_RECORDS ?= runs/checks
+OWN_PENDING ?= signoff/pending
+
+SYNTH_NETLIST  ?= $(OWN_RESULTS)/1_2_yosys.v
+FINAL_NETLIST  ?= $(OWN_RESULTS)/6_final.v
+FINAL_ODB      ?= $(OWN_RESULTS)/6_final.odb
+FINAL_SPEF     ?= $(OWN_RESULTS)/6_final.spef
+GRT_ODB        ?= $(OWN_RESULTS)/5_1_grt.odb
+PLACED_ODB     ?= $(OWN_RESULTS)/3_place.odb
+CTS_LOG        ?= $(OWN_LOGS)/4_1_cts.log
+GRT_LOG        ?= $(OWN_LOGS)/5_1_grt.log
+LAYER_RC       ?= $(OWN_TECH)/layer_rc.tcl
+RCX_RULES      ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SIGNOFF_REPORT ?= build/signoff/jsi/report.json
+FUNC_SDC       ?= flow/constraints/func.sdc
+
+CELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv
+BAD          = $(OWN_WORK)/bad
+CASES        = tests/cases
+
+OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures
+BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line \
+             bad-wns-no-timing good-wns-near bad-figures
+
+.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
+
+# ------------------------------------------------------------------
+# Checks on the current flow results
+# ------------------------------------------------------------------
+
+# Every check runs, so that each writes its figure, and the target fails
+# if any of them failed
+check-own:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own: failed:$$failed"; exit 1; fi; \
+	echo "check-own: all passed"
+
+check-four-state:
+	python3 checks/four_state.py --netlist $(SYNTH_NETLIST) --final-netlist $(FINAL_NETLIST) \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench checks/four_state_tb.sv \
+	  --work $(OWN_WORK)/four_state --record $(OWN_RECORDS)/four_state.txt --pending $(OWN_PENDING)
+
+check-slvt-share:
+	python3 checks/slvt_share.py --input $(FINAL_ODB) --work $(OWN_WORK)/slvt_share \
+	  --record $(OWN_RECORDS)/slvt_share.txt --pending $(OWN_PENDING)
+
+check-rc-correlation:
+	python3 checks/rc_correlation.py --global-db $(GRT_ODB) --routed-db $(FINAL_ODB) \
+	  --layer-rc $(LAYER_RC) --rules $(RCX_RULES) --work $(OWN_WORK)/rc_correlation \
+	  --record $(OWN_RECORDS)/rc_correlation.txt --pending $(OWN_PENDING)
+
+check-wns-correlation:
+	python3 checks/wns_correlation.py --cts-log $(CTS_LOG) --grt-log $(GRT_LOG) \
+	  --signoff-report $(SIGNOFF_REPORT) --final-db $(FINAL_ODB) \
+	  --record $(OWN_RECORDS)/wns_correlation.txt --pending $(OWN_PENDING)
+
+check-figures:
+	python3 checks/figures.py --odb $(FINAL_ODB) --sdc $(FUNC_SDC) --spef $(FINAL_SPEF) \
+	  --work $(OWN_WORK)/figures --record $(OWN_RECORDS)/figures.txt
+
+# ------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------
+
+# Each case must end with the exit status given (1 for a missed limit,
+# 2 for a check that cannot run) and print the phrase given. Records
+# go under build, and the pending list is left alone.
+expect = status=0; mkdir -p $(BAD); $(2) > $(BAD)/$@.log 2>&1 || status=$$?; \
+  if [ $$status -ne $(1) ] || ! grep -q "$(3)" $(BAD)/$@.log; then \
+    cat $(BAD)/$@.log; echo "$@: exit $$status, expected $(1) and '$(3)'"; exit 1; \
+  fi; \
+  grep -v "^\[" $(BAD)/$@.log | tail -4; echo "$@: ended as expected (exit $$status)"
+
+check-own-bad:
+	@failed=""; \
+	for case in $(BAD_CASES); do \
+	  $(MAKE) --no-print-directory $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own-bad: not as expected:$$failed"; exit 1; fi; \
+	echo "check-own-bad: every case failed as expected"
+
+# One flop of irq loses its reset
+bad-four-state:
+	@$(call expect,1,python3 checks/four_state.py --netlist $(SYNTH_NETLIST) --unreset u_registers.irq \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench checks/four_state_tb.sv \
+	  --work $(BAD)/four_state --record $(BAD)/four_state.txt --pending none,unknown: irq)
+
+# Every second R or L cell swapped to its SL twin
+bad-slvt-share:
+	@mkdir -p $(BAD)
+	JSI_CHECK_INPUT=$(FINAL_ODB) JSI_CHECK_OUTPUT=$(BAD)/slvt_swapped.odb \
+	  openroad -no_init -no_splash -exit -threads 4 checks/slvt_swap.tcl > $(BAD)/slvt_swap.log 2>&1
+	@$(call expect,1,python3 checks/slvt_share.py --input $(BAD)/slvt_swapped.odb --work $(BAD)/slvt_share \
+	  --record $(BAD)/slvt_share.txt --pending none,of standard cells are SLVT)
+
+# Layer capacitance 1.5 times the flow's
+bad-rc-correlation:
+	@mkdir -p $(BAD)
+	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) = sprintf("%.5e", $$(i + 1) * 1.5); print }' \
+	  $(LAYER_RC) > $(BAD)/layer_rc_scaled.tcl
+	@$(call expect,1,python3 checks/rc_correlation.py --global-db $(GRT_ODB) --routed-db $(FINAL_ODB) \
+	  --layer-rc $(BAD)/layer_rc_scaled.tcl --rules $(RCX_RULES) --work $(BAD)/rc_correlation \
+	  --record $(BAD)/rc_correlation.txt --pending none,of OpenRCX)
+
+# Sign-off 35 ps and more away from both flow figures
+bad-wns-far:
+	@$(call expect,1,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_far.json \
+	  --record $(BAD)/wns_far.txt --pending none,from sign-off)
+
+bad-wns-no-line:
+	@$(call expect,2,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	  --grt-log $(CASES)/wns_grt_no_line.log --signoff-report $(CASES)/signoff_report_near.json \
+	  --record $(BAD)/wns_no_line.txt --pending none,has no FLW-0980 line)
+
+bad-wns-no-timing:
+	@$(call expect,2,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_no_timing.json \
+	  --record $(BAD)/wns_no_timing.txt --pending none,slow-corner setup slack)
+
+# The same logs against a report within the limit must pass
+good-wns-near:
+	@$(call expect,0,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_near.json \
+	  --record $(BAD)/wns_near.txt --pending none,PASS)
+
+# The placed database has no clock tree
+bad-figures:
+	@$(call expect,2,python3 checks/figures.py --odb $(PLACED_ODB) --sdc $(FUNC_SDC) --layer-rc $(LAYER_RC) \
+	  --work $(BAD)/figures --record $(BAD)/figures.txt,no clock tree)
