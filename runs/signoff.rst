@@ -8,7 +8,7 @@ Sign-off of the first pass
 
 ``signoff run signoff/jsi.toml`` was run in full on the routed block of run
 ``pass1`` (``6_final.odb`` and ``6_final.gds``, RTL frozen at c4ea246, flow
-of commit ca2a909), in both modes (``func`` and ``shift``) and at the slow,
+of commit 34effa7, sign-off configuration of commit ca2a909 and later), in both modes (``func`` and ``shift``) and at the slow,
 typical and fast corners with extracted parasitics. It took 13 minutes 43
 seconds.
 

@@ -28,7 +28,7 @@ The block is not signed off. The first full pass (run `pass1`) took the
 frozen RTL through synthesis, floorplan, scan stitching, clock tree, global
 and detailed routing, fill and GDS, and the full `signoff run` in both modes
 ended in SIGNOFF OPEN: 25 checks passed, and ir, slack, clocks and electrical
-are open. The figures below come from commit f2ba413's flow (RTL frozen at
+are open. The figures below come from the flow of commit 34effa7 (RTL frozen at
 c4ea246), built as run `pass1` and signed off with the configuration of
 this commit; the records are `runs/clock_tree.rst`, `runs/route.rst`,
 `runs/signoff.rst`, `runs/sizing.rst`, `runs/checks.rst` and `runs/scan.rst`.
@@ -84,7 +84,9 @@ What is open (also in `signoff/pending`), with the cause found for each in
 - the placed cell count, 55% over, mostly hold buffers on scan-in paths;
 - the four reset synchronizer flops that are scan flops outside every chain
   and toggle while shifting (`runs/scan.rst`), which the stitching script
-  should put in the chains.
+  should put in the chains;
+- the scan-chain item of the floorplan check in CI, which reads NOT CHECKED
+  there because CI stops before the chains are stitched (`runs/ci.rst`).
 
 ## Building
 
