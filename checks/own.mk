@@ -50,26 +50,26 @@ check-own:
 	echo "check-own: all passed"
 
 check-four-state:
-	python3 checks/four_state.py --netlist $(SYNTH_NETLIST) --final-netlist $(FINAL_NETLIST) \
+	python3 -B checks/four_state.py --netlist $(SYNTH_NETLIST) --final-netlist $(FINAL_NETLIST) \
 	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench checks/four_state_tb.sv \
 	  --work $(OWN_WORK)/four_state --record $(OWN_RECORDS)/four_state.txt --pending $(OWN_PENDING)
 
 check-slvt-share:
-	python3 checks/slvt_share.py --input $(FINAL_ODB) --work $(OWN_WORK)/slvt_share \
+	python3 -B checks/slvt_share.py --input $(FINAL_ODB) --work $(OWN_WORK)/slvt_share \
 	  --record $(OWN_RECORDS)/slvt_share.txt --pending $(OWN_PENDING)
 
 check-rc-correlation:
-	python3 checks/rc_correlation.py --global-db $(GRT_ODB) --routed-db $(FINAL_ODB) \
+	python3 -B checks/rc_correlation.py --global-db $(GRT_ODB) --routed-db $(FINAL_ODB) \
 	  --layer-rc $(LAYER_RC) --rules $(RCX_RULES) --work $(OWN_WORK)/rc_correlation \
 	  --record $(OWN_RECORDS)/rc_correlation.txt --pending $(OWN_PENDING)
 
 check-wns-correlation:
-	python3 checks/wns_correlation.py --cts-log $(CTS_LOG) --grt-log $(GRT_LOG) \
+	python3 -B checks/wns_correlation.py --cts-log $(CTS_LOG) --grt-log $(GRT_LOG) \
 	  --signoff-report $(SIGNOFF_REPORT) --final-db $(FINAL_ODB) \
 	  --record $(OWN_RECORDS)/wns_correlation.txt --pending $(OWN_PENDING)
 
 check-figures:
-	python3 checks/figures.py --odb $(FINAL_ODB) --sdc $(FUNC_SDC) --spef $(FINAL_SPEF) \
+	python3 -B checks/figures.py --odb $(FINAL_ODB) --sdc $(FUNC_SDC) --spef $(FINAL_SPEF) \
 	  --work $(OWN_WORK)/figures --record $(OWN_RECORDS)/figures.txt
 
 # ------------------------------------------------------------------
@@ -95,7 +95,7 @@ check-own-bad:
 
 # One flop of irq loses its reset
 bad-four-state:
-	@$(call expect,1,python3 checks/four_state.py --netlist $(SYNTH_NETLIST) --unreset u_registers.irq \
+	@$(call expect,1,python3 -B checks/four_state.py --netlist $(SYNTH_NETLIST) --unreset u_registers.irq \
 	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench checks/four_state_tb.sv \
 	  --work $(BAD)/four_state --record $(BAD)/four_state.txt --pending none,unknown: irq)
 
@@ -104,7 +104,7 @@ bad-slvt-share:
 	@mkdir -p $(BAD)
 	JSI_CHECK_INPUT=$(FINAL_ODB) JSI_CHECK_OUTPUT=$(BAD)/slvt_swapped.odb \
 	  openroad -no_init -no_splash -exit -threads 4 checks/slvt_swap.tcl > $(BAD)/slvt_swap.log 2>&1
-	@$(call expect,1,python3 checks/slvt_share.py --input $(BAD)/slvt_swapped.odb --work $(BAD)/slvt_share \
+	@$(call expect,1,python3 -B checks/slvt_share.py --input $(BAD)/slvt_swapped.odb --work $(BAD)/slvt_share \
 	  --record $(BAD)/slvt_share.txt --pending none,of standard cells are SLVT)
 
 # Layer capacitance 1.5 times the flow's
@@ -112,33 +112,33 @@ bad-rc-correlation:
 	@mkdir -p $(BAD)
 	awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) = sprintf("%.5e", $$(i + 1) * 1.5); print }' \
 	  $(LAYER_RC) > $(BAD)/layer_rc_scaled.tcl
-	@$(call expect,1,python3 checks/rc_correlation.py --global-db $(GRT_ODB) --routed-db $(FINAL_ODB) \
+	@$(call expect,1,python3 -B checks/rc_correlation.py --global-db $(GRT_ODB) --routed-db $(FINAL_ODB) \
 	  --layer-rc $(BAD)/layer_rc_scaled.tcl --rules $(RCX_RULES) --work $(BAD)/rc_correlation \
 	  --record $(BAD)/rc_correlation.txt --pending none,of OpenRCX)
 
 # Sign-off 35 ps and more away from both flow figures
 bad-wns-far:
-	@$(call expect,1,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	@$(call expect,1,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
 	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_far.json \
 	  --record $(BAD)/wns_far.txt --pending none,from sign-off)
 
 bad-wns-no-line:
-	@$(call expect,2,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	@$(call expect,2,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
 	  --grt-log $(CASES)/wns_grt_no_line.log --signoff-report $(CASES)/signoff_report_near.json \
 	  --record $(BAD)/wns_no_line.txt --pending none,has no FLW-0980 line)
 
 bad-wns-no-timing:
-	@$(call expect,2,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	@$(call expect,2,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
 	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_no_timing.json \
 	  --record $(BAD)/wns_no_timing.txt --pending none,slow-corner setup slack)
 
 # The same logs against a report within the limit must pass
 good-wns-near:
-	@$(call expect,0,python3 checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
+	@$(call expect,0,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
 	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_near.json \
 	  --record $(BAD)/wns_near.txt --pending none,PASS)
 
 # The placed database has no clock tree
 bad-figures:
-	@$(call expect,2,python3 checks/figures.py --odb $(PLACED_ODB) --sdc $(FUNC_SDC) --layer-rc $(LAYER_RC) \
+	@$(call expect,2,python3 -B checks/figures.py --odb $(PLACED_ODB) --sdc $(FUNC_SDC) --layer-rc $(LAYER_RC) \
 	  --work $(BAD)/figures --record $(BAD)/figures.txt,no clock tree)

@@ -192,32 +192,46 @@ slow corner, whose name must start with SS, WC or slow. The report must list
 ``6_final.odb`` among its inputs with the hash of the current file, so that a
 stale report cannot pass. A missing line, figure or hash stops the check.
 
-The flow figures of this rebuild are listed below.
+The figures of this rebuild are listed below. The sign-off report is that of
+the full run of 2026-12-23 01:52 UTC (``signoff run signoff/jsi.toml
+--record``), which timed the current ``6_final.odb``.
 
-====================  =========  ========
-Stage                 Setup WNS  Hold WNS
-====================  =========  ========
-Post-CTS (repaired)   +10.4 ps   -19.5 ps
-Global route          +9.4 ps    +10.0 ps
-====================  =========  ========
+====================  =========  ========  =================
+Source                Setup WNS  Hold WNS  Gap to sign-off
+====================  =========  ========  =================
+Post-CTS (repaired)   +10.4 ps   -19.5 ps  +103.2 ps
+Global route          +9.4 ps    +10.0 ps  +102.2 ps
+Sign-off, func, SS    -92.8 ps             
+====================  =========  ========  =================
 
-Once the full sign-off run had written its report, ``make check-own`` was
-run again and the check read it (report of 2026-12-23 01:52 UTC, matching
-the current ``6_final.odb``). The sign-off setup WNS is -92.8 ps (func, SS),
-so the post-CTS figure lies 103.2 ps and the global-route figure 102.2 ps
-from it, against a limit of 25 ps. The check is missed and stays in
-``signoff/pending``. This run also confirmed the figure and corner names that
-the parser takes from ``signoff help timing``. The miss has the same cause as
-the capacitance correlation: the estimate reads the long nets of the back too
-light (``runs/signoff.rst``).
+Both gaps are four times the limit, so the row stays in ``signoff/pending``.
+The sign-off path runs from ``u_tape_packer.head[0]`` to
+``u_tape_output.keep[14]``. To find the cause, ``6_final.odb`` was timed in
+one session of its own at the slow corner with the func constraints, once with
+the flow's SPEF and once with the global-route estimate. The results are
+listed below.
 
-The flow figures are not timed as sign-off times. The hooks leave
-``scan_en`` and ``test_mode`` free, so shift paths are timed at the ``clk``
-period too, both corners are loaded in one session, and wires are estimated.
-A gap within the limit therefore does not show that the stage timing matches
-path by path.
+=============================================  ==========
+Session                                        Setup WNS
+=============================================  ==========
+``6_final.odb``, flow's OpenRCX SPEF           -92.8 ps
+``6_final.odb``, global-route estimate         -7.6 ps
+``5_1_grt.odb``, global-route estimate         -7.6 ps
+=============================================  ==========
 
-The test cases and their results are listed in section 7.
+The SPEF session equals sign-off, and the estimate on the same layout is 85
+ps better. Most of the gap is therefore the estimated wire capacitance, which
+section 4.2 finds about 18% below OpenRCX. The remaining 17 ps, between -7.6
+ps and the flow's +9.4 ps, comes from how the flow's hooks time the stage:
+they leave ``scan_en`` and ``test_mode`` free and load both corners in one
+session. The WNS gap will not close until the layer RC of the flow matches
+extraction. The sign-off record (``runs/signoff.rst``) describes the failing
+paths.
+
+This run confirmed the figure name ``setup_slack_func_SS_ns`` and the listing
+of ``6_final.odb`` with its hash among the report's inputs, which the parser
+had taken from ``signoff help timing`` and from the report of a ``--only
+lock`` run. The test cases and their results are listed in section 7.
 
 6 Figures for the record
 ========================
@@ -225,7 +239,8 @@ The test cases and their results are listed in section 7.
 ``checks/figures.py`` reads ``6_final.odb`` at the slow corner with the flow's
 OpenRCX SPEF (``6_final.spef``) and the func constraints as sign-off reads
 them, with propagated clocks. Utilization counts cells, taps and macros over
-the core, and leaves out fill and decap. Insertion delay is the late rising
+the core, and leaves out fill and decap. It agrees with the sign-off figure
+``utilisation_pct`` of 57.93%. Insertion delay is the late rising
 arrival at the register clock pins. The macros' clock pins join the tree about
 20 ps ahead of the registers on purpose, so they are listed apart. The skew on
 timed paths is that of ``report_clock_skew``, uncertainty and CRPR included.
@@ -281,9 +296,10 @@ The WNS cases use the logs and reports in ``tests/cases/``. The case
 8 Open points
 =============
 
-* The WNS comparison has not run against a real sign-off report, and the
-  figure and corner names of that report are not confirmed.
-* The capacitance target is missed (section 4.2). The check itself is complete.
+* Both correlation targets are missed (sections 4.2 and 5), with one cause
+  in the flow's layer capacitance. The checks themselves are complete.
+* The hold lines of the flow are recorded but not compared, because the
+  target names setup WNS only.
 * The four-state simulation covers only the joint reset from power-up, with
   zero delay and the RVT models standing in for L and SL cells.
 * The bad input of the capacitance check cannot show a pass turning into a

@@ -12,7 +12,7 @@ reached. Timing is the flow's own at the slow corner (SS, 0.63 V, 100 C) with
 ideal clock up to placement, propagated clocks from the tree on, and
 global-route wires at global routing. Hold is the worst hold slack over both
 corners at that stage, before any hold repair up to placement. Area is the
-standard-cell area without taps plus 8,270 um2 of macros up to placement, and
+standard-cell area without taps plus the macros up to placement, and
 the flow's design area (taps and macros included) from the tree on. The
 sign-off figures of the routed block are in the sign-off record.
 
