@@ -104,6 +104,12 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Slew and capacitance repair aims 10% under the limits at every stage,
+# because in pass2 eleven pins rose to 4% over the 320 ps slew limit
+# between global routing and extraction.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+
 export PRE_GLOBAL_PLACE_TCL   = $(JSI_SCRIPTS)/place_gate.tcl
 export POST_RESIZE_TCL        = $(JSI_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(JSI_SCRIPTS)/place_check.tcl
@@ -116,6 +122,12 @@ export POST_DETAIL_PLACE_TCL  = $(JSI_SCRIPTS)/place_check.tcl
 # again with the tree built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(JSI_SCRIPTS)/cts_prepare.tcl
+
+# Every clock gate with buffers below it moves to the tree's leaves, a
+# copy after each leaf buffer, so that its enable path loses one stage of
+# insertion delay rather than its whole subtree.
+export JSI_GATE_CLONE_CELL    = ICGx4_ASAP7_75t_R
+export JSI_GATE_BUFFER_CELL   = BUFx4_ASAP7_75t_L
 
 # Leaf balancing after the tree. One buffer ahead of a tree cell adds
 # about 25 ps at SS, and every leaf is raised to the arrival below which

@@ -18,6 +18,13 @@ read_sdc $::env(JSI_SDC_FILE)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Clock gates at the leaves
+# ------------------------------------------------------------------
+
+source $::env(JSI_SCRIPTS)/clock_gate_clone.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Leaf balancing
 # ------------------------------------------------------------------
 
@@ -173,6 +180,12 @@ foreach entry $::jsi_macro_clock_pins {
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
+
+# The gate copies, the balancing and the macro join moved the registers'
+# mean arrival, so the port budgets are read again from it
+estimate_parasitics -placement
+read_sdc $::env(JSI_SDC_FILE)
+estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_latency -clocks clk

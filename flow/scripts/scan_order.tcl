@@ -20,7 +20,12 @@ proc jsi_trace_chains {} {
   set block [ord::get_db_block]
   set chains {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    } else {
+      set net [[$buffer findITerm Y] getNet]
+    }
     set members {}
     while {[llength $members] < 100000} {
       set next {}
@@ -147,6 +152,71 @@ proc jsi_leaf_order {insts step} {
 set flops [jsi_scan_flops]
 set chains [jsi_cut [jsi_pair_stages [jsi_leaf_order [dict get $flops clk] $arrival_step]] $core_chains]
 lappend chains [jsi_pair_stages [jsi_leaf_order [dict get $flops pclk] $arrival_step]]
+
+# ------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------
+
+# The first and last flop of a chain are port registers, held to the
+# port skew limit around their domain's mean arrival, while the leaf
+# order starts each chain on its latest leaves. Each chain therefore
+# starts and ends on a flop clocked near the mean, nearest to its port
+# among those within end_window. The two hops beside them take the
+# hold buffers that the ports would otherwise need.
+set end_window 10.0
+
+proc jsi_mean_arrival {insts} {
+  set total 0.0
+  foreach inst $insts { set total [expr {$total + [jsi_arrival $inst]}] }
+  return [expr {$total / [llength $insts]}]
+}
+
+proc jsi_end_flop {members mean port window skip} {
+  set pin [$port getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best -1
+  set best_key {}
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    if {$index == $skip || [string match *_sync.* [$inst getName]]} continue
+    set offset [expr {abs([jsi_arrival $inst] - $mean)}]
+    lassign [jsi_centre $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set key [list [expr {$offset > $window}] [expr {$offset > $window ? $offset : $distance}]]
+    if {$best < 0 || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $index
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+set domain_means [dict create clk [jsi_mean_arrival [dict get $flops clk]] \
+                              pclk [jsi_mean_arrival [dict get $flops pclk]]]
+set ends_far 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[llength $members] < 4} continue
+  set mean [dict get $domain_means [jsi_chain_clock $chain]]
+
+  set first [jsi_end_flop $members $mean [$block findBTerm "scan_in\[$chain\]"] $end_window -1]
+  set inst [lindex $members $first]
+  set members [linsert [lreplace $members $first $first] 0 $inst]
+
+  set last [jsi_end_flop $members $mean [$block findBTerm "scan_out\[$chain\]"] $end_window 0]
+  set inst [lindex $members $last]
+  set members [linsert [lreplace $members $last $last] end $inst]
+
+  foreach inst [list [lindex $members 0] [lindex $members end]] {
+    if {abs([jsi_arrival $inst] - $mean) > $end_window} { incr ends_far }
+  }
+  lset chains $chain $members
+}
+utl::info FLW 988 [format "chain ends clocked over %.0f ps from their domain's mean: %d of %d" \
+  $end_window $ends_far [expr {2 * [llength $chains]}]]
 
 # ------------------------------------------------------------------
 # Stitching

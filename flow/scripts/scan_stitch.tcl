@@ -127,12 +127,36 @@ proc jsi_scan_out_buffer {chain} {
     }
   }
 
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [jsi_port_buffer $name $port]
   set net [odb::dbNet_create $block "scan_out_net_$chain"]
   [$buffer findITerm Y] connect $net
   $port connect $net
+  return $buffer
+}
 
+# Each scan_in port drives a buffer of its own beside the pin, whose
+# output feeds the first flop of the chain. Repair adds no input buffer
+# on these ports, because they have no load when it runs.
+proc jsi_scan_in_net {chain} {
+  set block [ord::get_db_block]
+  set name "scan_in_buffer_$chain"
+  set buffer [$block findInst $name]
+  if {$buffer ne "NULL"} { return [[$buffer findITerm Y] getNet] }
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} { utl::error FLW 954 "scan_in\[$chain\] has no net" }
+  set buffer [jsi_port_buffer $name $port]
+  set net [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc jsi_port_buffer {name port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
   set pin [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
@@ -163,8 +187,7 @@ proc jsi_chain_clock {chain} {
 proc jsi_connect_chains {chains} {
   set block [ord::get_db_block]
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$previous eq "NULL"} { utl::error FLW 954 "scan_in\[$chain\] has no net" }
+    set previous [jsi_scan_in_net $chain]
     foreach inst [lindex $chains $chain] {
       set serial_input [$inst findITerm SI]
       $serial_input disconnect
@@ -194,7 +217,11 @@ proc jsi_check_chains {chains} {
     set members [lindex $chains $chain]
     set clock [jsi_chain_clock $chain]
     if {![llength $members]} { utl::error FLW 1201 "chain $chain is empty" }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
+      utl::error FLW 1214 "chain $chain does not start through scan_in_buffer_$chain on scan_in\[$chain\]"
+    }
+    set previous [[$buffer findITerm Y] getNet]
     set last ""
     foreach inst $members {
       set name [$inst getName]
