@@ -125,8 +125,11 @@ export PRE_CTS_TCL            = $(JSI_SCRIPTS)/cts_prepare.tcl
 
 # Every clock gate with buffers below it moves to the tree's leaves, a
 # copy after each leaf buffer, so that its enable path loses one stage of
-# insertion delay rather than its whole subtree.
-export JSI_GATE_CLONE_CELL    = ICGx4_ASAP7_75t_R
+# insertion delay rather than its whole subtree. The copies take the
+# strongest gate, since each drives a leaf net that a BUFx8 drove before
+# (with ICGx4 in trial exp-gate, the worst estimated clock pin slew rose
+# from 41 to 59 ps).
+export JSI_GATE_CLONE_CELL    = ICGx8DC_ASAP7_75t_R
 export JSI_GATE_BUFFER_CELL   = BUFx4_ASAP7_75t_L
 
 # Leaf balancing after the tree. One buffer ahead of a tree cell adds
