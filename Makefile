@@ -127,6 +127,21 @@ ir-picture:
 
 .PHONY: ir-picture
 
+# Clock tree of the routed block with each sink's arrival at SS, measured
+# as in the clock table, from the last sign-off run's parasitics
+TREE_RUN  ?= routed
+TREE_SPEF ?= build/signoff/jsi/parasitics/SS.spef
+
+tree-picture:
+	JSI_CORNER=SS JSI_ODB=$(RESULTS)/6_final.odb JSI_SDC=$(RESULTS)/6_final.sdc JSI_SPEF=$(TREE_SPEF) \
+	  JSI_FIGURES=$(WORK_DIR)/clock_tree_figures.txt JSI_TREE_OUT=$(WORK_DIR)/clock_tree.tsv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit -threads 2 flow/scripts/clock_table.tcl
+	JSI_ODB=$(RESULTS)/6_final.odb JSI_OUT=$(WORK_DIR)/macros.tsv openroad -no_init -exit flow/scripts/macro_boxes.tcl
+	klayout -zz -r flow/scripts/clock_tree_picture.py -rd tree=$(WORK_DIR)/clock_tree.tsv -rd macros=$(WORK_DIR)/macros.tsv \
+	  -rd title="Clock tree and arrivals at SS, run $(TREE_RUN)" -rd out=runs/clock_tree_$(TREE_RUN).png
+
+.PHONY: tree-picture
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------

@@ -180,6 +180,11 @@ if {[info exists ::env(JSI_UNITS)] && $::env(JSI_UNITS) ne ""} {
   close $handle
 }
 
+# Tree and sink arrivals for the picture, when asked for
+if {[info exists ::env(JSI_TREE_OUT)] && $::env(JSI_TREE_OUT) ne ""} {
+  source [file join [file dirname [info script]] clock_tree_dump.tcl]
+}
+
 set handle [open $::env(JSI_FIGURES) w]
 dict for {name value} $figures {
   puts $handle "$name $value"
