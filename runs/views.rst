@@ -26,8 +26,8 @@ File                        Content                                             
 ``jsi_SS.spef``,            OpenRCX parasitics of each corner                    ``physical.tcl``
 ``jsi_TT.spef``,
 ``jsi_FF.spef``
-``jsi_func.sdc``,           resolved constraints of each mode                    ``constraints.tcl``
-``jsi_shift.sdc``
+``jsi_MODE_CORNER.sdc``     resolved constraints of each mode and corner (six    ``constraints.tcl``
+                            files)
 ``jsi_MODE_CORNER.lib``     timing model of each mode and corner (six files)     ``model.tcl``
 =========================== ==================================================== ========================
 
@@ -61,19 +61,43 @@ and ``write_spef`` writes the result under each corner's name. The ASAP7
 platform has one rules file with one process model, so the three files
 hold the same parasitics, and the corners differ only in the Liberty that
 they are timed with (SS at 0.63 V and 100 C, TT at 0.70 V and 0 C, FF at
-0.77 V and 25 C). On ``pass1`` the SS file equals sign-off's own
-extraction in every line but the date.
+0.77 V and 25 C).
+
+OpenRCX takes the resistance of each via from the cut layers of the
+database, and neither the technology LEF nor the rules file gives one.
+The flow's estimation RC sets them with ``set_layer_rc``, so a routed
+database carries whatever values that file held. ``physical.tcl``
+therefore sets every cut layer to the kit's resistance from the
+platform's ``setRC.tcl`` before it extracts. The values are listed below.
+
+======== ====================== ==========================
+Cut      Kit, extracted (ohm)   ``pass2`` database (ohm)
+======== ====================== ==========================
+V1       17.2                   18.26
+V2       17.2                   16.21
+V3       17.2                   11.40
+V4       11.8                   3.47
+V5       11.8                   11.8
+V6, V7   8.2                    8.2
+V8       6.3                    6.3
+======== ====================== ==========================
+
+On ``pass1``, and on ``pass2`` with the kit's values set, the SS file
+equals sign-off's own extraction in every line but the date.
 
 1.4 SDC
 -------
 
 ``constraints.tcl`` reads ``flow/constraints/MODE.sdc`` with
 ``::clock_tree_built`` set and ``JSI_FLOW_TEST_PINS_FREE`` unset, as
-sign-off does, on the routed block with its SPEF at SS, TT and FF loaded
-together, and writes it back with ``write_sdc``. The port budgets then
-refer to one register clock pin each (``-reference_pin``), the one nearest
-the mean clock arrival at all three corners. The driving cell, loads,
-derates, case analysis and exceptions stay as written.
+sign-off does, on the routed block with one corner's Liberty and SPEF,
+and writes it back with ``write_sdc``. Each mode and corner has its own
+session and its own file, because the port budgets then refer to one
+register clock pin each (``-reference_pin``), the one nearest the mean
+clock arrival at that corner. These are the registers that sign-off
+picks at each corner. The driving cell, loads, derates, case analysis
+and exceptions stay as written. The script stops when no budget refers
+to a register, which is the case before the clock tree is built.
 
 1.5 Liberty
 -----------
@@ -133,8 +157,8 @@ Check       Tool        Compares                                             Lim
                         routed block with SPEF at the same corner, for each
                         mode and corner
 ``timing``  OpenSTA     worst setup and hold slack of ``jsi.v``,             2 ps from the sign-off report
-                        ``jsi_CORNER.spef`` and ``jsi_MODE.sdc`` read
-                        together, for each mode and corner
+                        ``jsi_CORNER.spef`` and ``jsi_MODE_CORNER.sdc``
+                        read together, for each mode and corner
 =========== =========== ==================================================== ================================
 
 2.1 Model check
@@ -164,24 +188,32 @@ That part was not traced to its cause.
 ----------------
 
 ``check_timing.tcl`` reads the corner's Liberty, the netlist without
-physical-only cells, the corner's SPEF and the mode's resolved SDC into
+physical-only cells, the corner's SPEF and the resolved SDC of the mode
+and corner into
 OpenSTA and compares the worst setup and hold slack with
 ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of the
 sign-off report (``build/signoff/jsi/report.json``, or
 ``VIEWS_SIGNOFF_REPORT``). Every driver with a load must be annotated. The
 1,230 drivers left without parasitics on ``pass1`` are the nine unread
 inputs and the 1,221 dummy loads of the clock tree (``clkload*``), whose
-nets have no load. The limit of 2 ps covers the reference register of
-the resolved SDC, which serves all three corners, while sign-off picks one
-for each corner. It moved the FF setup slack by 0.7 ps on ``pass1``.
+nets have no load. On ``pass2`` there are 1,168.
+
+The limit of 2 ps was set on ``pass1``, when one reference register
+served all three corners and moved the FF setup slack by 0.7 ps. With
+the SDC resolved for each corner and the kit's via resistances, the
+views reproduce sign-off's session, and on ``pass2`` every figure agreed
+to 0.1 ps. The limit is kept as a margin for the rounding of the written
+constraints (four decimals in ps).
 
 3 Results on pass1
 ==================
 
-The block is not signed off, so the views are those of its best routed
-database, run ``pass1``. They were built from a copy of it in a working
-folder, each target under ``-j3`` with two threads a session, while the
-main flow ran on the same machine. ``make views`` took 7 minutes 15
+The block was first taken to views on run ``pass1``. At that time each
+mode had one SDC, resolved with the three corners loaded together, and
+the via resistances of the ``pass1`` database were the kit's. The views
+were built from a copy of the database in a working folder, each
+target under ``-j3`` with two threads a session, while the main flow ran
+on the same machine. ``make views`` took 7 minutes 15
 seconds, ``check-views`` 4 minutes 9 seconds and ``check-views-bad`` 71
 seconds. All 14 checks passed.
 
@@ -248,7 +280,8 @@ same slack as in func.
 ``make check-views-bad`` runs each check once on a bad input and passes
 only when the check fails with exit 1 and the message given below. It
 reads the views and the port tables that ``check-views`` left behind.
-The lines are from the ``pass1`` run.
+The lines below are from the ``pass1`` run, and those of ``pass2`` are
+in section 6.4.
 
 =============== ============================================== ==============================================================
 Case            Bad input                                      Failure
@@ -259,7 +292,7 @@ Case            Bad input                                      Failure
 ``gds``         the GDS with its top cell renamed ``jsi_top``  ``top cells ['jsi_top'], expected exactly jsi`` and
                 and a 2 um M1 square in the keep-out           ``M1 has a shape in the keep-out``
 ``model``       the func FF model against the block at SS      1,884 faults, setup -98.9 to +340.7 ps
-``timing``      ``jsi_func.sdc`` without                       setup -52.6 ps against -92.8 ps, hold +40.1 ps against
+``timing``      the func SDC at SS without                     setup -52.6 ps against -92.8 ps, hold +40.1 ps against
                 ``set_propagated_clock`` (ideal clocks), at SS +14.0 ps, ``VIEWS-CHECK timing func_SS FAIL``
 =============== ============================================== ==============================================================
 
@@ -278,16 +311,22 @@ The following was not run or not checked.
   combinational port-to-port arc to compare.
 - The TT and FF SPEF files are the single extraction under other names,
   since the kit has one process model.
-- ``make views`` was run on a copy of the ``pass1`` database in a working
-  folder, not on ``build/flow``.
+- ``make views`` was run on copies of the ``pass1`` and ``pass2``
+  databases in working folders, not on ``build/flow``.
+- The ``pass1`` views were not built again with one SDC for each corner
+  and the kit's via resistances.
 
-Views of pass2
-==============
+6 Views of pass2
+================
 
-``make -j3 views`` and ``make check-views`` were run on the routed block of
-``pass2``. All 15 views were built, and 11 of the 14 checks passed. The
-LEF, the GDS and the six Liberty models passed. Three timing checks missed
-their 2 ps tolerance against the sign-off run of ``pass2``:
+6.1 First build
+---------------
+
+``make -j3 views`` and ``make check-views`` were first run on the routed
+block of ``pass2`` with the scripts of ``pass1``. All 15 views of that
+build were written, and 11 of the 14 checks passed. The LEF, the GDS and
+the six models passed, and three timing checks read optimistic against
+the sign-off run of ``pass2``:
 
 ::
 
@@ -296,8 +335,124 @@ their 2 ps tolerance against the sign-off run of ``pass2``:
   VIEWS timing func_TT: hold WNS -17.8 ps, sign-off -20.7 ps, +2.9 ps beyond 2 ps
   VIEWS timing shift_TT: hold WNS -17.8 ps, sign-off -20.7 ps, +2.9 ps beyond 2 ps
 
-The views read 3 to 6 ps optimistic here, where they matched within 0.1 ps
-on ``pass1``. The cause was not traced. One candidate is the views' SDC,
-whose port budgets are resolved with the three corners loaded together,
-since the worst hold path of ``pass2`` starts at a port (``scan_in[9]``).
-The misses stay in as failing checks until the cause is found.
+6.2 Cause
+---------
+
+The worst paths of the views and of sign-off were compared at the same
+endpoints. The libraries, the driving cell, loads, derates (macro
+derates included), propagated clocks and the netlist were the same, and
+the worst paths ran through the same cells. Two inputs differed.
+
+The first is the SPEF. The worst setup path at SS runs from
+``u_depth_stack.d1_level[21]`` to the enable of
+``u_depth_stack.u_stage2_gate.u_icg``, with no port on it, and its launch
+clock arrived 4.2 ps early in the views (613.6 ps against 617.8 ps at the
+register's ``CLK``). The delays differed most at stages behind long
+wires, such as ``clkbal_120`` (119.9 ps against 122.2 ps). The routed database of
+``pass2`` carries the fitted via resistances of the flow's estimation RC
+(section 1.3), and the views extracted with them, while sign-off extracts
+with the kit's. On ``pass1`` the database still held the kit's values,
+so the two extractions were equal then. The flow's own ``6_final.spef``
+of ``pass2`` equals the first views' SPEF, so it carries the fitted
+values as well.
+
+The second is the SDC. Resolved with the three corners loaded, each
+budget referred to one register for all corners (``clk``:
+``u_status.snapshot_error_offset[17]``), while sign-off picks one at each
+corner (``[16]`` at SS, ``u_escape.run_reach[64]`` at TT,
+``u_input_stage.stage_data[38]`` at FF). On ``pass2`` the clock skew is
+185.5 ps, and at TT the common register's arrival was 399.5 ps against
+402.3 ps at sign-off's register. The worst TT setup path starts at
+``m_axis_tready`` and the worst hold path at ``scan_in[9]``, so both
+follow the reference arrival.
+
+Trial sessions on the first views, each with one input replaced, share
+out the miss as listed below (func mode, ps).
+
+======== ======== ============ ================== ================ ======== ==========
+Corner   Check    First build  Kit via R only     SDC per corner   Both     Sign-off
+                                                  only
+======== ======== ============ ================== ================ ======== ==========
+SS       setup    -100.4       -106.4             -100.4           -106.4   -106.4
+SS       hold     -18.5        -20.2              -18.4            -20.1    -20.1
+TT       setup    +122.2       +120.9             +119.2           +118.2   +118.2
+TT       hold     -17.8        -19.5              -18.9            -20.7    -20.7
+======== ======== ============ ================== ================ ======== ==========
+
+6.3 Fix
+-------
+
+``physical.tcl`` sets the cut layers to the kit's via resistances from
+the platform's ``setRC.tcl`` before extraction (section 1.3), and
+``constraints.tcl`` resolves one SDC for each mode and corner, in a
+session with that corner's Liberty and SPEF (section 1.4). The model and
+timing checks read the SDC of their own corner. The models were already
+written one corner a session from the mode's SDC, so their reference
+registers were resolved at their own corner. The tolerance stays at
+2 ps.
+
+6.4 Results
+-----------
+
+The views were built again from copies of the ``pass2`` ``6_final.odb``,
+``.gds``, ``.sdc`` and ``.v`` in a working folder, against the sign-off
+report of ``pass2``, each target under ``-j3`` with two threads a
+session. ``make views`` wrote 19 files in 4 minutes 2 seconds,
+``check-views`` took 2 minutes 21 seconds and ``check-views-bad`` 32
+seconds. All 14 checks passed. The SS SPEF equals sign-off's extraction
+in every line but the date, and the reference register of every budget
+in the six SDC files equals that of sign-off's constraints at the same
+mode and corner. ``jsi.v`` equals the flow's ``6_final.v``.
+
+The timing checks give the figures listed below (ps).
+
+======== ======= ==================== ==================== ============ ============
+Mode     Corner  Setup WNS            Hold WNS             Setup        Hold
+                 (first build)        (first build)        sign-off     sign-off
+======== ======= ==================== ==================== ============ ============
+func     SS      -106.4 (-100.4)      -20.1 (-18.5)        -106.4       -20.1
+func     TT      +118.2 (+122.2)      -20.7 (-17.8)        +118.2       -20.7
+func     FF      +182.5 (+184.3)      -20.6 (-20.0)        +182.5       -20.6
+shift    SS      +5,315.9 (+5,317.2)  -20.1 (-18.5)        +5,315.9     -20.1
+shift    TT      +5,519.8 (+5,521.0)  -20.7 (-17.8)        +5,519.8     -20.7
+shift    FF      +5,634.9 (+5,636.5)  -20.6 (-20.0)        +5,634.9     -20.6
+======== ======= ==================== ==================== ============ ============
+
+Every difference reads +0.0 ps at the report's precision, against up to
++6.0 ps in the first build.
+
+The other checks give the figures listed below. The model figures were
+the same in the first build.
+
+=============== ===========================================================================
+Check           Result
+=============== ===========================================================================
+``lef``         1,284 pins (1,282 signal), obstructions on M1 to M9, keep-out free
+``gds``         top cell ``jsi``, box 0 0 to 200.934 168.210 um, 17 metal and via layers
+``model`` SS    setup at 1,269 ports -11.9 to 0.0 ps, hold at 639 ports 0.0 ps, both modes
+``model`` TT    setup -7.7 to 0.0 ps, hold 0.0 ps, both modes
+``model`` FF    setup -5.5 to 0.0 ps, hold 0.0 ps, both modes
+=============== ===========================================================================
+
+``check-views-bad`` ended with every case failing as expected. The
+timing case reads:
+
+::
+
+  VIEWS timing func_SS: setup WNS -32.5 ps, sign-off -106.4 ps, +73.9 ps beyond 2 ps
+  VIEWS timing func_SS: hold WNS 38.1 ps, sign-off -20.1 ps, +58.2 ps beyond 2 ps
+  VIEWS-CHECK timing func_SS FAIL
+
+The model case gave 1,895 faults (setup -148.4 to +345.6 ps). The two new
+stops were each run once on a bad input. ``physical.tcl`` with a copy of
+``setRC.tcl`` without its via lines ended with ``only 0 via resistances``,
+and ``constraints.tcl`` with a mode SDC whose budgets count from the
+clock alone ended with ``no port budget refers to a register``. Both
+exited with 1.
+
+6.5 Not checked
+---------------
+
+- The flow's own ``6_final.spef`` and final report of ``pass2`` were
+  extracted with the fitted via resistances. Neither was changed here.
+- The trial sessions of section 6.2 were run on func at SS and TT only.

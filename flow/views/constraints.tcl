@@ -1,45 +1,37 @@
 # ------------------------------------------------------------------
-# constraints.tcl  Resolved SDC of one jsi mode
+# constraints.tcl  Resolved SDC of one jsi mode and corner
 # ------------------------------------------------------------------
 
 set mode      $::env(VIEWS_MODE)
+set corner    $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set corners   {SS TT FF}
 
 suppress_message STA 1212
 
-set handle [open $::env(VIEWS_LIBERTY)]
-set liberty {}
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(\w+):\s*(.*)$} $line -> corner files]} { dict set liberty $corner $files }
-}
-close $handle
-
-# All three corners, so that each port budget refers to the register
-# nearest the mean clock arrival at every corner
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib_file [dict get $liberty $corner] {
-    read_liberty -corner $corner $lib_file
-  }
+# One corner a session, as sign-off times it, so that every port budget
+# refers to the register nearest the mean clock arrival at this corner.
+# A register picked for all three corners at once can sit picoseconds
+# off the mean of each.
+foreach lib_file $::env(VIEWS_LIBS) {
+  read_liberty $lib_file
 }
 read_db $::env(VIEWS_ODB)
-foreach corner $corners {
-  read_spef -corner $corner $views_dir/jsi_$corner.spef
-}
+read_spef $::env(VIEWS_SPEF)
 
 unset -nocomplain ::env(JSI_FLOW_TEST_PINS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 
-set sdc_file $views_dir/jsi_$mode.sdc
+set sdc_file $views_dir/jsi_${mode}_$corner.sdc
 write_sdc -no_timestamp $sdc_file.tmp
 
 set handle [open $sdc_file.tmp]
 set text [read $handle]
 close $handle
+if {![regexp -- {-reference_pin} $text]} { error "no port budget refers to a register in $sdc_file.tmp" }
+
 set handle [open $sdc_file w]
-puts $handle "# jsi $mode constraints, resolved on the routed block at [join $corners {, }]"
+puts $handle "# jsi $mode constraints, resolved on the routed block at $corner"
 puts $handle "# Written by flow/views/constraints.tcl from flow/constraints/$mode.sdc"
 puts -nonewline $handle $text
 close $handle

@@ -111,6 +111,23 @@ puts "VIEWS netlist [llength [$block getInsts]] instances, $removed physical-onl
 # Parasitics
 # ------------------------------------------------------------------
 
+# OpenRCX takes each via's resistance from the database, where the
+# flow's set_layer_rc leaves the fitted estimation values (V4 at 3.5 ohm
+# against the kit's 11.8). Every cut is set back to the kit's value from
+# the platform's setRC.tcl (kohm there, ohm here), as sign-off's own
+# extraction does.
+set tech [ord::get_db_tech]
+set cuts 0
+foreach line [split [read_text $::env(VIEWS_SET_RC)] \n] {
+  if {![regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} continue
+  set layer [$tech findLayer $cut]
+  if {$layer eq "NULL" || [$layer getType] ne "CUT"} { error "$cut of $::env(VIEWS_SET_RC) is not a cut layer" }
+  $layer setResistance [expr {1000.0 * $kohm}]
+  incr cuts
+}
+if {$cuts < 6} { error "only $cuts via resistances in $::env(VIEWS_SET_RC)" }
+puts "VIEWS parasitics: resistance of $cuts cut layers from $::env(VIEWS_SET_RC)"
+
 # The kit has one rules file with one process model, so the three
 # corners share this extraction and differ only in their Liberty.
 define_process_corner -ext_model_index 0 X

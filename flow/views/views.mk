@@ -25,7 +25,7 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_STA      = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 VIEWS_FILES = $(VIEWS)/jsi.gds $(VIEWS)/jsi.lef $(VIEWS)/jsi.v $(VIEWS)/jsi_physical.v \
-              $(VIEWS_CORNERS:%=$(VIEWS)/jsi_%.spef) $(VIEWS_MODES:%=$(VIEWS)/jsi_%.sdc) \
+              $(VIEWS_CORNERS:%=$(VIEWS)/jsi_%.spef) $(VIEWS_SCENES:%=$(VIEWS)/jsi_%.sdc) \
               $(VIEWS_SCENES:%=$(VIEWS)/jsi_%.lib)
 
 .PHONY: views check-views check-views-bad
@@ -44,7 +44,7 @@ VIEWS_PLATFORM = $(VIEWS_WORK)/platform.txt
 $(VIEWS_PLATFORM): $(TECH_MK) flow/config.mk
 	mkdir -p $(VIEWS_WORK)
 	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
-	  print-ADDITIONAL_LIBS print-TECH_LEF print-RCX_RULES print-JSI_KEEPOUT > $@.tmp
+	  print-ADDITIONAL_LIBS print-TECH_LEF print-RCX_RULES print-SET_RC_TCL print-JSI_KEEPOUT > $@.tmp
 	mv $@.tmp $@
 
 views_platform = $$(sed -n 's/^$(1): *//p' $(VIEWS_PLATFORM))
@@ -83,17 +83,21 @@ $(VIEWS)/jsi.gds: $(RESULTS)/6_final.gds
 $(VIEWS)/jsi.lef $(VIEWS)/jsi.v $(VIEWS)/jsi_physical.v $(VIEWS_CORNERS:%=$(VIEWS)/jsi_%.spef) &: \
     $(VIEWS_ODB) flow/views/physical.tcl $(VIEWS_PLATFORM)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) JSI_KEEPOUT=$(VIEWS_KEEPOUT) \
-	  VIEWS_RCX_RULES=$(call views_platform,RCX_RULES) \
+	  VIEWS_RCX_RULES=$(call views_platform,RCX_RULES) VIEWS_SET_RC=$(call views_platform,SET_RC_TCL) \
 	  $(call views_run,$(VIEWS_WORK)/physical.log,$(VIEWS_OPENROAD) flow/views/physical.tcl)
 
 # ------------------------------------------------------------------
 # SDC
 # ------------------------------------------------------------------
 
-$(VIEWS)/jsi_%.sdc: flow/constraints/%.sdc flow/views/constraints.tcl $(VIEWS_LIBERTY) \
-    $(VIEWS_CORNERS:%=$(VIEWS)/jsi_%.spef)
-	VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_LIBERTY=$(VIEWS_LIBERTY) \
-	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) \
+# One session for each mode and corner, so that each port budget refers
+# to the register nearest the mean clock arrival at its own corner
+$(VIEWS)/jsi_%.sdc: flow/views/constraints.tcl flow/constraints/func.sdc flow/constraints/shift.sdc \
+    $(VIEWS_LIBERTY) $(VIEWS_CORNERS:%=$(VIEWS)/jsi_%.spef)
+	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	  VIEWS_MODE_SDC=flow/constraints/$(call views_mode,$*).sdc \
+	  VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_SPEF=$(VIEWS)/jsi_$(call views_corner,$*).spef VIEWS_DIR=$(VIEWS) \
 	  $(call views_run,$(VIEWS_WORK)/sdc_$*.log,$(VIEWS_OPENROAD) flow/views/constraints.tcl)
 
 # ------------------------------------------------------------------
@@ -144,7 +148,7 @@ views-check-gds:
 views-check-model-%:
 	@rm -f $(VIEWS_CHECKED)/$@.log
 	VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(VIEWS)/jsi_$(call views_corner,$*).spef VIEWS_SDC=$(VIEWS)/jsi_$(call views_mode,$*).sdc \
+	  VIEWS_SPEF=$(VIEWS)/jsi_$(call views_corner,$*).spef VIEWS_SDC=$(VIEWS)/jsi_$*.sdc \
 	  VIEWS_CHECK_SDC=$(VIEWS_CHECKED)/check_$*.sdc VIEWS_PORTS=$(VIEWS_CHECKED)/ports_$*.tsv \
 	  $(call views_run,$(VIEWS_CHECKED)/ports_$*.log,$(VIEWS_OPENROAD) flow/views/block_ports.tcl)
 	VIEWS_LIB=$(VIEWS)/jsi_$*.lib VIEWS_NETLIST=$(VIEWS)/jsi.v VIEWS_WORK=$(VIEWS_CHECKED) \
@@ -156,7 +160,7 @@ views-check-timing-%:
 	@rm -f $(VIEWS_CHECKED)/$@.log
 	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
 	  VIEWS_LIBS="$(call views_libs,$(call views_corner,$*))" VIEWS_NETLIST=$(VIEWS)/jsi.v \
-	  VIEWS_SPEF=$(VIEWS)/jsi_$(call views_corner,$*).spef VIEWS_SDC=$(VIEWS)/jsi_$(call views_mode,$*).sdc \
+	  VIEWS_SPEF=$(VIEWS)/jsi_$(call views_corner,$*).spef VIEWS_SDC=$(VIEWS)/jsi_$*.sdc \
 	  VIEWS_SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) VIEWS_WNS_TOLERANCE_PS=$(VIEWS_WNS_TOLERANCE_PS) \
 	  $(call views_run,$(VIEWS_CHECKED)/$@.log,$(VIEWS_STA) flow/views/check_timing.tcl)
 
@@ -207,7 +211,7 @@ views-bad-model:
 # The func constraints with ideal clocks, as written before the tree
 views-bad-timing:
 	@mkdir -p $(VIEWS_BAD)
-	grep -v "^set_propagated_clock" $(VIEWS)/jsi_func.sdc > $(VIEWS_BAD)/jsi_func_ideal.sdc
+	grep -v "^set_propagated_clock" $(VIEWS)/jsi_func_SS.sdc > $(VIEWS_BAD)/jsi_func_ideal.sdc
 	@$(call views_expect,1,VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_LIBS="$(call views_libs,SS)" \
 	  VIEWS_NETLIST=$(VIEWS)/jsi.v VIEWS_SPEF=$(VIEWS)/jsi_SS.spef VIEWS_SDC=$(VIEWS_BAD)/jsi_func_ideal.sdc \
 	  VIEWS_SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) VIEWS_WNS_TOLERANCE_PS=$(VIEWS_WNS_TOLERANCE_PS) \
