@@ -76,11 +76,13 @@ stage: $(TECH_MK)
 # the change and builds fill, reports and GDS again. The database before
 # the ECO is kept beside it.
 ECO_SPEF_DIR ?= $(abspath build/signoff/jsi/parasitics)
+ECO_REROUTE_NETS ?=
 
 eco: $(TECH_MK)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.pre_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  JSI_ECO_INPUT=5_route.pre_eco.odb JSI_ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	  JSI_ECO_INPUT=5_route.pre_eco.odb JSI_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  JSI_ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)"
 	$(ORFS) do-finish do-gds
 
 .PHONY: eco
