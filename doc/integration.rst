@@ -24,7 +24,8 @@ full rate should be checked against this condition.
 
 Every layout figure below comes from the routed block of run ``pass2``
 (``6_final.odb``, ``6_final.spef`` and ``6_final.sdc``), which is not signed
-off, unless it is marked as ``pass1``. Figures are to be updated from the
+off, unless it is marked as ``pass1`` or ``pass3``. The clock figures of
+section 4 and the first rows of the drop table come from run ``pass3``. Figures are to be updated from the
 signed-off pass.
 
 2 Pins
@@ -110,14 +111,18 @@ its own limit out between the levels, and this 3% is the share of the block.
 The drop of the top's grid down to the block's M9 pins must fit in what the
 chip leaves after it.
 
-The drop measured by the sign-off run of ``pass2`` is within the budget on
-both rails, as the table below shows, after the grid over the tape buffer
+The drop measured by the sign-off runs of ``pass2`` and ``pass3`` is within
+the budget on both rails, as the table below shows, after the grid over the tape buffer
 was strengthened (``runs/power_grid.rst``). It is an estimate, because it
 rests on the macro power of section 3.2.
 
 =====  ==========  =========  ==================================  ======
 Rail   Drop        Budget     Worst place                         Run
 =====  ==========  =========  ==================================  ======
+VDD    2.04%       3%         hold buffers at (17.8, 113.1) um    pass3
+       (14.3 mV)
+VSS    2.04%       3%         hold buffers at (17.8, 58.9) um     pass3
+       (14.3 mV)
 VDD    1.49%       3%         tape buffer macro 4 (west column)   pass2
        (10.4 mV)
 VSS    1.60%       3%         tape buffer macro 5 (east column)   pass2
@@ -201,21 +206,23 @@ clock pins, and the lead is the registers' mean less the macros' mean.
 
 .. include:: integration_clocks.inc
 
-The figures were measured on the routed block of run ``pass2`` with its
-OpenRCX SPEF and its SDC, in one OpenROAD session for each corner
-(``flow/scripts/clock_table.tcl``, ``make clock-table INTEGRATION_RUN=pass2``). Each corner takes the kit's Liberty of that corner, and the
+The figures were measured on the routed block of run ``pass3`` with the
+OpenRCX SPEF of its sign-off run and its SDC, in one OpenROAD session for
+each corner (``flow/scripts/clock_table.tcl``, ``make clock-table
+INTEGRATION_RUN=pass3``). Each corner takes the kit's Liberty of that corner, and the
 macros their typical view. The OCV derates are removed, and each arrival is
 the mean of the early and late arrival of the rising edge.
 
-The macro clock pins join the register tree after it is built, about 20 ps
-ahead of the registers' mean (the specification, section 12.4), to ease the
-hold of the macro inputs. The lead was set at SS and shrinks at the faster
-corners, where every delay is shorter. The spread of ``clk`` comes from the
-tree's gated subtrees and from the balancing that the macro clock join and
-repair undid (``runs/clock_tree.rst``). At the port registers the sign-off
-run of ``pass2`` measured 118.4 ps from the mean at SS, 102.1 ps at TT and
-93.2 ps at FF, against a limit of 5% of the period (45.5 ps), which is an
-open item of the block.
+The macro clock pins join the register tree after it is built, planned
+about 20 ps ahead of the registers' mean (the specification, section 12.4),
+to ease the hold of the macro inputs. In ``pass3`` they take taps only from
+the tree builder's buffers, whose arrivals after balancing lie near the
+mean, so the lead is 1.2 to 1.7 ps. The spread of ``clk`` (80.4 ps at SS,
+against a target of 60 ps) comes from the gated subtrees of the tape
+output columns (``runs/clock_tree.rst``). At the port registers the
+sign-off run of ``pass3`` measured 44.0 ps from the mean at SS, 36.8 ps at
+TT and 36.3 ps at FF, within the limit of 5% of the period (45.5 ps).
+Run ``pass2`` measured 118.4 ps at SS.
 
 4.3 Port budgets
 ----------------

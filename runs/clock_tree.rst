@@ -278,6 +278,55 @@ target at a lower quantile, with the late leaves sped up instead), since
 every picosecond of added depth that registers do not share is paid twice
 through the derates.
 
+Gate copies in the flow (run pass3)
+===================================
+
+Run ``pass3`` took the gate copies into the flow, with the strongest gate,
+``ICGx8DC_ASAP7_75t_R``, because each copy drives a leaf net that a
+``BUFx8`` drove before. With ``ICGx4`` on the global-routed tree of
+``exp-gate`` the worst estimated clock pin slew had risen from 41 to 59 ps.
+The constraints are read again after the copies, the balancing and the
+macro join, just before repair, so that the port budgets count from the
+mean the repair will see. The hook printed:
+
+::
+
+  [INFO FLW-1121] 61 clock gates moved to 1053 leaf copies
+  [INFO FLW-1100] clk before balancing: 11082 registers from 472.8 to 594.2 ps
+  [INFO FLW-1101] clk pass 2: 3 buffers toward 570.0 ps, registers from 554.9 to 605.6 ps
+  [INFO FLW-1103] 371 balancing buffers inserted
+
+The routed block, timed by ``flow/scripts/clock_table.tcl`` with the
+sign-off run's parasitics and without the OCV derates, gives the figures
+below in ps.
+
+==============================  ========  ========  ========  ========
+Figure                          pass2 SS  pass3 SS  pass3 TT  pass3 FF
+==============================  ========  ========  ========  ========
+``clk`` register mean           512.8     513.3     370.7     288.8
+``clk`` register range          447.0 to  477.0 to  351.0 to  274.5 to
+                                632.5     557.4     407.5     325.1
+``clk`` register spread         185.5     80.4      56.5      50.6
+Macro clock pin mean            493.2     512.1     369.1     287.1
+``pclk`` register range         n/a       125.8 to  88.5 to   67.5 to
+                                          129.6     91.7      70.5
+Port register skew (sign-off)   118.4     44.0      36.8      36.3
+==============================  ========  ========  ========  ========
+
+The port registers now lie within the sign-off bar at every corner. The
+spread over all ``clk`` registers fell from 185.5 to 80.4 ps at SS, which
+still misses the 60 ps target. The macro clock pins lie only 1.2 ps ahead
+of the register mean at SS, against the planned lead of about 20 ps,
+because the taps are now taken only from the tree builder's buffers, whose
+arrivals after balancing lie near the mean. Clock pin slew at TT is 76.8 ps
+on 25 of 11,309 pins, all tape packer entry registers on leaves that a
+gate copy drives across the output lanes (``pass2``: 110.9 ps on 65 pins).
+
+``runs/clock_tree_pass3.png`` draws the tree with each sink coloured by its
+arrival against the mean (``make tree-picture``); ``runs/clock_tree_pass2.png``
+is the same picture of ``pass2``. The late sinks of ``pass3`` lie in the
+tape output columns in the east, and a few groups in the west.
+
 Not checked here
 ================
 

@@ -206,6 +206,90 @@ layer RC was not fitted on, gave 48.8% of nets within 10% (median ratio
 1.014). The global-route WNS was 10.9 ps from sign-off, which meets the
 25 ps target, and the post-CTS WNS was 43.8 ps from it, which does not.
 
+=============================
+Sign-off of the third pass
+=============================
+
+Run ``pass3`` is the release run. ``make signoff`` ran on a clean clone of
+commit 435dd5f with an empty build folder, at 8 threads, and took 2 hours
+32 minutes from synthesis to the end of the project's own checks, with a
+peak of 28.1 GB. It differs from ``pass2`` in the clock gate copies at the
+tree's leaves (``ICGx8DC_ASAP7_75t_R``), the constraints read again before
+the repair after the tree, a buffer on each ``scan_in`` port, chain ends
+clocked near their domain's mean, a 10% slew and capacitance margin in
+repair, and the fixes of commit f89167e (macro taps only on the tree
+builder's buffers, tree cells held during repair). The flow's own lines:
+
+::
+
+  [INFO FLW-1121] 61 clock gates moved to 1053 leaf copies
+  [INFO FLW-1101] clk pass 2: 3 buffers toward 570.0 ps, registers from 554.9 to 605.6 ps
+  [INFO FLW-0988] chain ends clocked over 10 ps from their domain's mean: 0 of 32
+  [INFO FLW-0965] post-CTS setup WNS -27.1 ps
+  [INFO FLW-0966] post-CTS hold WNS 11.9 ps
+  [INFO FLW-0980] global-route setup WNS -17.5 ps
+  [INFO FLW-0981] global-route hold WNS 6.1 ps
+
+The sign-off command inside ``make signoff`` ended as below. electrical
+failed only because its open row had nothing left under it, and record
+compared with the figures of ``pass2``.
+
+::
+
+  SIGNOFF FAIL jsi (not signed off): 24 passed; failed: drc, electrical, record;
+  open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels
+
+With the open rows brought up to date (electrical removed, drc added), the
+command ran again in full with ``--record`` on the same block and wrote the
+figures of ``pass3`` to ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF OPEN jsi (not signed off): 25 passed; open: drc, slack, clocks;
+  not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The results that changed from ``pass2`` are listed below.
+
+==========  ================================================================
+Check       Result of ``pass3``
+==========  ================================================================
+electrical  passed: worst slew 301.9 ps against 320 ps, every port buffered
+clocks      port register skew passed at every corner (SS 44.0 ps against
+            45.5 ps, was 118.4 ps); clock pin slew at TT 76.8 ps on 25 of
+            11,309 pins (was 110.9 ps on 65)
+slack       setup/func/SS -16.2 ps, 33 of 25,337 endpoints, TNS -0.26 ns;
+            hold -20.2 ps at SS, -9.0 ps at TT, -5.7 ps at FF on one shift
+            path (``u_validator.word_data[12]`` to the SI of
+            ``u_compactor.skid_code[110]``), both modes
+drc         one marker of V1.S.2 (V1 corner-to-corner spacing with M2
+            end-caps) at (76.57, 150.49) um, beside a via of
+            ``clknet_leaf_63_u_escape.stage_clk``; the router reported none
+ir          passed: 2.04% on both rails (``pass2`` 1.49% and 1.60%), at hold
+            buffers in the west
+==========  ================================================================
+
+The worst slack of each mode and corner is listed below in ps.
+
+======  ======  ==========  =============  =========
+Mode    Corner  Setup WNS   Setup TNS      Hold WNS
+======  ======  ==========  =============  =========
+func    SS      -16.2       -255           -20.2
+func    TT      +133.1      0              -9.0
+func    FF      +190.9      0              -5.7
+shift   SS      +5,313      0              -20.2
+shift   TT      +5,519      0              -9.0
+shift   FF      +5,635      0              -5.7
+======  ======  ==========  =============  =========
+
+The worst setup path ends at the enable of a gate copy,
+``u_depth_stack.u_stage2_gate.u_icg_leaf28``, whose clock pin sits 104.9 ps
+ahead of the launching register's (459 against 563 ps at SS). The copies
+took the gate's lead from 326 ps to one leaf stage plus the balancing
+difference between the two subtrees. The hold miss is a shift hop that the
+last hold repair, at global routing, left with 10 ps of margin at its
+estimate. Both are the kind of last violation that the routed ECO is for,
+which did not complete on this block (``runs/eco.rst``).
+
 Routed ECO
 ==========
 
@@ -213,8 +297,11 @@ The ECO stage (``make eco``, ``flow/scripts/eco.tcl``) reads the routed
 block before fill, the sign-off run's parasitics for the slow and the fast
 corner, repairs design rules, setup and hold, legalizes only the new and
 resized cells, removes the wires of every net whose pins changed or moved,
-and routes again incrementally. It did not complete on either pass, so no
-routed block of this project has been through it.
+and routes again incrementally. It did not complete on any pass, so no
+routed block of this project has been through it. Its trials on ``pass2``
+and ``pass3`` are recorded in ``runs/eco.rst``: the RSZ-0074 stop below is
+explained and fixed there, and on ``pass3`` repair reached -8.2 ps but
+routing ended with 2,074 violations.
 
 On the routed block of ``pass1`` it read the sign-off slack exactly
 (-92.8 ps) and repair took setup to -20.4 ps by resizing 330 cells and

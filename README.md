@@ -17,7 +17,7 @@ buffer. The specification is in `doc/spec.rst`, the ports and registers in
 
 ![Routed block](runs/jsi_routed.png)
 
-The picture shows the routed block of run `pass2`: the input buffer as a 2x2
+The picture shows the routed block of run `pass3`: the input buffer as a 2x2
 macro block in the west, the tape buffer as two columns of four register
 files in the east with their own grid, and the 20 x 20 um keep-out at the
 north-east corner. Standard cells, fill and the power grid cover the rest
@@ -25,39 +25,42 @@ of the core.
 
 ## Status
 
-The block is not signed off. The second full pass (run `pass2`) took the
-frozen RTL from synthesis to GDS with the flow of commit 402e179, and the
-full `signoff run signoff/jsi.toml --record` ended in SIGNOFF OPEN: 26 checks
-passed, and slack, clocks and electrical are open. A first full run had
-failed only on bookkeeping, because ir now passes and the recorded figures
-were those of `pass1`. The figures
-below come from that run; the records are `runs/signoff.rst`,
-`runs/clock_tree.rst`, `runs/scan.rst`, `runs/power_grid.rst`,
+The block is not signed off. Release 1.0 is the third full pass, run
+`pass3`: one `make signoff` on a clean clone of commit 435dd5f with an empty
+build folder (2 h 32 min at 8 threads), followed by
+`signoff run signoff/jsi.toml --record` and `--release` on the same block
+(`runs/release.rst`). The recorded run ended in SIGNOFF OPEN: 25 checks
+passed, and drc, slack and clocks are open. The release run's verdict is
+in `runs/release.rst`. The records are `runs/signoff.rst`,
+`runs/clock_tree.rst`, `runs/scan.rst`, `runs/eco.rst`, `runs/power_grid.rst`,
 `runs/rc_fit.rst`, `runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`.
 
 The RTL is frozen at commit c4ea246, and the outline is fixed at a core of
 196.614 x 163.890 um in a die of 200.934 x 168.210 um (33,799 um2), derived
 in the specification, section 12.1. The block is one flat level, so no
-timing across a hierarchy is needed.
+timing across a hierarchy is needed. Macro timing (typical view with a 10%
+derate) and macro power rest on the typical-only SRAM models and are
+estimates.
 
 The table lists the specification's targets against the routed block of
-`pass2`, with `pass1` where it helps.
+`pass3`, with `pass2` where it helps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -106.4 ps, TNS -10.2 ns (357 endpoints) at SS; +118.2 ps at TT, +182.5 ps at FF; shift +5.3 ns (`pass1`: -92.8 ps at SS) | `pass2` sign-off |
-| Hold | 8 ps uncertainty, every corner | -20.7 ps at `scan_in[9]`, 1 to 13 endpoints per corner, in both modes (`pass1`: met) | `pass2` sign-off |
-| Port register skew | 5% of the period (45.5 ps) from the mean | 118.4 ps at SS, 254 of 1,402 port registers over (`pass1`: 76.4 ps) | `pass2` sign-off |
-| Clock skew (`clk`, all registers) | at most 60 ps at SS | 185.5 ps, 447.0 to 632.5 ps, mean 512.8 ps (`pass1`: 140.9 ps) | `pass2`, `doc/integration.rst` |
+| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -16.2 ps, TNS -0.26 ns (33 endpoints) at SS; +133.1 ps at TT, +190.9 ps at FF; shift +5.3 ns (`pass2`: -106.4 ps at SS) | `pass3` sign-off |
+| Hold | 8 ps uncertainty, every corner | -20.2 ps at SS, -9.0 ps at TT, -5.7 ps at FF on one shift path, both modes (`pass2`: -20.7 ps) | `pass3` sign-off |
+| Port register skew | 5% of the period (45.5 ps) from the mean | 44.0 ps at SS, 36.8 ps at TT, 36.3 ps at FF, 0 of 1,402 over (`pass2`: 118.4 ps) | `pass3` sign-off |
+| Clock pin slew | at most 60 ps at TT | 76.8 ps on 25 of 11,309 pins (`pass2`: 110.9 ps on 65) | `pass3` sign-off |
+| Clock skew (`clk`, all registers) | at most 60 ps at SS | 80.4 ps, 477.0 to 557.4 ps, mean 513.3 ps (`pass2`: 185.5 ps) | `pass3`, `doc/integration.rst` |
 | Accepted words per cycle | 100% under the throughput condition | `accept_rate_pct` 100 | bench `workload` |
 | Latency, acceptance to tape | at most 20 cycles | `latency_cycles` 18 | bench `workload` |
-| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 77,346 standard cells (11,114 hold buffers, 1,767 of them on scan paths), plus 5,691 taps | `pass2` routed |
-| Starting utilization | 53% | 53% at the floorplan, 58% routed | `pass2` |
-| SLVT share | at most 35% of cells | 7.8% of standard cells (6,024 of 77,346) | `pass2` routed |
-| Static IR drop | within 3% per rail | 1.49% VDD, 1.60% VSS (`pass1`: 3.34%, 3.07%) | `pass2` sign-off |
-| DRC | no class of error beyond a stock block's | 0 router violations and 0 deck violations | `pass2` sign-off |
-| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 48.8% within 10%, median ratio 1.014 (fitted on `pass1`, measured on `pass2`) | `pass2`, `runs/checks.rst` |
-| Post-CTS and global-route WNS against sign-off | within 25 ps | 43.8 ps and 10.9 ps (-62.6 and -117.3 ps against -106.4 ps) | `pass2` |
+| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 78,195 standard cells (10,624 hold buffers: 1,721 on scan paths, 2,428 at macro inputs, 6,475 functional), plus 5,691 taps | `pass3` routed |
+| Starting utilization | 53% | 53% at the floorplan, 60.3% routed | `pass3` |
+| SLVT share | at most 35% of cells | 7.4% of standard cells (5,773 of 78,195) | `pass3` routed |
+| Static IR drop | within 3% per rail | 2.04% VDD, 2.04% VSS (`pass2`: 1.49%, 1.60%); macro power is an estimate | `pass3` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations; the deck finds 1 V1.S.2 marker, a class stock blocks do not have | `pass3` sign-off |
+| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 49.2% within 10%, median ratio 1.001 (fitted on `pass1`, measured on `pass3`) | `pass3`, `runs/checks.rst` |
+| Post-CTS and global-route WNS against sign-off | within 25 ps | 10.9 ps and 1.3 ps (-27.1 and -17.5 ps against -16.2 ps), met | `pass3` |
 
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
@@ -70,50 +73,44 @@ What is closed:
 - the RTL of every unit, frozen; the reference model and the self-checking
   bench, whose twelve runs pass, with mutants, coverage (lines and branches
   100%) and the planted throughput fault passing;
-- on the routed block: gate-level simulation, equivalence and RTL
+- on the routed block of `pass3`: gate-level simulation, equivalence and RTL
   comparison, structure, crossings, placement, macros, grid, routing,
-  corners, parasitics, power, IR drop, DRC, LVS (traced, the kit has no
-  deck), SDC, constraints and exceptions;
-- sixteen scan chains holding every scan flop, the reset flops included,
-  cut along the clock tree's leaves and flushed by the project's scan shift
-  simulation of the final netlist (`make check-scan`); `scan_en` buffered
-  from placement and every `scan_out` buffered;
-- the four-state reset simulation and the SLVT share (`make check-own`);
+  corners, parasitics, power, IR drop, electrical (every port buffered),
+  port register skew, LVS (traced, the kit has no deck), SDC, constraints
+  and exceptions;
+- sixteen scan chains holding every scan flop, cut along the clock tree's
+  leaves with both ends clocked within 10 ps of the mean, every `scan_in`
+  and `scan_out` buffered, flushed by the project's scan shift simulation
+  of the final netlist (`make check-scan`);
+- the four-state reset simulation, the SLVT share and the WNS correlation
+  (`make check-own`);
 - the hand-off views and their read-back checks (`make views`,
-  `runs/views.rst`): all 14 checks passed on `pass1`; on `pass2` 11 passed
-  and three timing checks read 3 to 6 ps optimistic against sign-off, beyond
-  their 2 ps tolerance, which is open;
+  `runs/views.rst`): all 14 checks passed on `pass2`, the timing checks
+  equal to sign-off; the views of `pass3` were not built;
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), which stitches its placed copy so that the scan-chain
-  item of the floorplan check is judged there.
+- CI (`make ci`), passed on a clean clone of commit 9653878 in 15.2 min.
 
 What is open (also in `signoff/pending`), with the cause found for each:
-- setup at SS, led by clock gate enables whose gates the tree clocks up to
-  326 ps ahead of their registers, and hold at one scan input
-  (`runs/signoff.rst`);
-- port register skew, all-register skew and clock pin slew, because the
-  leaf balancing was undone by the macro clock join and the repair after it
-  (`runs/clock_tree.rst`); the fixes found on `pass2`'s placement (trial
-  `exp-hold`: global-route setup -117.3 to -55.5 ps, hold buffers 8,232 to
-  4,102) are in the flow from commit f89167e but have not been through a
-  full pass, and clock gate copies at the leaves (trial `exp-gate`, -35.0 ps
-  at global routing) are a trial script only;
-- slew on 11 pins (334 ps against 320 ps) and one scan input without a
-  buffer;
-- the capacitance correlation (48.8%, limited by the spread of the
-  per-micron capacitance of single nets, `runs/rc_fit.rst`) and the
-  post-CTS WNS correlation (43.8 ps);
-- the placed cell count, 17% over the corrected plan, mostly functional hold
-  buffers from the deeper tree (`runs/hold.rst`);
-- one clean `make signoff` from an empty build folder has not been run:
-  `pass2` was built by `make final` after two stopped attempts, and signed
-  off by hand in the same steps;
-- the routed ECO (`make eco`) has not completed: on `pass1`'s routed block
-  its sizing took setup from -92.8 to -20.4 ps and its routing stopped on a
-  pin without access (DRT-1231), and on `pass2` repair stops on RSZ-0074
-  (`runs/signoff.rst`);
-- release 1.0 has not been made.
+- setup at SS (-16.2 ps, 33 endpoints), led by a clock gate copy whose clock
+  pin sits 104.9 ps ahead of the launching register, and hold on one shift
+  hop (-20.2 ps at SS) that the last hold repair, at global routing, left
+  with 10 ps of estimated margin (`runs/signoff.rst`);
+- clock pin slew at TT on 25 tape packer pins and the all-register skew
+  (80.4 ps against 60 ps); the macro clock pins lie 1.2 ps ahead of the
+  register mean, not the planned 20 ps (`runs/clock_tree.rst`);
+- one V1.S.2 marker of the DRC deck beside a clock leaf via;
+- the routed ECO (`make eco`): it now repairs on the sign-off parasitics
+  (on `pass3` to -8.2 ps setup and +3.0 ps hold at its own estimate), but
+  its routing ended with 2,074 violations and the stage stopped, so no
+  block has been through it (`runs/eco.rst`);
+- the capacitance correlation (49.2%, limited by the spread of the
+  per-micron capacitance of single nets, `runs/rc_fit.rst`); the fitted via
+  resistances also reach the routed database, so the flow's own extraction
+  (`6_final.spef`) uses them where sign-off uses the kit's (the views reset
+  them, `runs/views.rst`);
+- the placed cell count, 18% over the corrected plan, mostly hold buffers
+  from the deeper tree (`runs/hold.rst`).
 
 ## Building
 
@@ -136,7 +133,8 @@ flow. The flow writes everything under `build/`.
 | `make check-floorplan` | the floorplan and scan target check |
 | `make picture` | the layout picture in `runs/`, of the routed block once it exists |
 | `make ir-picture IR_RUN=name` | the static IR drop map of the last sign-off run, in `runs/ir_name.png` |
-| `make eco` | the routed ECO on the last sign-off run's parasitics, then fill, reports and GDS again |
+| `make tree-picture TREE_RUN=name` | the clock tree with each sink's arrival at SS, in `runs/clock_tree_name.png` |
+| `make eco` | the routed ECO on the last sign-off run's parasitics, then fill, reports and GDS again (`ECO_REROUTE_NETS` names nets to route again) |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views from the routed block, their read-back checks, and the checks on bad inputs (`runs/views.rst`) |
 | `make check-tech`, `make check-tech-bad` | the technology set-up run without design input and compared byte for byte, and on two bad copies |
 
