@@ -38,6 +38,10 @@ pass2      global route -117.3    not read   -7.1       0        n/a   not read 
 exp-hold   global route -55.5     not read   -0.6       not read n/a   not read        clock_tree
 exp-gate   global route -35.0     not read   +9.5       not read n/a   not read        clock_tree
 pass2      routed       -106.4    -10,201    -20.7      0        0     18,697 total    signoff
+pass3      tree         -27.1     not read   +11.9      not run  n/a   not read        clock_tree
+pass3      global route -17.5     not read   +6.1       0        n/a   not read        route
+pass3      routed       -16.2     -255       -20.2      0        0     19,430 total    signoff
+eco-pass3  ECO repair   -8.2      -38        +3.0       n/a      2,074 not read        eco
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -46,6 +50,10 @@ Runs ``pass2`` and later use the layer RC fitted to ``pass1``
 commit f89167e (macros on the tree builder's buffers only, tree cells held
 during repair), and ``exp-gate`` adds the clock gate copies at the leaves
 (``flow/scripts/clock_gate_clone.tcl``) ahead of the balancing.
+``pass3`` is the release run, one ``make signoff`` from a clean clone of
+commit 435dd5f, with the gate copies in the flow. The ``eco-pass3`` figures
+are the ECO stage's own estimate after repair, and its DRC count is the
+router's at the end, which stopped the stage (``runs/eco.rst``).
 
 The ``pass1-cts1`` and ``exp-icg`` figures are before repair, and
 ``pass1-cts1`` was stopped during repair. The routed figures of ``pass1`` are the

@@ -250,6 +250,40 @@ The committed floorplan check still expects the four reset flops outside
 the chains, and it fails the same copy with ``chain 5 holds reset
 synchronizer flop u_core_reset.logic_reset$_DFF_P_`` and three more like it.
 
+3.6 Chain ends and scan inputs (run pass3)
+------------------------------------------
+
+On the routed block of ``pass2`` the first flop of chain 9 sat on a late
+leaf, 118 ps after the mean at SS, so ``scan_in[9]`` missed hold by 20.1 ps
+and that flop was the worst port register. ``scan_in[11]`` reached its first
+flop with no buffer, because repair had put buffers only on the ports that
+needed them for timing. Two changes were made for ``pass3``:
+
+- ``scan_stitch.tcl`` gives every ``scan_in`` port a ``BUFx4_ASAP7_75t_R``
+  (``scan_in_buffer_N``) beside its pin, whose output feeds the chain. The
+  chain check stops with ``FLW-1214`` when a chain does not start through
+  it. On a stitched copy of the tree database of ``exp-gate``, with the
+  buffer of chain 3 taken off its port, the check stopped with
+  ``chain 3 does not start through scan_in_buffer_3 on scan_in[3]``.
+- ``scan_order.tcl`` moves to the front and the end of each chain the flop
+  nearest its port among those clocked within 10 ps of the domain's mean
+  arrival, keeping synchronizer stages in place.
+
+The flow's lines of ``pass3``:
+
+::
+
+  [INFO FLW-0988] chain ends clocked over 10 ps from their domain's mean: 0 of 32
+  [INFO FLW-0986] hops with clock arrivals over 20 ps apart: 603 before, 0 after, of 11289
+  [INFO FLW-0987] SI pins with hold slack below 15 ps: 6224 before, 1036 after
+
+On the routed block the sign-off run found every port buffered and no
+``scan_in`` port among the hold misses, and ``make check-scan`` flushed all
+16 chains (11,305 flops) of the final netlist. The hold buffers on scan
+paths number 1,721 (``pass2`` 1,767). One shift hop,
+``u_validator.word_data[12]`` to ``u_compactor.skid_code[110]``, misses hold
+by 20.2 ps at SS after routing.
+
 4 Planted faults
 ================
 
