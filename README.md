@@ -25,7 +25,7 @@ of the core.
 
 ## Status
 
-The block is not signed off. Release 1.0 (git tag `release-1.0`) is the
+The block is not signed off. Release 1.0 (commit 380f3b9, git tag `release-1.0`) is the
 third full pass, run `pass3`: one `make signoff` on a clean clone of commit 435dd5f with an empty
 build folder (2 h 32 min at 8 threads), followed by
 `signoff run signoff/jsi.toml --record` and `--release` on the same block
@@ -89,7 +89,8 @@ What is closed:
   equal to sign-off; the views of `pass3` were not built;
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of commit 9653878 in 15.2 min.
+- CI (`make ci`), passed on a clean clone of commit 9653878 in 15.2 min;
+  the later commits change records only.
 
 What is open (also in `signoff/pending`), with the cause found for each:
 - setup at SS (-16.2 ps, 33 endpoints), led by a clock gate copy whose clock
