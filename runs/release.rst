@@ -70,17 +70,24 @@ cells                   78,195 placed standard cells (corrected plan about
                         66,000)
 rc_correlation          49.2% of nets within 10% (target 95%)
 routed ECO              repair to -8.2 ps, routing left 2,074 violations
-views of ``pass3``      not built; the views and their 14 checks passed on
-                        ``pass2``
 ======================  ==================================================
 
 Figures that rest on the typical-only SRAM models (macro timing with its
 10% derate, macro power and so the IR drop) are estimates.
 
-3 Not run
+3 Views
+=======
+
+After the release run, ``make views`` and ``make check-views`` ran on the
+release block from the project's folder at commit 7790370, whose view
+scripts differ from 435dd5f (``runs/views.rst``). The 19 view files were
+built, and all 14 checks passed. The netlist, SPEF and SDC gave the sign-off
+WNS of every mode and corner within 0.1 ps, for example setup -16.2 ps and
+hold -20.2 ps at func SS.
+
+4 Not run
 =========
 
-``make views`` was not run on the release block, and no ECO result exists
-for it. The README's commands other than those above (``make ci``,
+No ECO result exists for the release block. The README's commands other than those above (``make ci``,
 ``make check-own-bad``, ``make check-scan-bad``, ``make check-tech``) were
 run by CI on clean clones of later commits, not in the release clone.

@@ -456,3 +456,14 @@ exited with 1.
 - The flow's own ``6_final.spef`` and final report of ``pass2`` were
   extracted with the fitted via resistances. Neither was changed here.
 - The trial sessions of section 6.2 were run on func at SS and TT only.
+
+7 Release block (run pass3)
+===========================
+
+``make views`` and ``make check-views`` ran on the routed block of run
+``pass3`` with the report of its recorded sign-off run, at 2 threads a tool
+and 3 jobs. The 19 files were built and all 14 checks passed. Every timing
+check read the sign-off WNS within 0.1 ps (func SS setup -16.2 ps, hold
+-20.2 ps; func TT +133.1 and -9.0 ps; func FF +190.9 and -5.7 ps; shift SS,
+TT and FF setup +5,313.1, +5,519.0 and +5,635.3 ps). The bad-input cases
+were not run again on this block.

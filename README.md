@@ -85,8 +85,8 @@ What is closed:
 - the four-state reset simulation, the SLVT share and the WNS correlation
   (`make check-own`);
 - the hand-off views and their read-back checks (`make views`,
-  `runs/views.rst`): all 14 checks passed on `pass2`, the timing checks
-  equal to sign-off; the views of `pass3` were not built;
+  `runs/views.rst`): built from the release block of `pass3` (19 files),
+  all 14 checks passed, the timing checks equal to sign-off within 0.1 ps;
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on a clean clone of commit 9653878 in 15.2 min;
