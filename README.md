@@ -25,7 +25,7 @@ of the core.
 
 ## Status
 
-The block is not signed off. Release 1.0 (commit 380f3b9, git tag `release-1.0`) is the
+The block is not signed off. Release 1.0 (commit 380f3b9) is the
 third full pass, run `pass3`: one `make signoff` on a clean clone of commit 435dd5f with an empty
 build folder (2 h 32 min at 8 threads), followed by
 `signoff run signoff/jsi.toml --record` and `--release` on the same block
