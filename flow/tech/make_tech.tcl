@@ -229,6 +229,8 @@ if {[dict size $via_rc] != 8} { fail "[dict size $via_rc] via resistances in the
 
 # Values fitted to OpenRCX replace those of the rules and the platform.
 # Layers and cuts that global routing hardly uses keep the kit's values.
+set kit_layer_rc $layer_rc
+set kit_via_rc $via_rc
 set fitted_path [file join [file dirname [file normalize [info script]]] fitted_rc.tcl]
 if {![file readable $fitted_path]} { fail "cannot read $fitted_path" }
 set fitted_layer_rc {}
@@ -286,20 +288,31 @@ puts $handle "# ----------------------------------------------------------------
 puts $handle "# layer_rc.tcl  Estimation RC, written by make_tech.tcl"
 puts $handle "# ------------------------------------------------------------------"
 puts $handle ""
-puts $handle "# Fitted values from [file tail $fitted_path], the rest from the kit"
+puts $handle "# The database keeps the kit's values, since extraction reads the"
+puts $handle "# vias' resistance from it. The estimates of every corner take the"
+puts $handle "# fitted values of [file tail $fitted_path], the rest from the kit."
 puts $handle ""
-puts $handle "# Layers (kohm/um, fF/um)"
+puts $handle "# Kit: layers (kohm/um, fF/um) and vias (kohm)"
+dict for {name values} $kit_layer_rc {
+  lassign $values resistance capacitance
+  puts $handle [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e" $name $resistance $capacitance]
+}
+dict for {via values} $kit_via_rc {
+  puts $handle [format "set_layer_rc -via %-3s -resistance %.5e" $via [lindex $values 0]]
+}
+puts $handle ""
+puts $handle "# Estimates of each corner"
+puts $handle "foreach corner \[sta::scenes\] \{"
 dict for {name values} $layer_rc {
   lassign $values resistance capacitance source
-  puts $handle [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e   ;# %s" \
+  puts $handle [format "  set_layer_rc -corner \$corner -layer %-3s -resistance %.5e -capacitance %.5e   ;# %s" \
     $name $resistance $capacitance $source]
 }
-puts $handle ""
-puts $handle "# Vias (kohm)"
 dict for {via values} $via_rc {
   lassign $values resistance source
-  puts $handle [format "set_layer_rc -via %-3s -resistance %.5e   ;# %s" $via $resistance $source]
+  puts $handle [format "  set_layer_rc -corner \$corner -via %-3s -resistance %.5e   ;# %s" $via $resistance $source]
 }
+puts $handle "\}"
 puts $handle ""
 puts $handle "# Wire models for placement and the clock tree (kohm/um, fF/um)"
 foreach kind {signal clock} {
