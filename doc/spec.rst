@@ -34,9 +34,17 @@ mask of operators with the document's first error beside it. The back
 mask into entries, checks bracket nesting and packs the entries into beats.
 The front holds on its clock gates whenever the back cannot take a word.
 
-The RTL is frozen at commit c4ea246, the last commit that changed it. From
-then on an RTL change needs a reason from a report, a review finding or a
-failing test, and the change names it.
+The RTL was frozen at commit c4ea246. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the change
+names it. The changes after freeze are listed below.
+
+===================  ==================================================  ===========================
+Module               Change                                              Reason
+===================  ==================================================  ===========================
+``jsi_depth_stack``  ``out_valid`` formed from the stage 1 registers,    worst setup path of run
+                     a logically equivalent form (``runs/clock_gates``)  ``pass3``, to the enable of
+                                                                         ``u_stage2_gate``
+===================  ==================================================  ===========================
 
 2 Document format
 =================

@@ -227,7 +227,13 @@ module jsi_depth_stack
   assign tail_code    = d1_error ? d1_error_code : ERROR_OPEN_BRACKETS;
   assign document_end = bracket_error | tail_error | (d1_final & d1_last);
   assign out_count    = bracket_error ? error_lane + 5'd1 : d1_count + 5'(tail_error);
-  assign out_valid    = ~closed & (out_count != 5'd0 | document_end);
+
+  // out_valid is formed from the stage 1 registers rather than from
+  // out_count and document_end, because it enables u_stage2_gate, whose
+  // copies at the tree's leaves are clocked about 105 ps ahead of d1_level.
+  // A bracket error needs a valid lane and a tail error needs d1_final, so
+  // the function is unchanged.
+  assign out_valid    = ~closed & ((d1_count != 5'd0) | (d1_final & (d1_error | d1_last)));
 
   // Entries
   logic [TAPE_LANES:0][31:0]    lane_entry;

@@ -47,3 +47,30 @@ No.   Mutant                                                    Answer
 106   ``overflow | underflow`` stuck at 0 in ``lane_error``     caught by depth: underflow and overflow in
                                                                 every lane of a pass
 ===== ========================================================= ==========================================
+
+Clock gate enable change
+========================
+
+After the enable of the depth stack's second clock gate was rewritten
+(``runs/clock_gates.rst``), the bench and mutant checks ran again on the
+changed RTL as run ``enable-fix``, with the command of CI:
+
+::
+
+  signoff run signoff/jsi.toml --only lock,design,bench,mutants,coverage --out FOLDER -j 4
+
+All twelve runs end in BENCH PASS. The figures of that run and of the same
+checks on commit dfa7e35 (run ``enable-base``) are listed below.
+
+======================== =============== ============== ==========
+Figure                   ``enable-base`` ``enable-fix`` Limit
+======================== =============== ============== ==========
+``accept_rate_pct``      100             100            >= 100
+``latency_cycles``       18              18             <= 20
+Mutants caught, all      30 of 30        29 of 30       26 of 30
+Mutants caught, control  20 of 20        20 of 20       14 of 20
+======================== =============== ============== ==========
+
+The one survivor of ``enable-fix`` is a new draw, mutant 30, which resets
+``u_compactor.front_enable`` to 1. It is described with the run in
+``runs/clock_gates.rst``.

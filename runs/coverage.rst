@@ -125,3 +125,18 @@ Nothing stays uncovered in line or branch terms. The check counts lines and
 branches only, so no figure exists for toggles, expressions or conditions
 within a branch. Each run uses one fixed seed, and the figures hold for those
 seeds. Gate-level simulation was not run.
+
+7 Clock gate enable change
+==========================
+
+Coverage was measured again on the RTL with the rewritten enable of the
+depth stack's second clock gate (``runs/clock_gates.rst``), in run
+``enable-fix``, and on commit dfa7e35 in run ``enable-base``. The figures
+are listed below.
+
+====================== ================ ================ ========
+Figure                 ``enable-base``  ``enable-fix``   Bar
+====================== ================ ================ ========
+Lines                  854 of 854, 100% 854 of 854, 100% 90%
+Branches               323 of 323, 100% 323 of 323, 100% 90%
+====================== ================ ================ ========
