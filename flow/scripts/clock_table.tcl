@@ -76,8 +76,13 @@ if {[info commands ord::get_db] eq ""} {
 foreach name {JSI_CORNER JSI_ODB JSI_SPEF JSI_SDC JSI_FIGURES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
-foreach name {JSI_ODB JSI_SPEF JSI_SDC} {
-  if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
+# Trials before routing give the estimate in place of a SPEF, with the
+# flow's own layer values (JSI_SPEF=placement or global_routing)
+set estimate [expr {$::env(JSI_SPEF) in {placement global_routing}}]
+set readable {JSI_ODB JSI_SDC}
+if {$estimate} { lappend readable JSI_LAYER_RC } else { lappend readable JSI_SPEF }
+foreach name $readable {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} { fail "cannot read $name" }
 }
 set corner $::env(JSI_CORNER)
 if {$corner ni {SS TT FF}} { fail "corner $corner is not SS, TT or FF" }
@@ -104,8 +109,13 @@ foreach lib_file $lib_files {
 
 read_db $::env(JSI_ODB)
 read_sdc $::env(JSI_SDC)
-read_spef $::env(JSI_SPEF)
 set_propagated_clock [all_clocks]
+if {$estimate} {
+  source $::env(JSI_LAYER_RC)
+  estimate_parasitics -$::env(JSI_SPEF)
+} else {
+  read_spef $::env(JSI_SPEF)
+}
 
 # Insertion delay is given without the OCV derates of the constraints
 unset_timing_derate
