@@ -123,30 +123,23 @@ export POST_DETAIL_PLACE_TCL  = $(JSI_SCRIPTS)/place_check.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(JSI_SCRIPTS)/cts_prepare.tcl
 
-# Every clock gate is split before the tree into copies, one for each
-# group of at most 24 of its sinks within a 24 um half-perimeter, each
-# placed at its group. The copies drive their groups directly and are
-# sinks of the one tree that also clocks the free-running registers, so
-# a gated register is one gate deeper than a free one, not a subtree.
-export JSI_GATE_GROUP_SIZE    = 24
-export JSI_GATE_GROUP_SPAN    = 24
-
-# A clock gate that still has buffers below it after the tree moves to
-# the tree's leaves, a
+# Every clock gate with buffers below it moves to the tree's leaves, a
 # copy after each leaf buffer, so that its enable path loses one stage of
 # insertion delay rather than its whole subtree. The copies take the
 # strongest gate, since each drives a leaf net that a BUFx8 drove before
 # (with ICGx4 in trial exp-gate, the worst estimated clock pin slew rose
-# from 41 to 59 ps).
-export JSI_GATE_CLONE_CELL    = ICGx8DC_ASAP7_75t_L
-export JSI_GATE_BUFFER_CELL   = BUFx4_ASAP7_75t_L
+# from 41 to 59 ps). Every cell that the flow adds to the tree is SLVT,
+# as the tree builder's buffers are.
+export JSI_GATE_CLONE_CELL    = ICGx8DC_ASAP7_75t_SL
+export JSI_GATE_BUFFER_CELL   = BUFx4_ASAP7_75t_SL
+export JSI_MACRO_CLOCK_CELL   = BUFx8_ASAP7_75t_SL
 
-# Leaf balancing after the tree. One buffer ahead of a tree cell adds
-# about 25 ps at SS, and every leaf is raised to the arrival below which
-# 99% of the registers lie.
+# Leaf balancing after the tree. One SLVT buffer ahead of a tree cell
+# adds about 20 ps at SS, and every leaf is raised to the arrival below
+# which 99% of the registers lie.
 export JSI_BALANCE_CLOCKS     = clk pclk
-export JSI_BALANCE_CELL       = BUFx2_ASAP7_75t_R
-export JSI_BALANCE_STEP       = 25
+export JSI_BALANCE_CELL       = BUFx2_ASAP7_75t_SL
+export JSI_BALANCE_STEP       = 20
 export JSI_BALANCE_QUANTILE   = 0.99
 export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
 

@@ -221,58 +221,6 @@ proc jsi_balance_pass {port target step cell first} {
   return $inserted
 }
 
-# ------------------------------------------------------------------
-# Late leaves
-# ------------------------------------------------------------------
-
-# A leaf later than the target by over half a step has its buffer and
-# the buffer above it made one size larger. These are leaves at the end
-# of long branches, where a delay added to every other leaf would cost
-# more than the stronger drive.
-set ::balance_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
-
-proc jsi_balance_upsize {inst} {
-  if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} {
-    set index [lsearch -exact $::balance_sizes $size]
-    if {$index >= 0 && $index < [llength $::balance_sizes] - 1} {
-      set master [[ord::get_db] findMaster "[lindex $::balance_sizes [expr {$index + 1}]]_$flavour"]
-      if {$master ne "NULL"} {
-        $inst swapMaster $master
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc jsi_balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return "NULL"
-}
-
-proc jsi_balance_speedup {port target step} {
-  set resized {}
-  dict for {name node} [jsi_balance_walk $port] {
-    set arrivals [dict get $node arrivals]
-    if {![llength $arrivals]} continue
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$mean < $target + $step / 2.0} continue
-    set driver [jsi_balance_driver [dict get $node net]]
-    if {$driver eq "NULL"} continue
-    set above "NULL"
-    set input [jsi_balance_input $driver]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} { set above [jsi_balance_driver [$input getNet]] }
-    foreach inst [list $driver $above] {
-      if {$inst eq "NULL" || [$inst getName] in $resized} continue
-      if {[jsi_balance_upsize $inst]} { lappend resized [$inst getName] }
-    }
-  }
-  estimate_parasitics -placement
-  return [llength $resized]
-}
-
 set block [ord::get_db_block]
 set ::balance_count 0
 foreach port $::env(JSI_BALANCE_CLOCKS) {
@@ -280,14 +228,6 @@ foreach port $::env(JSI_BALANCE_CLOCKS) {
   utl::info FLW 1100 [format "%s before balancing: %d registers from %.1f to %.1f ps" $port $registers $early $late]
 
   set target [jsi_balance_quantile [jsi_balance_leaves [jsi_balance_walk $port]] $::env(JSI_BALANCE_QUANTILE)]
-  set late_passes [expr {[info exists ::env(JSI_BALANCE_LATE_PASSES)] ? $::env(JSI_BALANCE_LATE_PASSES) : 0}]
-  for {set pass 0} {$pass < $late_passes} {incr pass} {
-    set resized [jsi_balance_speedup $port $target $balance_step]
-    lassign [jsi_balance_spread $port] early late registers
-    utl::info FLW 1105 [format "%s late pass %d: %d tree buffers upsized, registers from %.1f to %.1f ps" \
-      $port $pass $resized $early $late]
-    if {!$resized} break
-  }
   for {set pass 0} {$pass < 3} {incr pass} {
     set inserted [jsi_balance_pass $port $target $balance_step $balance_cell [expr {$pass == 0}]]
     lassign [jsi_balance_spread $port] early late registers

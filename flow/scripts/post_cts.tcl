@@ -103,7 +103,7 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set lead 20.0
 set wire_cost 0.5
 set goal [expr {$register_mean - $lead}]
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster $::env(JSI_MACRO_CLOCK_CELL)]
 
 set macro_pins [dict create]
 foreach entry $::jsi_macro_clock_pins {

@@ -101,11 +101,14 @@ foreach cell $kit_cells {
 # Cell lists
 # ------------------------------------------------------------------
 
+# The clock tree is built in SLVT, about 20% faster a stage than LVT at
+# SS, so that its insertion delay and with it the OCV derate on the
+# branches that launch and capture do not share stay small
 set primary L
 set clock_buffers [list \
-  [require_cell BUFx4_ASAP7_75t_$primary] \
-  [require_cell BUFx8_ASAP7_75t_$primary] \
-  [require_cell BUFx12_ASAP7_75t_$primary]]
+  [require_cell BUFx4_ASAP7_75t_SL] \
+  [require_cell BUFx8_ASAP7_75t_SL] \
+  [require_cell BUFx12_ASAP7_75t_SL]]
 set hold_buffer [require_cell BUFx2_ASAP7_75t_R]
 set tie_high    [require_cell TIEHIx1_ASAP7_75t_$primary]
 set tie_low     [require_cell TIELOx1_ASAP7_75t_$primary]
