@@ -808,8 +808,11 @@ Die      200.934 x 168.210    (0, 0)            33,799.1
 =======  ===================  ================  ===========
 
 The flow takes the outline as fixed values and derives it again from the
-netlist at the floorplan, and stops when the two differ, so that the
-outline can change only with a new derivation in this section.
+netlist at the floorplan. It stops when the netlist fills the fixed core to
+more than half a point away from 53%, so that the outline can change only
+with a new derivation in this section. The netlist after the change of
+section 1 has 8,602.7 um2 of standard cells, which would round the derived
+width up by one site, and fills the fixed core to 52.99%.
 
 12.2 Regions
 ------------

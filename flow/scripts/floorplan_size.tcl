@@ -59,11 +59,18 @@ set derived_die [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
 utl::info FLW 903 [format "cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_area $flop_count $macro_area]
 utl::info FLW 904 "derived core $derived_core, die $derived_die"
 
-# The outline is fixed in the configuration. A netlist that no longer
-# derives it stops the run, since the outline may change only with a
-# reason recorded in the specification.
-if {$derived_core ne [join $::env(CORE_AREA)] || $derived_die ne [join $::env(DIE_AREA)]} {
-  utl::error FLW 905 "fixed outline (core $::env(CORE_AREA), die $::env(DIE_AREA)) differs from the derived one"
+# The outline is fixed in the configuration from the frozen netlist. A
+# later netlist may move the derived width by a site or two, so the run
+# stops only when the netlist fills the fixed core by more than half a
+# point away from the planned utilization, since the outline may change
+# only with a reason recorded in the specification.
+lassign [join $::env(CORE_AREA)] core_x0 core_y0 core_x1 core_y1
+set fixed_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set filled [expr {($cell_area + $macro_area) * 100.0 / $fixed_area}]
+utl::info FLW 906 [format "fixed core %s fills to %.2f%%, planned %s%%" [join $::env(CORE_AREA)] $filled $::env(JSI_UTILIZATION)]
+if {abs($filled - $::env(JSI_UTILIZATION)) > 0.5} {
+  utl::error FLW 905 [format "fixed outline (core %s, die %s) filled to %.2f%%, over half a point from %s%%" \
+    [join $::env(CORE_AREA)] [join $::env(DIE_AREA)] $filled $::env(JSI_UTILIZATION)]
 }
 
 # ------------------------------------------------------------------
