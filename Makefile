@@ -212,3 +212,4 @@ ci-floorplan:
 -include checks/scan.mk
 -include checks/tech.mk
 -include flow/views/views.mk
+-include checks/mutant_equiv/mutant_equiv.mk

@@ -74,3 +74,142 @@ Mutants caught, control  20 of 20        20 of 20       14 of 20
 The one survivor of ``enable-fix`` is a new draw, mutant 30, which resets
 ``u_compactor.front_enable`` to 1. It is described with the run in
 ``runs/clock_gates.rst``.
+
+Mutant 30 of the enable change
+==============================
+
+Mutant 30 of run ``enable-fix`` resets ``u_compactor.front_enable`` to 1
+instead of 0 (``rtl/jsi_compactor.sv``, line 101). The flop then reads 1 in
+the cycle after every edge at which ``core_reset`` is high, where the RTL
+reads 0, and both load the same value at the next edge. No port shows the
+difference, so no bench run can catch it. It was answered with a sequential
+equivalence proof and not with a new test.
+
+``front_enable`` is read by the input buffer's read and drain terms, by the
+clock gates of the classifier, the escape unit and the validator, and by the
+compactor's ``arriving`` term. In the cycle after a reset edge the buffer
+count is 0 and every valid flop of the front and the skid register is 0, so
+the read, drain and ``arriving`` terms are 0 with either value. The extra
+opening of the three gates reloads only data flops that a valid bit
+qualifies. The escape carries and the validator's word-to-word state load
+only with a valid word.
+
+The proof compares the RTL with a copy that carries the mutant, over the
+partition that holds every reader of ``front_enable``: the input buffer, the
+classifier, the escape unit, the validator and the compactor. The other
+modules and the four 64x256 macros are cut at their pins. Their outputs are
+free inputs shared by both copies, and every pin that they read from the
+partition is compared in every cycle, so equal partition outputs give equal
+ports of ``jsi``. The conditions of the proof are listed below.
+
+=============================== ===============================================
+Item                            Condition
+=============================== ===============================================
+``scan_en``                     Held at 0, as in ``func``
+``core_reset``                  Free in every cycle and high in the first, so a
+                                reset of any length, in mid-traffic, while the
+                                back is stalled or through the ``test_mode``
+                                bypass is covered
+Partition inputs                Free in every cycle (input stage outputs,
+                                ``pass_ready``, maximum length, macro read data)
+Power-up state                  Any, the same in both copies
+Gated flops                     Load at a ``clk`` edge while the gate's enable
+                                or test enable is high
+x of an out-of-range select     Free and independent in each copy
+x of a procedural branch        Replaced by the other input of its
+                                multiplexer (``opt_expr -mux_undef``)
+=============================== ===============================================
+
+The miter was built with Yosys 0.69 (``read_slang``) and proved by
+k-induction of depth 1 in SymbiYosys with Yices. Its invariants compare 547
+of the 661 registers (7,977 bits) in every cycle and the 113 data registers
+of the front stages while their stage's valid bit is set. ``front_enable`` may
+differ only while the front is empty, and the byte count of a valid word is
+at most 64. The same check ran on two compactor mutants that change the ports:
+mutant 21 of the same draw, which the depth run catches, and a ``skid_valid``
+that resets to 1. The results are listed below.
+
+=========================== ===================== ========================================= =======
+Copy compared with the RTL  Check                 Result                                    Time
+=========================== ===================== ========================================= =======
+Mutant 30                   Induction, depth 1    PASS, successful proof by k-induction     2,088 s
+Mutant 21                   Induction, depth 3    FAIL, base case at step 1                 90 s
+                                                  (``c2_group_offset``, ``c2_remaining``)
+``skid_valid`` resets to 1  Induction, depth 3    FAIL, base case at step 1                 18 s
+                                                  (``skid_valid``)
+``skid_valid`` resets to 1  Outputs only, 6 steps FAIL at step 4,                           48 s
+                                                  ``u_depth_stack.pass_count``
+=========================== ===================== ========================================= =======
+
+Two earlier forms of the check did not close. With ``scan_en`` free, the
+induction step opened the compactor's gates on words that were not valid.
+Without the bound on the byte count, it chose a valid word longer than 64
+bytes, for which the selects at ``escape_count`` read x. Neither state lies
+within the conditions above. The check was corrected by holding ``scan_en``
+at 0, by starting every trace with a core reset and by proving the bound as
+an invariant, with no change to the RTL or to the mutant. These runs were made
+on the RTL of commit d0df9f4, from scripts that were not yet in the repository.
+
+A bounded run of 16 steps that compares only the partition outputs was
+also started on mutant 21. It was stopped after 31 minutes at step 12 without
+a result, so the table gives no output-level figure for that mutant.
+
+Mutant 30 stays in the draw as a listed survivor. The sign-off command ran
+again with the command of CI after the proof (run ``front-reset``), with the
+bench unchanged. Its figures are listed below.
+
+======================== ================ ===========
+Figure                   ``front-reset``  Limit
+======================== ================ ===========
+Bench runs passed        12 of 12         all
+``accept_rate_pct``      100              >= 100
+``latency_cycles``       18               <= 20
+Lines covered            854 of 854       90 %
+Branches covered         323 of 323       90 %
+Mutants caught, all      29 of 30         26 of 30
+Mutants caught, control  20 of 20         14 of 20
+======================== ================ ===========
+
+The scripts now stand in ``checks/mutant_equiv/``, and the two mutants in
+``tests/cases/`` as patches. The check is rerun from the repository root with
+the following commands.
+
+::
+
+  make check-mutant-equiv
+  make check-mutant-equiv-bad
+
+Each target copies ``rtl/`` twice into its work folder (``build/mutant_equiv``
+unless ``MUTANT_EQUIV_WORK`` names another), applies its patch to one copy
+and compares the two. ``check-mutant-equiv`` applies mutant 30 and passes only
+on a proof. ``check-mutant-equiv-bad`` applies the ``skid_valid`` mutant and
+passes only on a counterexample, so the check is seen to fail on a mutant that
+changes the ports.
+
+The induction of depth 1 assumes every invariant in its first step, but its
+base case checks only the power-up state, where the invariants are not yet
+asserted. A power-up state with a valid word longer than 64 bytes was thus left
+unchecked in the first cycle after reset. Both targets therefore run a bounded
+task of two steps with every invariant (``base``) before the induction
+(``proof``), and count as a proof only when both tasks pass.
+
+Both targets ran once, one after the other, through
+``make -f checks/mutant_equiv/mutant_equiv.mk`` with a work folder outside the
+checkout. The RTL was that of commit 41771a7, whose ``rtl/`` equals that of
+d0df9f4. Their results are listed below.
+
+========================== ======= ============================================ =======
+Target                     Task    Result                                       Time
+========================== ======= ============================================ =======
+``check-mutant-equiv``     base    PASS, 2 steps                                188 s
+``check-mutant-equiv``     proof   PASS, successful proof by k-induction        2,254 s
+``check-mutant-equiv-bad`` base    FAIL, step 1 (``skid_valid``)                18 s
+``check-mutant-equiv-bad`` proof   UNKNOWN, induction fails (``skid_valid``)    49 s
+========================== ======= ============================================ =======
+
+The times are the elapsed times that SymbiYosys reports for each task. With the
+preparation of both copies, ``check-mutant-equiv`` took 41 minutes and
+``check-mutant-equiv-bad`` 83 s. Both targets passed.
+
+The proof does not cover ``scan_en`` at 1, which the RTL cannot model without
+the scan chains of the layout.
