@@ -151,3 +151,54 @@ the worst path through a buffer can move to another class at another
 corner. Which of the buffers the repair after global routing added was not
 traced, and only the counts are compared. No class was checked at the sign-off
 extraction in the shift mode.
+
+Estimate and sign-off on the open hop of pass3
+===============================================
+
+Cause
+-----
+
+The one hold miss of run ``pass3`` is the shift hop from
+``u_validator.word_data[12]`` to the ``SI`` pin of
+``u_compactor.skid_code[110]``. The last hold repair, at global routing,
+left it above its 10 ps margin, and sign-off read -20.2 ps at SS. The same
+path was timed at SS on the rebuilt block of ``pass3`` twice, once on the
+global-route database with the flow's estimate and once on the routed
+database with the sign-off run's SPEF, both with the flow's constraints.
+The terms of the hold slack are listed below in ps.
+
+===========================================  ============  ========  ======
+Term                                         Global route  Sign-off  Change
+===========================================  ============  ========  ======
+Launch clock at ``word_data[12]/CLK``        498.8         444.8     -54.1
+Capture clock at ``skid_code[110]/CLK``      599.5         555.2     -44.3
+Clock skew, capture less launch              100.6         110.4     +9.7
+Clock reconvergence pessimism removed        20.1          17.2      -2.9
+``QN`` load (fF)                             11.90         6.16
+``QN`` delay                                 104.7         82.1      -22.6
+Wire to ``SI``                               7.1           3.7       -3.4
+Hold time                                    3.2           4.8       +1.6
+Slack                                        +20.1         -20.2     -40.3
+===========================================  ============  ========  ======
+
+Two thirds of the gap lie in the data net. The global route of the
+``QN`` net of ``word_data[12]`` carries almost twice the capacitance that
+extraction finds on its detailed route, so its delay at the estimate, which
+pads hold, is 26 ps longer than at sign-off. The rest is the clock: the two
+registers sit behind different gated subtrees, and the detailed routes of
+their leaves widened the skew by 9.7 ps and left 2.9 ps less common path.
+
+Over the 2,794 endpoints that both reports list among their 3,000 worst at
+SS, the global-route hold slack exceeds the sign-off one by 1.1 ps in the
+median, 4.0 ps at the 90th percentile, 13.3 ps at the 99th and 18.8 ps at
+the 99.9th. This hop, at 40.3 ps, is the only one over 20 ps.
+
+Fix
+---
+
+The global-route hold margin is now 20 ps (``flow/technology.rst``,
+section 5), which covers the gap of every endpoint but this one. At the
+estimate of ``pass3`` only 24 of those endpoints lay under 20 ps at SS, so
+the change costs few buffers. A net whose global route overstates its
+capacitance twofold is left to the routed ECO, which repairs on the
+extracted parasitics. The fix has not yet run through a routed pass.
