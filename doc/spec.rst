@@ -540,6 +540,40 @@ The uncertainty is 27 ps for setup and 8 ps for hold on every clock in both
 modes. ``func`` is the main mode. Every clock gate is an ICG cell of the kit
 inside ``jsi_clock_gate``, with its test enable driven by ``scan_en``.
 
+8.1 Clock tree
+--------------
+
+The ``clk`` tree reaches about 11,100 register clock pins and 20 macro
+clock pins on a core of 197 x 164 um, from the port in the middle of the
+south edge. Its insertion delay at SS follows from the sink count and the
+delay of one stage, as the table below derives it for the SLVT cells that
+the tree is built from. Stage delays are those of the kit's Liberty at SS
+with a 30 ps input slew.
+
+==========================================  =========  ==============
+Part                                        Stages     Delay (ps)
+==========================================  =========  ==============
+Port, driven by ``BUFx2``, into the root    1          75 to 90
+Root to the centre of the load (80 um)      1 to 2     35 to 70
+Levels of fanout 6 to 8 to 1,000 leaves     4          130 to 160
+Leaf buffer, 10 to 20 registers             1          30 to 40
+Gate copy ``ICGx8DC``, 20 fF                1          25
+Wires                                                  20 to 40
+Sum                                         8 to 9     315 to 425
+==========================================  =========  ==============
+
+One SLVT buffer stage (``BUFx12``) takes 32 ps at 20 fF and 40 ps at
+40 fF, and the LVT one about 20% more. With the 5% early and late derates
+of section 14, a pair of registers pays 5% of the delay of each branch
+below the point that the two share, on setup and on hold alike. For a
+pair that shares only the root, at 400 ps of insertion this is about
+0.05 x 2 x 320 = 32 ps, and at the 513 ps of run ``pass3`` about 43 ps.
+Registers on one leaf share all but the last stage and pay about 3 ps.
+Each clock gate is copied after the leaf buffers of its subtree, so that
+its enable loses one stage of insertion delay rather than the subtree.
+The macros join the free-running tree about 20 ps ahead of the register
+mean (section 12.4).
+
 9 Resets
 ========
 

@@ -327,6 +327,138 @@ arrival against the mean (``make tree-picture``); ``runs/clock_tree_pass2.png``
 is the same picture of ``pass2``. The late sinks of ``pass3`` lie in the
 tape output columns in the east, and a few groups in the west.
 
+Tree trials for the fourth pass
+===============================
+
+Cause
+-----
+
+On the routed block of ``pass3`` the ``clk`` registers sit at a mean of
+513.3 ps at SS. Below each clock gate the tree builder builds a subtree of
+its own, so a gated register is as deep as the tree down to its gate plus
+the gate's subtree, and the balancing then raises every other leaf to the
+arrival of 99% of the registers. With the 5% derates on the part of the
+tree that launch and capture do not share, that depth costs both checks.
+Two ways to make the tree shallower were tried on the placement of
+``pass3``, rebuilt bit for bit (``make signoff`` of commit dfa7e35), at 4
+threads, judged at the tree and at global routing.
+
+Gates split into register groups
+--------------------------------
+
+``flow/scripts/clock_gate_group.tcl`` (commit 2c0a013) split every gate
+before the tree into copies of at most 24 sinks within a 24 um
+half-perimeter, each placed at its group, and the tree builder then built
+only the port nets (``-clk_nets``). The 61 gates became 897 copies, which
+the tree builder clusters as macro sinks in a tree of their own, beside a
+tree for the 2,327 free-running registers. The table gives the register
+arrivals before balancing, at SS with placement estimates, and the flow's
+own slack lines. The register arrivals of trials without a repair were
+read on the snapshot after the tree (``CTS_SNAPSHOTS``) without derates.
+
+=======  ==========================================  ==============  ===========  =========  ============
+Trial    Setting                                     Registers (ps)  Post-CTS     Hold       Global route
+                                                                     setup, hold  buffers    setup, hold
+=======  ==========================================  ==============  ===========  =========  ============
+pass3    gate copies after the leaves, LVT           472.8 to 594.2  -27.1, 11.9  9,349      -17.5, 6.1
+cts-a    groups, LVT, tree builder's defaults        339.7 to 469.1  2.2, 13.3    5,034      -178.8, -34.2
+cts-b    groups, SLVT, macro sinks 8 within 30 um    305.8 to 387.5  10.6, 14.2   5,283      -43.1, 8.1
+cts-c    groups, LVT, no balancing                   323.5 to 446.7  not run      not run    not run
+cts-d    as cts-c, leaves of 16 within 25 um,        309.8 to 418.5  not run      not run    not run
+         buffers every 50 um
+cts-g    as cts-d, free registers behind group       280.5 to 480.4  not run      not run    not run
+         buffers, one tree of 1,060 sinks
+cts-h2   as cts-d, SLVT, macro sinks 8 within 30 um  289.5 to 384.8  -2.3, 14.7   4,485      -71.6, -8.9
+cts-h3   as cts-d, LVT, macro sinks 4 within 30 um   318.5 to 439.5  2.0, 12.6    4,911      -86.0, 3.5
+cts-j    gate copies after the leaves, SLVT          405.5 to 505.0  4.0, 8.5     8,589      stopped
+=======  ==========================================  ==============  ===========  =========  ============
+
+The groups took about 130 ps off the insertion delay and halved the hold
+buffers at the tree, but every trial with them missed at global routing by
+far more than ``pass3``. The worst path of ``cts-h2`` there ends at the
+enable of a copy of the compactor's stage 2 gate, launched from the tape
+packer's room check:
+
+::
+
+     8   33.3   53.7   51.2 1196.4 ^ clkbuf_leaf_40_clk/Y (BUFx8_ASAP7_75t_SL)
+                54.2    2.7 1199.1 ^ u_compactor.u_stage2_pass_gate.u_icg_group2/CLK (ICGx8DC_ASAP7_75t_SL)
+                      -56.6 1115.4   library setup time
+                             -71.6   slack (VIOLATED)
+
+A leaf buffer of the macro tree drives eight gate copies and their wire,
+so the gate's clock pin sees a slow edge and its setup time grows to
+57 ps, on top of a lead of 73 ps over the launching register. The copies of
+one gate also lie across their unit, so the enable net is long. In
+``cts-a`` the tree builder's default of four copies within 94 um gave the
+same paths at -179 ps. Putting the free registers behind group buffers as
+well (``cts-g``) gave one tree of few levels with heavy nets, and the
+spread grew to 200 ps. The group code left the flow in commit 2e4e26e.
+
+SLVT tree
+---------
+
+The fourth pass keeps the gate copies after the leaves and builds every
+cell that the flow puts in the tree in SLVT: the tree builder's buffers,
+the gate copies (``ICGx8DC_ASAP7_75t_SL``), the buffers at the gates' old
+places, the macro clock buffers and the balancing buffers (``BUFx2``, with
+a 20 ps step). On the same placement (``cts-j``) the registers arrived
+between 405.5 and 505.0 ps before balancing, about 70 to 90 ps earlier
+than in ``pass3``, and between 488.1 and 517.8 ps after it. Its global
+routing was stopped once the fourth pass had reached the same point with
+the changed RTL.
+
+Run ``pass4`` is a clean clone of commit 41771a7 built with ``make grt``
+and then ``make final``, with the SLVT tree, the depth stack's new stage 2
+enable (``runs/clock_gates.rst``) and the kit's via resistances in the
+database. The flow's own lines, at SS with placement estimates up to the
+tree and global-route estimates after it:
+
+::
+
+  [INFO FLW-1121] 61 clock gates moved to 1027 leaf copies
+  [INFO FLW-1100] clk before balancing: 11082 registers from 388.1 to 478.3 ps
+  [INFO FLW-1101] clk pass 2: 23 buffers toward 476.1 ps, registers from 462.8 to 494.1 ps
+  [INFO FLW-1103] 1260 balancing buffers inserted
+  [INFO FLW-0965] post-CTS setup WNS -14.2 ps
+  [INFO FLW-0966] post-CTS hold WNS 12.9 ps
+  [INFO FLW-0980] global-route setup WNS -16.1 ps
+  [INFO FLW-0981] global-route hold WNS 6.9 ps
+
+The figures of the two passes at the same stages are listed below.
+
+=========================================  ===============  ===============
+Figure                                     ``pass3``        ``pass4``
+=========================================  ===============  ===============
+``clk`` registers after balancing (ps)     554.9 to 605.6   462.8 to 494.1
+Registers' mean at the macro join (ps)     573.5            481.5
+Macro clock pins (ps)                      548.3 to 566.7   449.8 to 476.3
+Balancing buffers                          371              1,260
+Hold buffers after the tree                9,349            7,887
+Hold buffers at global routing             1,275            147
+Post-CTS setup, hold (ps)                  -27.1, 11.9      -14.2, 12.9
+Global-route setup, hold (ps)              -17.5, 6.1       -16.1, 6.9
+=========================================  ===============  ===============
+
+The tree is 92 ps shallower at the estimate and its registers lie within
+31 ps instead of 51 ps. The second balancing pass moved 970 groups of
+registers behind buffers of their own, because the 20 ps step of one
+``BUFx2`` is an estimate that the SLVT tree does not meet everywhere, so
+the balancing buffers rose from 371 to 1,260, while the hold buffers fell
+by 2,590. The global-route setup slack gained only 1.4 ps, but its worst
+paths no longer end at gate copy enables. The worst runs from the input
+``m_axis_tready``, whose budget counts from the register mean (497 ps at
+the global-route estimate), to ``u_tape_buffer.last_flag[71]``, which is
+clocked at 429 ps, so the port path loses 68 ps to that register's early
+clock:
+
+::
+
+                      410.0  907.0 v input external delay
+                12.9    0.1 1308.7 v u_tape_buffer.last_flag[71]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                16.2    0.6 1338.3 ^ u_tape_buffer.last_flag[71]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                             -16.1   slack (VIOLATED)
+
 Not checked here
 ================
 

@@ -42,6 +42,14 @@ pass3      tree         -27.1     not read   +11.9      not run  n/a   not read 
 pass3      global route -17.5     not read   +6.1       0        n/a   not read        route
 pass3      routed       -16.2     -255       -20.2      0        0     19,430 total    signoff
 eco-pass3  ECO repair   -8.2      -38        +3.0       n/a      2,074 not read        eco
+pass3b     routed       -16.2     -255       -20.2      0        0     19,430 total    signoff
+cts-a      global route -178.8    not read   -34.2      not read n/a   not read        clock_tree
+cts-b      global route -43.1     not read   +8.1       not read n/a   not read        clock_tree
+cts-h2     global route -71.6     not read   -8.9       not read n/a   not read        clock_tree
+cts-h3     global route -86.0     not read   +3.5       not read n/a   not read        clock_tree
+cts-j      tree         +4.0      not read   +8.5       not run  n/a   not read        clock_tree
+pass4      tree         -14.2     not read   +12.9      not run  n/a   not read        clock_tree
+pass4      global route -16.1     not read   +6.9       0        n/a   not read        clock_tree
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -54,6 +62,14 @@ during repair), and ``exp-gate`` adds the clock gate copies at the leaves
 commit 435dd5f, with the gate copies in the flow. The ``eco-pass3`` figures
 are the ECO stage's own estimate after repair, and its DRC count is the
 router's at the end, which stopped the stage (``runs/eco.rst``).
+
+``pass3b`` is ``pass3`` built again from a clean clone of commit dfa7e35
+on a new machine (``make signoff``, 3 h 10 min at 8 threads while tree
+trials shared the cores). Every sign-off figure equalled ``pass3``'s, and
+its databases served the trials below. The ``cts-*`` trials ran the tree
+and global-route stages on its placement with the settings of
+``runs/clock_tree.rst``. ``pass4`` is a clean clone of commit 41771a7 with
+the SLVT tree and the changed RTL.
 
 The ``pass1-cts1`` and ``exp-icg`` figures are before repair, and
 ``pass1-cts1`` was stopped during repair. The routed figures of ``pass1`` are the
