@@ -150,6 +150,13 @@ export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(JSI_SCRIPTS)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(JSI_SCRIPTS)/grt_report.tcl
 
+# The technology LEF spaces V1 cuts 18 nm apart, where the kit's rules ask
+# 23 nm corner to corner between end-capped cuts (V1.S.2). A keep-out around
+# every cell's own V1 cuts holds the router's vias off them, and is taken
+# away again after routing (runs/drc.rst).
+export PRE_DETAIL_ROUTE_TCL  = $(JSI_SCRIPTS)/route_rules.tcl
+export POST_DETAIL_ROUTE_TCL = $(JSI_SCRIPTS)/route_rules_clear.tcl
+
 # ------------------------------------------------------------------
 # Routed ECO
 # ------------------------------------------------------------------

@@ -1,0 +1,225 @@
+.. ------------------------------------------------------------------
+.. drc.rst  V1 corner spacing at the clock gate copies
+.. ------------------------------------------------------------------
+
+=====================================
+V1 corner spacing at the gate copies
+=====================================
+
+1 Marker
+========
+
+The sign-off drc check of run ``pass3`` found one marker that stock blocks
+do not show, while the detailed router had ended with 0 violations. For this
+record the routed block of ``pass3`` was built again by ``make signoff`` in a
+clean clone of commit dfa7e35, whose flow is that of the release. Its
+sign-off run gave the same marker at the same place:
+
+::
+
+  OPEN  drc          3 of 4 items passed, 836 s
+          fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both
+          with a 5 nm M2 end-cap : 23nm' at (76.57, 150.49) in jsi; stock blocks have none
+          note: the deck ran on 72 of the die's 357 windows; --seed draws others
+          note: 36371 markers lie in 16 rules that stock blocks break too, and are not judged
+
+V1.S.2 asks 23 nm from corner to corner between two V1 cuts when both have
+an M2 end-cap of 5 nm (ASAP7 design rule manual, section 3.13). The same
+section asks 27 nm when only one cut has the end-cap (V1.S.4) and 30 nm when
+neither has (V1.S.3). The flow's KLayout deck counts an edge of a cut as
+capped when M2 reaches more than 5 nm beyond it. The technology LEF gives
+the router only ``SPACING 0.018`` on V1, measured in every direction.
+
+2 Geometry
+==========
+
+The marker lies between two cuts of the leaf net
+``clknet_leaf_63_u_escape.stage_clk``. The net has no non-default rule (the
+tree's rules ``CTS_NDR_*`` sit on its root nets only) and three pins: the
+leaf buffer, a dummy load and the gate copy ``u_escape.u_gate.u_icg_leaf32``
+(``ICGx8DC_ASAP7_75t_R``, placed MX at (76.302, 150.390) um). The shapes at
+the marker, read from ``6_final.gds`` with KLayout, are listed below in nm.
+
+=====  ===========================  ===========================  ==================================
+Layer  Shape                        Box (x1 y1 x2 y2)            Note
+=====  ===========================  ===========================  ==================================
+V1     cut of the cell's CLK pin    76550 150498 76568 150516    drawn in the cell and in its LEF
+M2     CLK pin of the cell          76537 150498 78660 150516    runs on past the cut on both sides
+V1     router's ``VIA12``           76572 150462 76590 150480    on the CLK pin's M1, next track down
+M2     ``VIA12`` pad                76567 150462 76595 150480    the fixed via's 5 nm enclosure
+M2     router's patch               76558 150462 76581 150480    minimum-area patch, to the left
+=====  ===========================  ===========================  ==================================
+
+The router reached the CLK pin with a ``VIA12`` on the pin's M1 stub and a
+stacked ``VIA23`` to M3, 22 nm to the right of the pin's own cut and on the
+next M2 track. The two cuts are 4 nm apart in x and 18 nm in y, so 18.4 nm
+from corner to corner. The ``VIA12`` pad alone (28 nm of M2) is below the M2
+minimum area, and the router lengthened it to 37 nm with a patch on the
+left. That patch gives the router's cut a 14 nm end-cap towards the cell's
+cut, whose own end-cap is the pin's M2. Both facing edges are capped, which
+makes the pair a V1.S.2 case.
+
+3 Cause
+=======
+
+The router holds V1 cuts to the LEF's 18 nm, and 18.4 nm passes. Neither the
+corner rules of section 3.13 nor the end-cap condition exist in the
+technology LEF, so no stage of the router can see this pair. The cell's cut
+is fixed, and only the router's cut can move.
+
+The pattern comes from the gate copies. ``ICGx8DC_ASAP7_75t_R`` draws its
+CLK pin as an M2 rail with six V1 cuts down to M1 stubs. The leftmost stub
+reaches 51 nm past the leftmost cut, and an M3 track crosses it where a
+cut centred 22 nm from the pin's own falls on the next M2 track. There are 1,053 such copies in ``pass3``.
+
+4 Same class on the die
+=======================
+
+Because the deck draws only a sample of windows, every V1 pair of the whole
+``6_final.gds`` of ``pass3`` was measured (2,559,308 cuts: 223,964 routed,
+189,672 drawn in cells, 2,145,672 in the supply grid). Pairs without overlap
+in either direction and closer than 23 nm from corner to corner were kept,
+and the end-caps were read from the merged M2. Eight pairs were found, all
+the same: a cell's CLK cut of a gate copy and the router's ``VIA12`` 18.4 nm
+away on the same net. No routed pair, and no pair with a supply grid cut,
+is closer than 23 nm. The eight places are listed below.
+
+================  ====  =================================================================  ======
+Place (um)        Rule  Net                                                                Orient
+================  ====  =================================================================  ======
+(76.57, 150.49)   S.2   ``clknet_leaf_63_u_escape.stage_clk``                              MX
+(81.97, 27.37)    S.2   ``clknet_leaf_110_u_validator.stage_clk``                          MX
+(63.18, 99.19)    S.2   ``clknet_leaf_45_u_classifier.stage_clk``                          MX
+(73.01, 85.49)    S.2   ``clknet_leaf_22_u_validator.stage_clk``                           R0
+(96.87, 136.79)   S.2   ``clknet_leaf_3_u_compactor.skid_clk``                             R0
+(181.11, 116.27)  S.2   ``clknet_2_1__leaf_u_tape_packer.g_row[0].g_entry[15].entry_clk``  R0
+(181.11, 109.45)  S.2   ``clknet_2_2__leaf_u_tape_packer.g_row[2].g_entry[15].entry_clk``  MX
+(62.10, 85.49)    S.4   ``clknet_leaf_29_u_input_buffer.tail_clk``                         R0
+================  ====  =================================================================  ======
+
+At (62.10, 85.49) the router's M2 leaves the cut to the right as a wire, with
+no patch on the left, so only the cell's edge is capped.
+The deck reports that pair as V1.S.4, which stock blocks also break, and the
+check does not judge it.
+
+5 Seed runs
+===========
+
+The drc check was run again on the same block with three other draws, one
+at a time, from the project's folder:
+
+::
+
+  signoff run signoff/jsi.toml --only drc --seed N -D results=RESULTS --out OUT -j 4
+
+Here ``RESULTS`` is the results folder of the rebuilt block and ``OUT`` a
+folder of each run's own. The results are listed below. Seed 0 is the run
+inside ``make signoff``, whose time includes the other checks that ran beside
+it. The places of section 4 that fell in each draw were found from its
+window files.
+
+====  =======  ======================================  =========================  =============  ======
+Seed  Windows  V1.S.2 markers (places of section 4)    Other judged rules         Stock markers  Time
+====  =======  ======================================  =========================  =============  ======
+0     72       (76.57, 150.49)                         none                       36,371         836 s
+1     72       (81.97, 27.37), (76.57, 150.49)         none                       40,314         656 s
+2     72       (63.18, 99.19)                          none                       38,140         626 s
+3     72       (63.18, 99.19), (81.97, 27.37),         V7.AUX.1, 14 markers       37,855         621 s
+               (76.57, 150.49)
+====  =======  ======================================  =========================  =============  ======
+
+Every V1.S.2 marker is one of the places of section 4, and each draw found
+exactly those of them that lay in its windows. The V1.S.4 pair at
+(62.10, 85.49) was drawn by seeds 0 and 2 and counted with the stock
+markers. The four draws together covered 179 of the 357 windows, and four
+places of section 4 lay in none of them.
+
+Seed 3 also drew a class that the other draws missed: V7.AUX.1 ("V7 must be
+inside M7 and M8") at y = 71.35 um, x from 172.21 to 172.71 um and from
+176.53 to 177.03 um. These are two of the four supply-grid arrays
+``via7_8_544_8_1_7_78_78`` in ``6_final.def``, 7 cuts each, where an M8
+shape overlaps an M7 strap of the tape buffer's grid by 8 nm, so that the
+32 nm cuts stand 12 nm outside M8. Its cause lies in the power grid and was
+not examined further here.
+
+6 Fix
+=====
+
+The fix gives the router the missing distance around every cut that it
+cannot move. ``flow/scripts/route_rules.tcl`` runs before detailed routing
+and puts a V1 obstruction over each V1 cut drawn in a placed cell (pin and
+obstruction shapes of the cell's LEF), larger by 5 nm on every side, which
+is 23 nm less the LEF's 18 nm. The router keeps its own cuts 18 nm from the
+obstruction, and so at least 23 nm from the cell's cut, whatever the M2
+around them. ``flow/scripts/route_rules_clear.tcl`` runs after detailed
+routing and removes every V1 obstruction before ``5_2_route.odb`` is
+written. No other step of the flow puts obstructions on V1.
+
+The hooks take effect through two lines of ``flow/config.mk``, under
+routing:
+
+::
+
+  export PRE_DETAIL_ROUTE_TCL  = $(JSI_SCRIPTS)/route_rules.tcl
+  export POST_DETAIL_ROUTE_TCL = $(JSI_SCRIPTS)/route_rules_clear.tcl
+
+The keep-out also forbids some placements that the rules allow. A router cut
+in line with a cell's cut on the next track, 18 nm away, meets V1.S.1 but
+lies within the obstruction's 18 nm. In ``pass3`` there are 145 such cuts.
+
+7 Check without a full route
+============================
+
+The router's own checker (``drt::check_drc``) was run on ``5_2_route.odb``
+of ``pass3`` with and without the keep-out, in 20 um tiles over the whole
+die (13 minutes and under 5 GB at 4 threads for each run, against a
+whole-die call that ended on signal 9 at 34 GB). The hook printed:
+
+::
+
+  [INFO FLW-1312] V1 keep-out of 5 dbu around 189672 cell cuts in 12365 instances
+
+The number of cuts equals the count of cell cuts in ``6_final.gds``. The
+comparison is given below.
+
+====================================================  ========  ========
+Router's checker on ``pass3``                         Without   With
+====================================================  ========  ========
+Cut Spacing markers on V1 (router cut to keep-out)    0         153
+Markers of every other kind                           991       991
+====================================================  ========  ========
+
+The 153 are exactly the router cuts that a geometric count of the GDS puts
+inside the keep-out: the eight of section 4 and the 145 in line. In a window
+around the marker alone, the checker gave:
+
+::
+
+  violation type: Cut Spacing
+        srcs: net:clknet_leaf_63_u_escape.stage_clk obstruction:
+        bbox = (76.5720, 150.4800) - (76.5730, 150.4930) on Layer V1
+
+``route_rules_clear.tcl`` then removed 189,672 obstructions (``FLW-1313``),
+the same number that the hook had made. Pin access (``pin_access`` on
+``5_1_grt.odb``) gave the same counts with and without the keep-out,
+0 standard cell pins without an access point among 260,225. Pin access
+therefore does not take the obstructions into account, and detailed routing
+must move those access vias itself. The two stops of the hook
+were each seen once: ``FLW-1311`` on an instance turned to R90 and
+``FLW-1310`` on a technology whose V1 spacing was raised to 23 nm.
+
+A route made with the hooks can be checked in the same way: the tiled
+``drt::check_drc`` with the keep-out must report no Cut Spacing marker on
+V1, and the measurement of section 4 must find no pair under 23 nm.
+
+8 Not checked
+=============
+
+No detailed route was run with the hooks, so it is not known whether the
+router clears all 153 cuts within its iterations, nor what the change costs
+in run time. The routed ECO (``flow/scripts/eco.tcl``) calls
+``detailed_route`` on its own and does not source the hooks. The 991 markers
+that the router's checker reports on the unchanged ``pass3`` route, after
+its last iteration had reported none, were not examined. V2 and V3 carry the
+same corner rules in section 3.13 and were not measured. The V7.AUX.1 arrays
+of section 5 are not touched by this fix.
