@@ -85,16 +85,50 @@ proc tree_cells {port} {
   return $count
 }
 
+# ------------------------------------------------------------------
+# Skew on timed paths
+# ------------------------------------------------------------------
+
+# The timer's skew of the worst launch and capture pair of each clock,
+# uncertainty and CRPR included. report_clock_skew -clocks fails in this
+# OpenROAD build, so the report of all clocks is split by clock.
+foreach check {setup hold} {
+  sta::redirect_string_begin
+  report_clock_skew -$check -digits 2
+  set clock ""
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^Clock (\S+)$} $line -> name]} {
+      set clock $name
+    } elseif {[regexp "^\\s*(-?\[0-9.\]+) $check skew\$" $line -> skew] && $clock ne ""} {
+      figure ${clock}_${check}_skew_ps %.1f $skew
+      set clock ""
+    }
+  }
+}
+
+# ------------------------------------------------------------------
+# Insertion delay
+# ------------------------------------------------------------------
+
+# Insertion delay is given without the OCV derates of the constraints and
+# as the mean of the early and late arrival, as the clock table and the
+# sign-off figures give it, so that each quantity has one figure
+unset_timing_derate
+
 # The macros join the tree about 20 ps early on purpose, so register and
 # macro clock pins are reported apart
 foreach clock {clk pclk} {
   set flops {}
   set macros {}
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "no clock arrival at [get_full_name $pin]"
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach value [list $early $late] {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
     }
+    set arrival [expr {($early + $late) / 2.0}]
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       lappend macros $arrival
     } else {
@@ -119,24 +153,4 @@ foreach clock {clk pclk} {
   }
 }
 
-# ------------------------------------------------------------------
-# Skew on timed paths
-# ------------------------------------------------------------------
-
-# The timer's skew of the worst launch and capture pair of each clock,
-# uncertainty and CRPR included. report_clock_skew -clocks fails in this
-# OpenROAD build, so the report of all clocks is split by clock.
-foreach check {setup hold} {
-  sta::redirect_string_begin
-  report_clock_skew -$check -digits 2
-  set clock ""
-  foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[regexp {^Clock (\S+)$} $line -> name]} {
-      set clock $name
-    } elseif {[regexp "^\\s*(-?\[0-9.\]+) $check skew\$" $line -> skew] && $clock ne ""} {
-      figure ${clock}_${check}_skew_ps %.1f $skew
-      set clock ""
-    }
-  }
-}
 puts "DONE"

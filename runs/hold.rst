@@ -202,3 +202,28 @@ estimate of ``pass3`` only 24 of those endpoints lay under 20 ps at SS, so
 the change costs few buffers. A net whose global route overstates its
 capacitance twofold is left to the routed ECO, which repairs on the
 extracted parasitics. The fix has not yet run through a routed pass.
+
+Hold buffers of pass4
+=====================
+
+Run ``pass4`` built the SLVT tree, 92 ps shallower than that of ``pass3``
+(``runs/clock_tree.rst``). The same command as in section 1, on its routed
+database and its own SPEF, classes the hold buffers as below.
+
+==========  ============  ============  =============
+Class       ``pass3``     ``pass4``     Endpoint pins
+                                        of ``pass4``
+==========  ============  ============  =============
+scan        1,721         1,568         1,087
+macro       2,428         1,056         1,107
+functional  6,475         5,410         3,842
+Total       10,624        8,034         6,036
+==========  ============  ============  =============
+
+The tree after the leaves and before the macros is shorter, so the part of
+it that two registers do not share, and with it the OCV derate that hold
+repair must cover, is smaller. The macro inputs gained most: their clock
+pins now lie 9.4 ps ahead of the register mean at SS (``pass3``: 1.2 ps),
+and the registers that feed them sit closer in the tree. The placed cell
+count fell from 78,195 to 76,397, still over the corrected plan of about
+66,000. The 20 ps global-route hold margin was not yet in ``pass4``.

@@ -50,6 +50,7 @@ cts-h3     global route -86.0     not read   +3.5       not read n/a   not read 
 cts-j      tree         +4.0      not read   +8.5       not run  n/a   not read        clock_tree
 pass4      tree         -14.2     not read   +12.9      not run  n/a   not read        clock_tree
 pass4      global route -16.1     not read   +6.9       0        n/a   not read        clock_tree
+pass4      routed       -1.9      -5         +4.4       0        0     19,262 total    signoff
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``

@@ -290,6 +290,63 @@ last hold repair, at global routing, left with 10 ps of margin at its
 estimate. Both are the kind of last violation that the routed ECO is for,
 which did not complete on this block (``runs/eco.rst``).
 
+Sign-off of the fourth pass
+===========================
+
+Run ``pass4`` is a clean clone of commit 41771a7, built with ``make grt``
+and ``make final`` at 8 threads (detailed routing paused for 12 minutes
+while a routed ECO trial needed the memory), and judged by
+``signoff run signoff/jsi.toml`` without ``--record``. It differs from
+``pass3`` in the SLVT clock tree, the depth stack's stage 2 enable, and the
+kit's via resistances in the database (``runs/clock_tree.rst``). The
+global-route hold margin of 20 ps and the V1 keep-out came later and are
+not in it. The sign-off command ended as below; record failed because
+``runs/signoff.csv`` holds ``pass3``, and clocks and drc failed only because
+their open rows had nothing left under them.
+
+::
+
+  SIGNOFF FAIL jsi (not signed off): 24 passed; failed: drc, clocks, electrical, record;
+  open: slack; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The figures of the two passes are listed below.
+
+=================================  ======================  ======================
+Figure                             ``pass3``               ``pass4``
+=================================  ======================  ======================
+Setup WNS func SS, TT, FF (ps)     -16.2, +133.1, +190.9   -1.9, +113.1, +169.9
+Failing setup endpoints, TNS       33, -0.26 ns            4, -5.3 ps
+Hold WNS SS, TT, FF (ps)           -20.2, -9.0, -5.7       +14.0, +8.9, +4.4
+``clk`` mean arrival SS (ps)       513.3                   420.9
+``clk`` register skew (ps)         80.2                    95.2
+Port register skew (ps)            44.0                    22.7
+Clock pin slew at TT (ps)          76.8 on 25 pins         57.1, none over 60
+Slew over 320 ps at SS             none                    4 pins, worst 332 ps
+IR drop (%)                        2.04                    1.66
+DRC markers judged (one draw)      1 (V1.S.2)              0
+Placed standard cells              78,195                  76,397
+=================================  ======================  ======================
+
+The worst setup path runs from the input ``m_axis_tready`` to
+``u_tape_output.keep[0]``, no longer to a gate enable. Its port budget
+counts from the register mean, and the capture register is clocked 50 ps
+before it:
+
+::
+
+                              0.4100    0.8570 ^ input external delay
+                    0.0266    0.0000    1.2672 v u_tape_output.keep[0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                    0.0456    0.0112    1.3060 ^ u_tape_output.keep[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                                       -0.0019   slack (VIOLATED)
+
+The spread over all ``clk`` registers grew from 80.2 to 95.2 ps, although
+the balancing left them within 31 ps at the placement estimate: the leaves
+of the tape output and tape packer moved apart once routed. The four slew
+misses are data pins (``place13637/A``, ``_061707_/A``) at 332 ps against
+320 ps. The drc draw of this run covered 72 of 357 windows and found no
+judged marker, but the block was routed without the V1 keep-out, so the
+gate-copy class of ``runs/drc.rst`` may sit in windows not drawn.
+
 Routed ECO
 ==========
 
