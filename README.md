@@ -17,7 +17,8 @@ buffer. The specification is in `doc/spec.rst`, the ports and registers in
 
 ![Routed block](runs/jsi_routed.png)
 
-The picture shows the routed block of run `pass3`: the input buffer as a 2x2
+The picture shows the routed block of run `pass3` (`runs/jsi_routed_pass4.png`
+shows `pass4`, of the same floorplan): the input buffer as a 2x2
 macro block in the west, the tape buffer as two columns of four register
 files in the east with their own grid, and the 20 x 20 um keep-out at the
 north-east corner. Standard cells, fill and the power grid cover the rest
@@ -25,42 +26,67 @@ of the core.
 
 ## Status
 
-The block is not signed off. Release 1.0 (commit 380f3b9) is the
-third full pass, run `pass3`: one `make signoff` on a clean clone of commit 435dd5f with an empty
-build folder (2 h 32 min at 8 threads), followed by
+The block is not signed off. Release 1.0 (commit 380f3b9) is the third
+full pass, run `pass3`: one `make signoff` on a clean clone of commit
+435dd5f with an empty build folder (2 h 32 min at 8 threads), followed by
 `signoff run signoff/jsi.toml --record` and `--release` on the same block
 (`runs/release.rst`). The recorded run ended in SIGNOFF OPEN: 25 checks
-passed, and drc, slack and clocks are open. The release run's verdict is
-in `runs/release.rst`. The records are `runs/signoff.rst`,
-`runs/clock_tree.rst`, `runs/scan.rst`, `runs/eco.rst`, `runs/power_grid.rst`,
-`runs/rc_fit.rst`, `runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`.
+passed, and drc, slack and clocks are open. The same `make signoff`, run
+again from a clean clone of commit dfa7e35 on a new machine (run
+`pass3b`), gave every sign-off figure of `pass3` again.
 
-The RTL is frozen at commit c4ea246, and the outline is fixed at a core of
-196.614 x 163.890 um in a die of 200.934 x 168.210 um (33,799 um2), derived
-in the specification, section 12.1. The block is one flat level, so no
-timing across a hierarchy is needed. Macro timing (typical view with a 10%
-derate) and macro power rest on the typical-only SRAM models and are
-estimates.
+Release 1.1 has not been made. The changes for it are in the flow and the
+RTL and have been judged on the placement of `pass3` and in run `pass4`
+(`runs/clock_tree.rst`, `runs/runs.rst`): a clock tree built in SLVT, 92 ps
+shallower at the estimate; the depth stack's stage 2 gate enable formed
+from registers (`runs/clock_gates.rst`); the kit's via resistances kept in
+the database, so that the flow's own extraction matches sign-off's
+(`flow/technology.rst`); a 20 ps hold margin at global routing, from the
+gap measured on `pass3`; a V1 keep-out against the V1.S.2 markers
+(`runs/drc.rst`) (`runs/hold.rst`); and a routed ECO that keeps the
+wires of every net it does not change (`runs/eco.rst`). Run `pass4`, a
+clean clone of commit 41771a7 built to GDS and judged by `signoff run`
+(`runs/signoff.rst`), holds all of these but the hold margin, the V1
+keep-out and the ECO. It ended in SIGNOFF FAIL on setup (-1.9 ps at SS on 4
+endpoints) and on 4 data pins at 332 ps of slew against 320 ps, which
+`signoff/pending` now lists, on the record of `pass3`, and on the clocks and
+drc rows of `pass3`, which had nothing left under them and are dropped.
+
+The records are `runs/signoff.rst`, `runs/clock_tree.rst`, `runs/scan.rst`,
+`runs/eco.rst`, `runs/drc.rst`, `runs/power_grid.rst`, `runs/rc_fit.rst`,
+`runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`. The figures of
+the table below are those of `pass4` (commit 41771a7), with `pass3`
+(commit 435dd5f, the figures that `runs/signoff.csv` holds) beside them.
+
+The RTL was frozen at commit c4ea246 and changed once after freeze, in the
+depth stack's enable, by a form proven equivalent (specification,
+section 1). The outline is fixed at a core of 196.614 x 163.890 um in a die
+of 200.934 x 168.210 um (33,799 um2), derived in the specification,
+section 12.1. The block is one flat level, so no timing across a hierarchy
+is needed. Macro timing (typical view with a 10% derate) and macro power
+rest on the typical-only SRAM models and are estimates.
 
 The table lists the specification's targets against the routed block of
-`pass3`, with `pass2` where it helps.
+`pass4`, with `pass3` in parentheses.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -16.2 ps, TNS -0.26 ns (33 endpoints) at SS; +133.1 ps at TT, +190.9 ps at FF; shift +5.3 ns (`pass2`: -106.4 ps at SS) | `pass3` sign-off |
-| Hold | 8 ps uncertainty, every corner | -20.2 ps at SS, -9.0 ps at TT, -5.7 ps at FF on one shift path, both modes (`pass2`: -20.7 ps) | `pass3` sign-off |
-| Port register skew | 5% of the period (45.5 ps) from the mean | 44.0 ps at SS, 36.8 ps at TT, 36.3 ps at FF, 0 of 1,402 over (`pass2`: 118.4 ps) | `pass3` sign-off |
-| Clock pin slew | at most 60 ps at TT | 76.8 ps on 25 of 11,309 pins (`pass2`: 110.9 ps on 65) | `pass3` sign-off |
-| Clock skew (`clk`, all registers) | at most 60 ps at SS | 80.4 ps, 477.0 to 557.4 ps, mean 513.3 ps (`pass2`: 185.5 ps) | `pass3`, `doc/integration.rst` |
+| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -1.9 ps, TNS -5.3 ps (4 endpoints) at SS; +113.1 ps at TT, +169.9 ps at FF; shift +5.3 ns (-16.2 ps, 33 endpoints) | `pass4` sign-off |
+| Hold | 8 ps uncertainty, every corner | +14.0 ps at SS, +8.9 ps at TT, +4.4 ps at FF, both modes (-20.2 ps at SS) | `pass4` sign-off |
+| Port register skew | 5% of the period (45.5 ps) from the mean | 22.7 ps (44.0 ps) | `pass4` sign-off |
+| Clock pin slew | at most 60 ps at TT | 57.1 ps, no pin over (76.8 ps on 25 pins) | `pass4` sign-off |
+| Clock skew (`clk`, all registers) | at most 60 ps at SS | 95.2 ps, 383.9 to 479.0 ps, mean 420.9 ps (80.2 ps, mean 513.3 ps) | `pass4` sign-off, `runs/checks/figures.txt` |
+| Macro clock lead | about 20 ps ahead of the register mean | 9.4 ps (1.2 ps) | `pass4`, flow extraction |
 | Accepted words per cycle | 100% under the throughput condition | `accept_rate_pct` 100 | bench `workload` |
 | Latency, acceptance to tape | at most 20 cycles | `latency_cycles` 18 | bench `workload` |
-| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 78,195 standard cells (10,624 hold buffers: 1,721 on scan paths, 2,428 at macro inputs, 6,475 functional), plus 5,691 taps | `pass3` routed |
-| Starting utilization | 53% | 53% at the floorplan, 60.3% routed | `pass3` |
-| SLVT share | at most 35% of cells | 7.4% of standard cells (5,773 of 78,195) | `pass3` routed |
-| Static IR drop | within 3% per rail | 2.04% VDD, 2.04% VSS (`pass2`: 1.49%, 1.60%); macro power is an estimate | `pass3` sign-off |
-| DRC | no class of error beyond a stock block's | 0 router violations; the deck finds 1 V1.S.2 marker, a class stock blocks do not have | `pass3` sign-off |
-| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 49.2% within 10%, median ratio 1.001 (fitted on `pass1`, measured on `pass3`) | `pass3`, `runs/checks.rst` |
-| Post-CTS and global-route WNS against sign-off | within 25 ps | 10.9 ps and 1.3 ps (-27.1 and -17.5 ps against -16.2 ps), met | `pass3` |
+| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 76,397 standard cells (8,034 hold buffers: 1,568 on scan paths, 1,056 at macro inputs, 5,410 functional), plus 5,691 taps (78,195) | `pass4` routed |
+| Starting utilization | 53% | 52.99% at the floorplan, 59.8% routed | `pass4` |
+| SLVT share | at most 35% of cells | 11.8% of standard cells (7.4%) | `pass4` routed |
+| Static IR drop | within 3% per rail | 1.66% (2.04%); macro power is an estimate | `pass4` sign-off |
+| Slew | at most 320 ps | 332 ps on 4 data pins (met) | `pass4` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw; on `pass3` seven V1.S.2 places and one V7.AUX.1 array pair were found over four draws (`runs/drc.rst`) | `pass4` sign-off |
+| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.7% within 10%, median ratio 1.017 (49.2%) | `pass4`, `runs/checks/rc_correlation.txt` |
+| Post-CTS and global-route WNS against sign-off | within 25 ps | 12.3 ps and 14.2 ps (-14.2 and -16.1 ps against -1.9 ps), met | `pass4` |
 
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
@@ -70,48 +96,54 @@ standard cells (specification, section 6.5; `runs/sizing.rst`).
 
 What is closed:
 - the specification, interface, review table and integration notes (`doc/`);
-- the RTL of every unit, frozen; the reference model and the self-checking
-  bench, whose twelve runs pass, with mutants, coverage (lines and branches
-  100%) and the planted throughput fault passing;
-- on the routed block of `pass3`: gate-level simulation, equivalence and RTL
+- the RTL of every unit, frozen and changed once since, with a form proven
+  equivalent; the reference model and the self-checking bench, whose twelve
+  runs pass, with mutants (29 of 30; the survivor proven unobservable by
+  `make check-mutant-equiv`), coverage (lines and branches 100%) and the
+  planted throughput fault passing;
+- on the routed block of `pass4`: gate-level simulation, equivalence and RTL
   comparison, structure, crossings, placement, macros, grid, routing,
-  corners, parasitics, power, IR drop, electrical (every port buffered),
-  port register skew, LVS (traced, the kit has no deck), SDC, constraints
-  and exceptions;
-- sixteen scan chains holding every scan flop, cut along the clock tree's
-  leaves with both ends clocked within 10 ps of the mean, every `scan_in`
-  and `scan_out` buffered, flushed by the project's scan shift simulation
-  of the final netlist (`make check-scan`);
+  corners, parasitics, power, IR drop, clocks (clock pin slew and port
+  register skew), hold at every corner, LVS (traced, the kit has no deck),
+  SDC, constraints and exceptions;
+- sixteen scan chains holding every scan flop, flushed by the project's
+  scan shift simulation of the final netlist of `pass4` (`make check-scan`);
 - the four-state reset simulation, the SLVT share and the WNS correlation
-  (`make check-own`);
-- the hand-off views and their read-back checks (`make views`,
-  `runs/views.rst`): built from the release block of `pass3` (19 files),
-  all 14 checks passed, the timing checks equal to sign-off within 0.1 ps;
+  on `pass4` (`make check-own`);
+- one figure for each clock quantity: the flow's extraction keeps the kit's
+  via resistances, and the figures script gives the `clk` mean and spread
+  of sign-off within 0.4 ps;
+- the hand-off views of `pass3` (`runs/views.rst`); they were not built
+  again from `pass4`;
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of commit 9653878 in 15.2 min;
-  the later commits change records only.
+- CI (`make ci`), passed on a clean clone of commit 0a15739 in 14.3 min.
 
 What is open (also in `signoff/pending`), with the cause found for each:
-- setup at SS (-16.2 ps, 33 endpoints), led by a clock gate copy whose clock
-  pin sits 104.9 ps ahead of the launching register, and hold on one shift
-  hop (-20.2 ps at SS) that the last hold repair, at global routing, left
-  with 10 ps of estimated margin (`runs/signoff.rst`);
-- clock pin slew at TT on 25 tape packer pins and the all-register skew
-  (80.4 ps against 60 ps); the macro clock pins lie 1.2 ps ahead of the
-  register mean, not the planned 20 ps (`runs/clock_tree.rst`);
-- one V1.S.2 marker of the DRC deck beside a clock leaf via;
-- the routed ECO (`make eco`): it now repairs on the sign-off parasitics
-  (on `pass3` to -8.2 ps setup and +3.0 ps hold at its own estimate), but
-  its routing ended with 2,074 violations and the stage stopped, so no
-  block has been through it (`runs/eco.rst`);
-- the capacitance correlation (49.2%, limited by the spread of the
-  per-micron capacitance of single nets, `runs/rc_fit.rst`); the fitted via
-  resistances also reach the routed database, so the flow's own extraction
-  (`6_final.spef`) uses them where sign-off uses the kit's (the views reset
-  them, `runs/views.rst`);
-- the placed cell count, 18% over the corrected plan, mostly hold buffers
-  from the deeper tree (`runs/hold.rst`).
+- setup at SS (-1.9 ps on 4 endpoints), from `m_axis_tready` into tape
+  output registers that are clocked 50 ps before the register mean that
+  the port budget counts from (`runs/signoff.rst`);
+- slew on 4 data pins (332 ps against 320 ps);
+- the all-register skew, 95.2 ps against 60 ps: the balancing holds the
+  registers within 31 ps at the placement estimate, and the leaves of the
+  tape output and tape packer move apart once routed; the macro lead of
+  9.4 ps against the planned 20 ps (`runs/clock_tree.rst`). Splitting the
+  gates into register groups before the tree took 130 ps off the insertion
+  delay but missed at global routing by 43 to 179 ps, and was dropped;
+- the routed ECO (`make eco`) keeps the wires of every net it does not
+  change (147 nets routed again on `pass3`, where 1,442 were before), but
+  no routed block has yet been through it (`runs/eco.rst`);
+- the V1 keep-out against the V1.S.2 class and the 20 ps global-route hold
+  margin are in the flow but have not been through a routed pass; the
+  V7.AUX.1 supply-grid arrays over the tape buffer are not fixed
+  (`runs/drc.rst`);
+- the capacitance correlation (47.7%), limited by the spread of the
+  per-micron capacitance of single nets (`runs/rc_fit.rst`);
+- the placed cell count, 76,397 against the corrected plan of about
+  66,000, with 8,034 hold buffers and 1,260 balancing buffers
+  (`runs/hold.rst`);
+- release 1.1: its run, `make signoff` from a clean checkout followed by
+  `--record` and `--release`, has not been made.
 
 ## Building
 
