@@ -232,3 +232,14 @@ No layout was built with the change, so its effect on the setup slack of
 33 failing endpoints, and whether others end at gates of the back is not
 known. The sign-off checks ``equiv`` and ``rtl`` need the final netlist and
 were not run, and ``gatesim`` was not run.
+
+Result in pass4
+===============
+
+Run ``pass4`` synthesized the changed RTL and was routed and signed off
+(``runs/signoff.rst``). No gate enable is among its failing setup
+endpoints: the four that miss, by 1.9 ps at most, end at tape output
+registers fed from ``m_axis_tready``. The netlist has 61,820 synthesized
+cells (61,711 before), so the outline check was changed to hold the fixed
+core to the planned utilization within half a point (specification,
+section 12.1).
