@@ -221,17 +221,16 @@ mutant 30 differs. In ``enable-base`` it held ``~closed`` at 1 in the old
 ``front_enable`` to 1, so that the front's gates stay open in the first
 cycle after a core reset. Every front stage is empty
 in that cycle, and its valid and carry flops are reset or load only with a
-valid word, so no port is expected to show the mutant. It was not proved
-equivalent.
+valid word, so no port is expected to show the mutant. A sequential
+equivalence check later proved it (``runs/bench.rst``, ``make
+check-mutant-equiv``).
 
-6 Not run
-=========
+6 Layout
+========
 
-No layout was built with the change, so its effect on the setup slack of
-``pass3`` is not measured. The sign-off record names only the worst of the
-33 failing endpoints, and whether others end at gates of the back is not
-known. The sign-off checks ``equiv`` and ``rtl`` need the final netlist and
-were not run, and ``gatesim`` was not run.
+The change was first measured only at the RTL. The layout and the sign-off
+checks that need the final netlist (``equiv``, ``rtl`` and ``gatesim``)
+came with run ``pass4``, where all three passed.
 
 Result in pass4
 ===============
