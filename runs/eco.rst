@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. eco.rst  Routed ECO on sign-off parasitics, trials eco-pass2 and eco-pass3
+.. eco.rst  Routed ECO on sign-off parasitics and its trials
 .. ------------------------------------------------------------------
 
 ==================
@@ -11,30 +11,35 @@ Routed ECO
 
 The ECO stage (``make eco``, ``flow/scripts/eco.tcl``) repairs the routed
 block on the parasitics of the last sign-off run and routes the change
-incrementally. It reads the routed database before the ECO
+in place. It reads the routed database before the ECO
 (``5_route.pre_eco.odb``, which the target copies from ``5_route.odb``), the
 flow's constraints with the tree built, and the sign-off SPEF at the slow
 (``SS.spef``) and fast (``FF.spef``) corners. Its steps are listed below.
 
-====  ==================  ==========================================================
-Step  Command             Action
-====  ==================  ==========================================================
+====  ====================  ========================================================
+Step  Command               Action
+====  ====================  ========================================================
 1     ``grt::have_routes``  reads the global routes from the database's guides, and
-                          stops (``FLW-0996``) when a routed net has none
-2     ``read_spef``       sign-off parasitics, one file a corner
-3     ``repair_design``   slew, capacitance and fanout
-4     ``repair_timing``   setup (margin ``JSI_SETUP_MARGIN_ECO``, 5 ps), then hold
-                          (margin ``JSI_HOLD_MARGIN_ECO``, 3 ps)
-5     legalization        unchanged cells are locked, so only new and resized
-                          cells move in ``detailed_placement``
-6     wire removal        every net on a new, resized, moved or removed cell, or
-                          with a pin that changed net, loses its wires
-7     global routing      ``global_route -end_incremental`` routes those nets again
-8     detailed routing    ``detailed_route``, retried up to three times on
-                          ``DRT-1231``; stops on any violation (``FLW-0997``) or
-                          unrouted net (``FLW-0998``)
-9     fill and write      fill cells, supply connection, ``5_route.odb``
-====  ==================  ==========================================================
+                            stops (``FLW-0996``) when a routed net has none
+2     wire detach           every signal wire is detached from its net
+3     ``read_spef``         sign-off parasitics, one file a corner
+4     ``repair_design``     slew, capacitance and fanout
+5     ``repair_timing``     setup (margin ``JSI_SETUP_MARGIN_ECO``, 5 ps), then hold
+                            (margin ``JSI_HOLD_MARGIN_ECO``, 3 ps)
+6     change classes        added, removed and resized cells, VT swaps and pins
+                            that changed net are counted (``FLW-0972``)
+7     legalization          every cell but the new and resized ones is locked
+                            (``FLW-0970``), and none of them may move (``FLW-0971``)
+8     global routing        ``global_route -end_incremental``
+9     wire return           nets of new, resized, moved or removed cells, of pins
+                            that changed net and of ``ECO_REROUTE_NETS`` stay
+                            unrouted, every other net gets its wire back
+                            (``FLW-0974``)
+10    detailed routing      ``detailed_route -droute_end_iter 16``, retried on
+                            ``DRT-1231`` (section 6.4); stops on any violation
+                            (``FLW-0997``) or unrouted net (``FLW-0998``)
+11    fill and write        fill cells, supply connection, ``5_route.odb``
+====  ====================  ========================================================
 
 The ORFS steps ``do-finish do-gds`` then make ``6_final.odb`` and
 ``6_final.gds`` from the new ``5_route.odb``.
@@ -42,12 +47,9 @@ The ORFS steps ``do-finish do-gds`` then make ``6_final.odb`` and
 During repair every net that repair does not touch keeps its sign-off
 parasitics. A net that repair changes is invalidated, rerouted globally and
 estimated from its new global route, because the script selects
-``global_routing`` as the source of estimates before ``repair_design``, and
-``repair_timing`` selects ``detailed_routing`` on a routed block, which
-behaves the same. At iteration 0 of setup repair the resizer read
--106.361 ps, the sign-off figure. Note that the placement estimates cannot
-be selected for changed nets through ``repair_timing``, since the command
-sets its own source whenever the design is routed.
+``global_routing`` as the source of estimates before ``repair_design``. At
+iteration 0 of setup repair the resizer read -106.361 ps on ``pass2``, the
+sign-off figure.
 
 2 Cause of RSZ-0074
 ===================
@@ -217,3 +219,247 @@ are possible and neither was tested: the untouched wires may be held fixed
 by the router, so that the new nets cannot push them aside, and the retry
 may take a net too large to route again in place (it should destroy only
 the wires at the failing pin's access point).
+
+6 Routing the change in place
+=============================
+
+6.1 Cause
+---------
+
+Trial ``eco-pass3`` changed 98 cells and still routed most of the block
+again. Three causes were found. None of them is in the repair itself.
+
+First, the old script took the wires of every net on a cell whose record
+had changed in any way. A hold buffer in front of a flop's ``D`` pin thus
+cost the flop's clock leaf, ``scan_en`` branch and scan chain nets too,
+and a VT swap lost all its nets although its pins did not move.
+
+Second, the global router destroys the detailed wire of every net that it
+updates incrementally (``GlobalRouter::updateDirtyNets`` calls
+``destroyNetWire`` in ``src/grt/src/GlobalRouter.cpp`` of
+The-OpenROAD-Project/OpenROAD), and repair makes a net dirty with every move
+it tries, kept or undone. The count that the old script printed
+(``FLW-0992``) was therefore not the number of nets left without wires. On
+the small case of section 6.5, ``repair_timing -setup -sequence sizeup``
+alone, which kept 4 resizes, took the wires of 69 of 431 nets, and the old
+script went into detailed routing with 227 of 465 nets unrouted while it
+reported 95.
+
+Third, ``DRT-1231`` on ``u_validator.check_data[450]$_DFF_P_/SE`` came from a
+wire of ``net14753`` that the router had split on that pin at the edge of a
+routing window. The net's routing in ``pass3``'s DEF reads:
+
+::
+
+  NEW M2 ( 83781 152775 0 ) ( 83790 * )
+  NEW M2 ( 83790 152775 0 ) ( 83853 * )
+
+The flop's ``SE`` bar on M2 runs from x = 82777 to 83795, and x = 83790 is
+the edge of a window of the first iteration (7 GCells of 570 nm from the
+origin). The second segment begins on the pin with a truncated end, so the
+window east of the edge takes the pin as connected there, while all the
+pin's access points lie west of it. The same stop came back in the first
+trial of section 7, with 147 nets routed again, no new or resized cell
+within 1 um of the flop, and the wire of ``net14753`` unchanged. A scan of all
+79,226 routed nets of ``pass3`` found this one case only.
+
+6.2 Fix
+-------
+
+The script now detaches every signal wire from its net before the SPEF is
+read (``dbWire::detach``) and attaches it again after legalization and
+global routing, to every net that keeps its pins. A net stays unrouted when
+it is on a new cell, a removed cell, a cell resized to another footprint or
+a cell that moved, when one of its pins changed net (then the pin's old and
+new net), or when it is named in ``ECO_REROUTE_NETS``. Two masters have the
+same footprint when size, pin shapes and blockages on routing and cut layers
+agree. The implant layers are left out, since they alone tell the VT
+flavours apart. All 424 pairs of one cell in R and L or SL in the kit's LEF
+have the same footprint by this test, and every pair of drive strengths
+tested (``BUFx2``/``BUFx3``, ``AND2x2``/``AND2x4``, ``DFFHQNx1``/``DFFHQNx2``)
+has not.
+
+Repair gave the same result with the wires detached. On the small case both
+versions inserted 4 buffers and 20 hold buffers, resized 9 cells and ended
+at -843.1 ps setup WNS and +11.3 ps hold WNS. On ``pass3`` it read the same
+-16.2 ps before the ECO as the old script and sign-off.
+
+Only new cells and cells resized to another footprint are left ``PLACED``
+in legalization. The script stops when any other cell is neither locked
+nor fixed before ``detailed_placement`` (``FLW-0970``) or when one of them
+has moved after it (``FLW-0971``), and prints how many of the movable cells
+moved (``FLW-0973``). Each cell then gets its own placement status back.
+
+Before routing, every kept wire is searched for a truncated end that lies
+on a window edge of the first iteration, on a pin of its own net, where a
+second segment of the net continues in line. Such an end gets the default
+extension of half a wire width, which adds no metal since the next segment
+covers it (``FLW-0979``). The wire is encoded again from its decoded path.
+Tcl gets no patch rectangles from the decoder, so these are read in order
+from the net's routing in a DEF of the block, written for the purpose and
+deleted. Wires with non-default rules (141 nets of ``pass3``) are left alone.
+Encoded again without a change, the other 79,085 routed nets of ``pass3``
+gave a DEF equal to the original, and with the change the DEF differed in
+the one line of ``net14753`` only:
+
+::
+
+  <       NEW M2 ( 83790 152775 0 ) ( 83853 * )
+  >       NEW M2 ( 83790 152775 ) ( 83853 * )
+
+6.3 The detailed router on a routed database
+--------------------------------------------
+
+The router's source was read in The-OpenROAD-Project/OpenROAD, and the
+points that bear on the ECO are these. A net has initial routing when its
+``dbNet`` carries a ``ROUTED`` or ``FIXED`` wire, and it is fixed only when
+its wire is encoded ``FIXED`` (``io::Parser::updateNetRouting``,
+``src/drt/src/io/io.cpp``). In ``FlexDR::main`` (``src/drt/src/dr/FlexDR.cpp``)
+the run counts as incremental when any net has initial routing, and every
+iteration whose strategy entry rips up all nets (``RipUpMode::ALL``) is
+turned into ``RipUpMode::INCR`` up to iteration 2, or in every iteration
+when some net is fixed. The iterations of the strategy table are listed
+below.
+
+==============================  ============  ======================================
+Iterations                      Mode          Nets routed in a worker
+==============================  ============  ======================================
+0 to 2                          INCR          nets without initial routing only
+3 to 16, and most later ones    DRC, NEARDRC  nets at a marker, old nets included
+17, 25, 33, 41, 49, 57          ALL           every net in the worker
+==============================  ============  ======================================
+
+In ``INCR`` the worker builds a net with initial routing from its existing
+shapes, takes a pin wherever a truncated wire end or a via lies on a pin of
+the net, and never rips the net up (``initNets_searchRepair`` and
+``initNets_searchRepair_pin2epMap`` in ``src/drt/src/dr/FlexDR_init.cpp``,
+``route_queue_init_queue`` and ``canRipup`` in
+``src/drt/src/dr/FlexDR_maze.cpp``). ``DRT-1231`` is raised in
+``initNet_term_helper`` of the same file when none of such a pin's access
+points lies inside the worker's window. From iteration 1 a worker without
+markers is skipped before it builds its nets (``FlexDRWorker::main``), so only
+the first iteration of an incremental run builds every routed net in every
+window, which is why the case of section 6.1 shows in an ECO and not in the
+flow's own routing. A net without initial routing is routed from its guides,
+and a net without guides is never ripped up. From iteration 3 the markers
+decide, and an untouched net beside a marker may be rerouted, so the kept
+wires are not held fixed.
+
+Iteration 17 rips up every net in each worker, so a run that reaches it
+routes the whole block again, which is what trial ``eco-pass3`` did for 64
+iterations. The stage therefore passes ``-droute_end_iter 16``. On the small
+case ``-droute_end_iter 1`` ran iterations 0 and 1 and then stopped the stage
+with ``FLW-0997``, so the value is the last iteration run. Marking the
+untouched nets ``FIXED`` would keep iteration 17 in ``INCR`` too, but would
+also forbid the router to move any of them at a marker, and was not tried.
+
+The installed router (OpenROAD 26Q2) has no ``-start_iteration`` option, and
+``-no_pin_access`` skips the pin access that the stage's new cells need.
+Access points are found once for each class of cells of equal master,
+orientation and track offset (``src/drt/src/pa/FlexPA_unique.cpp``), and a
+moved cell gets new ones through the router's database callback
+(``src/drt/src/DesignCallBack.cpp``). On the small case, pin access on the
+routed database gave the same statistics as on the same database with every
+wire detached (98 classes, 1,993 valid via access points, no pin without
+one).
+
+6.4 Retry on DRT-1231
+---------------------
+
+Should the router still stop on ``DRT-1231``, the retry no longer destroys
+the wires of the pin's net. The script reads the pin and its cell from the
+router's message and looks for the nearest new or resized cell within 1 um
+of that cell. It moves that cell to the nearest free site within 20 um that
+lies outside the 1 um halo, legalizes it with every other cell locked, and
+routes again (``FLW-0975``). Only when no such cell exists and the pin's net
+has at most 4 pins does that net lose its wires (``FLW-0977``). Otherwise the
+stage stops (``FLW-0976``), as it does when no free site is found
+(``FLW-0978``), for an unknown pin (``FLW-0994``) and after the fourth attempt
+(``FLW-0993``). In the trials of section 7 the retry was needed only in the
+first trial, where it stopped the stage, and the move of a cell was never
+taken on ``pass3``.
+
+6.5 Tests on a small case
+-------------------------
+
+The script was run on a small routed block of the installed ORFS (its
+``asap7/gcd`` example, 376 cells and 431 routed nets, routed to
+``5_route.odb`` in a work folder of its own), with the clock tightened to
+260 ps and a hold uncertainty of 12 ps so that repair had work to do, and
+an OpenRCX extraction as both SPEF files. The figures of the old and new
+script on this case are listed below.
+
+==========================================  ==========  ==========
+Figure                                      Old script  New script
+==========================================  ==========  ==========
+Cells added, resized (another footprint)    24, 7       24, 7
+Nets reported routed again                  95          65
+Nets without wires at detailed routing      227         75
+Violations, iterations 0 to 3               57, 11, 8,  56, 9, 6,
+                                            0           0
+==========================================  ==========  ==========
+
+The 75 nets without wires of the new script are the 65 it routes again and
+10 that had no wire before the ECO. The small case has no split end of the
+kind of section 6.1. Each new check was seen to fail once on a bad input, as
+listed below.
+
+==========  ============================================================
+Check       Bad input and result
+==========  ============================================================
+FLW-0970    the lock removed from a copy of the script: 369 cells unlocked
+FLW-0971    one locked cell moved by a site after legalization
+FLW-0972    12 cells swapped from R to L after repair: counted as 12 VT
+            swaps, and 28 of the 39 nets on their signal pins kept their
+            wires (the other 11 had a pin that changed net or a new cell)
+FLW-0975    a ``DRT-1231`` raised by hand on ``input3/A`` beside the new
+            ``hold180``: the buffer moved 1.40 um away, routing was clean at
+            the second attempt
+FLW-0976    a clock pin (9-pin net) with no new cell near
+FLW-0977    a 2-pin net with no new cell near: its wire was destroyed
+FLW-0978    a blockage over the whole core: no free site
+FLW-0979    the routed block of ``pass3``: found ``net14753`` only, and the
+            first trial of section 7 without it stopped on ``DRT-1231``
+FLW-0994    an unknown pin
+FLW-0997    ``-droute_end_iter 1``: 9 violations left
+==========  ============================================================
+
+7 Trial eco4-pass3
+==================
+
+The stage ran on the routed block of ``pass3``, rebuilt from commit dfa7e35,
+with its sign-off parasitics (``make eco``, 8 threads). A first run stopped
+in detailed routing with ``DRT-1231`` on the ``SE`` pin of
+``u_validator.check_data[450]``, a pin of the ``scan_en`` tree whose kept
+wire ended at that pin on a worker's edge. The script now extends such a
+wire (``FLW-0979``), and the second run routed clean at its first attempt.
+Its own lines:
+
+::
+
+  [INFO FLW-0991] before ECO: setup WNS -16.2 ps, TNS -252.8 ps, hold WNS -20.2 ps
+  [INFO FLW-0991] after repair, sign-off parasitics and global routes of changed nets: setup WNS -8.2 ps, TNS -38.1 ps, hold WNS 3.0 ps
+  [INFO FLW-0972] 27 cells added, 2 removed, 18 resized to another footprint, 59 VT swaps on their own footprint, 107 pins moved to another net
+  [INFO FLW-0973] legalization moved 31 of 45 new and resized cells, at most 3.89 um
+  [INFO FLW-0974] 79104 nets keep their wires, 147 are routed again, by cause: 47 added, 52 resized, 0 moved, 2 removed, 100 pins, 0 named
+  [INFO FLW-0999] ECO routing clean after 1 attempt(s)
+
+The trials on ``pass3`` compare as below.
+
+==========================================  ==============  ==============
+Figure                                      ``eco-pass3``   ``eco4-pass3``
+==========================================  ==============  ==============
+Nets routed again                           1,442           147
+Violations after iteration 0                28,939          1,199
+Violations by iteration 1 to 6              stayed over     569, 568, 15,
+                                            2,000           3, 3, 0
+Result                                      stopped at      clean after
+                                            iteration 64    iteration 6
+Detailed routing time, peak memory          54 min, 29.5 GB 32 min, 30.1 GB
+==========================================  ==============  ==============
+
+The stage then wrote ``6_final.odb`` and ``6_final.gds``. No sign-off run
+has been made on the result, so its slack is known only at the stage's own
+estimate (-8.2 ps setup, +3.0 ps hold). The stage is not yet part of
+``make signoff``, and the V1 keep-out of ``runs/drc.rst`` is not applied in
+its routing.

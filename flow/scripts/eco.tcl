@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(JSI_ECO_INPUT) 5_route.sdc
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(JSI_SDC_FILE)
@@ -12,6 +13,164 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc jsi_eco_slacks {label} {
+  utl::info FLW 991 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Pin and net of every connected pin of a cell
+proc jsi_eco_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
+# Size, pin shapes and blockages of a master on routing and cut layers.
+# Implant layers are left out, since they are all that tells the VT
+# flavours of one cell apart.
+proc jsi_eco_footprint {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} { continue }
+    lappend shapes [list OBS [[$box getTechLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+proc jsi_eco_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc jsi_eco_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# Wire ends that the router must not read as pin connections. In the
+# first iteration of an incremental run every worker builds every routed
+# net in its window and takes a pin for each truncated wire end on it.
+# The router splits its own wires at window edges, and where such a split
+# falls on a pin that has no access point inside the next window, that
+# window stops with DRT-1231. Windows of the first iteration are 7 GCells
+# square from the origin.
+proc jsi_eco_split_ends {net xedges yedges} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last  ""
+  set ends  {}
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 0} {
+      set layer [[$decoder getLayer] getName]
+      set last  ""
+    } elseif {$opcode == 4 || $opcode == 5} {
+      if {$opcode == 5} {
+        lassign [$decoder getPoint_ext] x y ext
+      } else {
+        lassign [$decoder getPoint] x y
+        set ext ""
+      }
+      if {$last ne ""} {
+        lassign $last last_x last_y last_ext
+        set direction [expr {$last_x == $x ? "V" : "H"}]
+        lappend ends [list $layer $last_x $last_y $last_ext $direction] \
+          [list $layer $x $y $ext $direction]
+      }
+      set last [list $x $y $ext]
+    }
+  }
+  set meeting [dict create]
+  foreach end $ends {
+    lassign $end layer x y ext direction
+    dict incr meeting "$layer $x $y $direction"
+  }
+  set found {}
+  foreach end $ends {
+    lassign $end layer x y ext direction
+    if {$ext ne "0" || [dict get $meeting "$layer $x $y $direction"] < 2} { continue }
+    if {![dict exists $xedges $x] && ![dict exists $yedges $y]} { continue }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend found [list $layer $x $y]
+        break
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Encodes a net's wire again with the given truncated ends extended by
+# the default half width. The other segment at the same point continues
+# the wire in line, so the metal is the same. The decoder gives no patch
+# rectangles to Tcl, so they are taken in order from the net's routing in
+# a DEF of the block. Wires with junctions or rules are left alone.
+proc jsi_eco_extend_ends {net ends def_text} {
+  set start [string first "\n    - [$net getName] " $def_text]
+  set stop  [string first ";\n" $def_text $start]
+  set rects [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+    [string range $def_text $start $stop]]
+  set wire    [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer   ""
+  set opcodes {}
+  set patch   0
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 {
+        set layer [$decoder getLayer]
+        lappend opcodes [list newPath $layer [$decoder getWireType]]
+      }
+      4 { lappend opcodes [list addPoint {*}[$decoder getPoint]] }
+      5 {
+        lassign [$decoder getPoint_ext] x y ext
+        if {$ext == 0 && [list [$layer getName] $x $y] in $ends} {
+          lappend opcodes [list addPoint $x $y]
+        } else {
+          lappend opcodes [list addPoint $x $y $ext]
+        }
+      }
+      6 { lappend opcodes [list addVia [$decoder getVia]] }
+      7 { lappend opcodes [list addTechVia [$decoder getTechVia]] }
+      8 {
+        if {$start < 0 || 5 * $patch + 4 >= [llength $rects]} { return 0 }
+        lappend opcodes [list addRect {*}[lrange $rects [expr {5 * $patch + 1}] [expr {5 * $patch + 4}]]]
+        incr patch
+      }
+      9 { lappend opcodes [list addITerm [$decoder getITerm]] }
+      10 { lappend opcodes [list addBTerm [$decoder getBTerm]] }
+      default { return 0 }
+    }
+  }
+  if {5 * $patch != [llength $rects]} { return 0 }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach item $opcodes {
+    $encoder {*}$item
+  }
+  $encoder end
+  return 1
+}
 
 # ------------------------------------------------------------------
 # Global routes
@@ -27,6 +186,23 @@ if {![grt::have_routes]} {
 }
 
 # ------------------------------------------------------------------
+# Detailed wires
+# ------------------------------------------------------------------
+
+# The global router destroys the wire of every net that it updates
+# incrementally (GlobalRouter::updateDirtyNets), and repair makes a net
+# dirty with each move it tries, kept or undone, VT swaps included. The
+# wires are therefore detached from their nets here and attached again
+# once it is known which nets kept their pins.
+set wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  set wire [$net getWire]
+  $wire detach
+  dict set wires [$net getName] $wire
+}
+
+# ------------------------------------------------------------------
 # Sign-off parasitics
 # ------------------------------------------------------------------
 
@@ -38,10 +214,6 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
   log_cmd read_spef -corner $corner $spef_dir/$file
 }
 
-proc jsi_eco_slacks {label} {
-  utl::info FLW 991 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-}
 jsi_eco_slacks "before ECO"
 
 # ------------------------------------------------------------------
@@ -52,18 +224,13 @@ remove_fillers
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] \
+    [$inst getLocation] [$inst getOrient] [jsi_eco_pins $inst]]
 }
 
 # Nets that repair changes are estimated from their new global routes,
-# and every other net keeps its sign-off parasitics. repair_timing selects
-# this source itself on a routed block, repair_design does not, and it
-# would otherwise judge new nets without any wire.
+# and every other net keeps its sign-off parasitics. With its wires
+# detached the block looks unrouted to repair, so the source is set here.
 est::set_parasitics_src global_routing
 
 log_cmd repair_design -verbose
@@ -73,30 +240,105 @@ log_cmd repair_timing -hold -hold_margin $::env(JSI_HOLD_MARGIN_ECO) -verbose
 jsi_eco_slacks "after repair, sign-off parasitics and global routes of changed nets"
 
 # ------------------------------------------------------------------
-# Legalization
+# Change classes
 # ------------------------------------------------------------------
 
-# Only new and resized cells move
-set added 0
-set resized 0
+# A VT swap keeps footprint and pin shapes, so its wires stay. A pin that
+# changed net costs the wires of its old and new net only, not those of
+# every other pin on the cell (clock and scan enable among them).
+set added    {}
+set resized  {}
+set swapped  {}
+set removed  {}
+set repinned {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+    lappend added $name
+    continue
   }
+  lassign [dict get $before $name] old_master location orient old_pins
+  set master [$inst getMaster]
+  if {$old_master ne [$master getName]} {
+    if {[jsi_eco_footprint [$db findMaster $old_master]] eq [jsi_eco_footprint $master]} {
+      lappend swapped $name
+    } else {
+      lappend resized $name
+    }
+  }
+  set pins [jsi_eco_pins $inst]
+  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      lappend repinned [list $name $pin $old_net $new_net]
+    }
+  }
+}
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+utl::info FLW 972 [format "%d cells added, %d removed, %d resized to another footprint,\
+  %d VT swaps on their own footprint, %d pins moved to another net" \
+  [llength $added] [llength $removed] [llength $resized] [llength $swapped] [llength $repinned]]
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+set movable [dict create]
+foreach name [concat $added $resized] {
+  dict set movable $name 1
+}
+
+set locked   {}
+set unlocked 0
+set placed   [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set placed $name [list [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $movable $name]} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED COVER}} {
+    incr unlocked
+  }
+}
+if {$unlocked > 0} {
+  utl::error FLW 970 "$unlocked unchanged cells are not locked before legalization"
 }
 
 global_route -start_incremental
 log_cmd detailed_placement
+
+set shifted   0
+set moved     0
+set max_shift 0.0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
-      && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  lassign [dict get $placed $name] location orient
+  if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} { continue }
+  if {![dict exists $movable $name]} {
+    incr shifted
+    continue
   }
+  incr moved
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  set max_shift [expr {max($max_shift, hypot($new_x - $x, $new_y - $y) / [$block getDbUnitsPerMicron])}]
+}
+if {$shifted > 0} {
+  utl::error FLW 971 "legalization moved $shifted locked cells"
+}
+utl::info FLW 973 [format "legalization moved %d of %d new and resized cells, at most %.2f um" \
+  $moved [dict size $movable] $max_shift]
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -104,31 +346,29 @@ check_placement -verbose
 # Nets to route again
 # ------------------------------------------------------------------
 
-# A net loses its wires when a cell on it is new, resized or moved, when
-# one of its pins changed net, or when repair removed a cell on it
-set touched [dict create]
-set removed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] $nets]} {
-    continue
-  }
-  foreach net_name $nets {
-    if {$net_name ne ""} { dict set touched $net_name 1 }
-  }
+set reroute [dict create]
+foreach class {added resized moved removed pins named} {
+  dict set reroute $class {}
+}
+foreach name $added {
+  dict lappend reroute added {*}[dict values [jsi_eco_pins [$block findInst $name]]]
+}
+foreach name $resized {
+  dict lappend reroute resized {*}[dict values [jsi_eco_pins [$block findInst $name]]]
 }
 dict for {name record} $before {
-  if {[$block findInst $name] ne "NULL"} { continue }
-  incr removed
-  foreach net_name [lindex $record 2] {
-    if {$net_name ne ""} { dict set touched $net_name 1 }
+  lassign $record old_master location orient old_pins
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    dict lappend reroute removed {*}[dict values $old_pins]
+  } elseif {![dict exists $movable $name]
+            && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+    dict lappend reroute moved {*}[dict values [jsi_eco_pins $inst]]
   }
+}
+foreach change $repinned {
+  lassign $change name pin old_net new_net
+  dict lappend reroute pins {*}[concat $old_net $new_net]
 }
 
 # Nets named on the command line also lose their wires, for a marker of
@@ -138,50 +378,223 @@ if {[info exists ::env(JSI_ECO_REROUTE_NETS)]} {
     if {[$block findNet $net_name] eq "NULL"} {
       utl::error FLW 989 "no net $net_name to route again"
     }
-    dict set touched $net_name 1
+    dict lappend reroute named $net_name
   }
 }
 
-set rerouted 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net isSpecial]} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-utl::info FLW 992 "$added cells added, $resized resized, $removed removed, $rerouted nets routed again"
-
 log_cmd global_route -end_incremental
+
+set unwired [dict create]
+set counts  {}
+dict for {class names} $reroute {
+  set count 0
+  foreach net_name [lsort -unique $names] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    incr count
+    dict set unwired $net_name 1
+  }
+  lappend counts "$count $class"
+}
+
+set kept 0
+dict for {net_name wire} $wires {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [dict exists $unwired $net_name]} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+  incr kept
+}
+utl::info FLW 974 "$kept nets keep their wires, [dict size $unwired] are routed again,\
+  by cause: [join $counts {, }]"
+
+# Wire splits on pins at window edges
+set gcells [$block getGCellGrid]
+set xedges [dict create]
+set yedges [dict create]
+foreach {axis coordinates} [list xedges [$gcells getGridX] yedges [$gcells getGridY]] {
+  for {set i 7} {$i < [llength $coordinates]} {incr i 7} {
+    dict set $axis [lindex $coordinates $i] 1
+  }
+}
+set split [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  set ends [jsi_eco_split_ends $net $xedges $yedges]
+  if {$ends ne ""} { dict set split [$net getName] $ends }
+}
+if {[dict size $split] > 0} {
+  set def_file $::env(RESULTS_DIR)/5_4_eco_split.def
+  write_def $def_file
+  set def_handle [open $def_file]
+  set def_text [read $def_handle]
+  close $def_handle
+  file delete $def_file
+  dict for {net_name ends} $split {
+    set net [$block findNet $net_name]
+    if {[jsi_eco_extend_ends $net $ends $def_text]} {
+      utl::info FLW 979 "wire of $net_name split on a pin at a window edge, ends at $ends extended"
+    }
+  }
+}
 
 # ------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231), even
-# on a net that was not touched. That net then loses its wires too, and
-# routing starts again, at most three times. The pin is named only in the
-# log, so the log of each attempt is kept in a string.
+# Frees a pin that the router found without an access point. The new or
+# resized cell nearest to the pin's cell, within a halo of 1 um, moves to
+# the nearest free site outside the halo while every other cell stays
+# locked. Only a net of a few pins may lose its wires instead.
+proc jsi_eco_free_pin {pin_name movable} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set halo   [expr {1.0 * $dbu}]
+  set split  [string last / $pin_name]
+  set cell   [string range $pin_name 0 [expr {$split - 1}]]
+  set inst   [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $cell]]
+  }
+  set iterm [expr {$inst eq "NULL" ? "NULL"
+                   : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 994 "ECO routing stopped at unknown pin $pin_name"
+  }
+  set net   [$iterm getNet]
+  set pins  [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+
+  set nearest  ""
+  set distance $halo
+  foreach name [dict keys $movable] {
+    set candidate [$block findInst $name]
+    if {$candidate eq "NULL"} { continue }
+    set gap [jsi_eco_gap [jsi_eco_box $candidate] [jsi_eco_box $inst]]
+    if {$gap <= $distance} {
+      set nearest  $candidate
+      set distance $gap
+    }
+  }
+
+  if {$nearest eq ""} {
+    if {$pins > 4} {
+      utl::error FLW 976 "no access point on $pin_name (net [$net getName], $pins pins),\
+        and no new or resized cell within 1 um of [$inst getName]"
+    }
+    utl::warn FLW 977 "no access point on $pin_name, net [$net getName] ($pins pins) routed again"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    return
+  }
+
+  # Free sites within 20 um, in rows around the cell, a halo or more from
+  # the pin's cell. The nearest is taken, and legalization with every
+  # other cell locked checks it.
+  set width  [[$nearest getMaster] getWidth]
+  lassign [$nearest getLocation] x y
+  lassign [jsi_eco_box $nearest] x0 y0 x1 y1
+  set reach  [expr {20 * $dbu}]
+  set window [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  set rows {}
+  foreach row [$block getRows] {
+    if {[jsi_eco_gap [jsi_eco_box $row] $window] == 0} { lappend rows $row }
+  }
+  set taken [dict create]
+  set shapes {}
+  foreach other [$block getInsts] {
+    if {$other ne $nearest} { lappend shapes [jsi_eco_box $other] }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach shape $shapes {
+    if {[jsi_eco_gap $shape $window] > 0} { continue }
+    lassign $shape sx0 sy0 sx1 sy1
+    foreach row $rows {
+      lassign [jsi_eco_box $row] rx0 ry0 rx1 ry1
+      if {$sy0 < $ry1 && $sy1 > $ry0} { dict lappend taken $row [list $sx0 $sx1] }
+    }
+  }
+  set target ""
+  set cost   ""
+  foreach row $rows {
+    lassign [jsi_eco_box $row] rx0 ry0 rx1 ry1
+    set site  [[$row getSite] getWidth]
+    set start [lindex [$row getOrigin] 0]
+    set edge  [expr {max($rx0, [lindex $window 0])}]
+    set used  [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+    foreach interval [concat [lsort -integer -index 0 $used] [list [list [expr {min($rx1, [lindex $window 2])}] $rx1]]] {
+      lassign $interval lo hi
+      set low_site  [expr {$start + int(ceil(double($edge - $start) / $site)) * $site}]
+      set high_site [expr {$start + int(floor(double($lo - $width - $start) / $site)) * $site}]
+      set near_site [expr {$start + int(round(double($x - $start) / $site)) * $site}]
+      foreach place [list $low_site $high_site [expr {min(max($near_site, $low_site), $high_site)}]] {
+        if {$low_site > $high_site} { break }
+        set box [list $place $ry0 [expr {$place + $width}] $ry1]
+        if {[jsi_eco_gap $box [jsi_eco_box $inst]] <= $halo} { continue }
+        set shift [expr {abs($place - $x) + abs($ry0 - $y)}]
+        if {$cost eq "" || $shift < $cost} {
+          set target [list $place $ry0 [$row getOrient]]
+          set cost   $shift
+        }
+      }
+      set edge [expr {max($edge, $hi)}]
+    }
+  }
+  if {$target eq ""} {
+    utl::error FLW 978 "no free site within 20 um for [$nearest getName], which blocks $pin_name"
+  }
+
+  global_route -start_incremental
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $nearest && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  $nearest setOrient [lindex $target 2]
+  $nearest setLocation [lindex $target 0] [lindex $target 1]
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  foreach nearest_iterm [$nearest getITerms] {
+    set nearest_net [$nearest_iterm getNet]
+    if {$nearest_net eq "NULL" || [$nearest_net isSpecial]} { continue }
+    if {[$nearest_net getWire] ne "NULL"} { odb::dbWire_destroy [$nearest_net getWire] }
+  }
+  global_route -end_incremental
+  lassign [$nearest getLocation] new_x new_y
+  utl::warn FLW 975 [format "no access point on %s (net %s, %d pins), %s moved from (%.3f, %.3f)\
+    to (%.3f, %.3f), %.2f um from %s" $pin_name [$net getName] $pins [$nearest getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] \
+    [expr {[jsi_eco_gap [jsi_eco_box $nearest] [jsi_eco_box $inst]] / $dbu}] [$inst getName]]
+}
+
+# Iteration 17 and every eighth after it rip up every net in each
+# worker, so a run that reaches them routes the whole block again. The
+# ECO must be clean within the marker-driven iterations before them.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+      -droute_end_iter 16 -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
   if {!$failed} { break }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     utl::error FLW 993 "ECO routing stopped: $message"
   }
-  set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { utl::error FLW 994 "ECO routing stopped at unknown pin $pin_name" }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  utl::warn FLW 995 "no access point on $pin_name, net [$net getName] routed again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  global_route -end_incremental
+  jsi_eco_free_pin $pin_name $movable
 }
 
 set violations [drt::detailed_route_num_drvs]
