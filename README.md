@@ -117,7 +117,8 @@ What is closed:
   again from `pass4`;
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of commit 0a15739 in 14.3 min.
+- CI (`make ci`), passed on clean clones of commits 0a15739 (14.3 min) and
+  eb48fa9 (14.2 min); the later commits change the routed ECO and records.
 
 What is open (also in `signoff/pending`), with the cause found for each:
 - setup at SS (-1.9 ps on 4 endpoints), from `m_axis_tready` into tape
@@ -131,8 +132,10 @@ What is open (also in `signoff/pending`), with the cause found for each:
   gates into register groups before the tree took 130 ps off the insertion
   delay but missed at global routing by 43 to 179 ps, and was dropped;
 - the routed ECO (`make eco`) keeps the wires of every net it does not
-  change (147 nets routed again on `pass3`, where 1,442 were before), but
-  no routed block has yet been through it (`runs/eco.rst`);
+  change: on `pass3` it routed 147 nets again (1,442 before) and its
+  routing ended clean after 6 iterations, but no sign-off run has been made
+  on the result and the stage is not yet part of `make signoff`
+  (`runs/eco.rst`);
 - the V1 keep-out against the V1.S.2 class and the 20 ps global-route hold
   margin are in the flow but have not been through a routed pass; the
   V7.AUX.1 supply-grid arrays over the tape buffer are not fixed
