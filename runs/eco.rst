@@ -35,10 +35,12 @@ Step  Command               Action
                             that changed net and of ``ECO_REROUTE_NETS`` stay
                             unrouted, every other net gets its wire back
                             (``FLW-0974``)
-10    detailed routing      ``detailed_route -droute_end_iter 16``, retried on
+10    split ends            a kept wire split on its own pin at a window edge gets
+                            its end extended (``FLW-0979``, section 6.2)
+11    detailed routing      ``detailed_route -droute_end_iter 16``, retried on
                             ``DRT-1231`` (section 6.4); stops on any violation
                             (``FLW-0997``) or unrouted net (``FLW-0998``)
-11    fill and write        fill cells, supply connection, ``5_route.odb``
+12    fill and write        fill cells, supply connection, ``5_route.odb``
 ====  ====================  ========================================================
 
 The ORFS steps ``do-finish do-gds`` then make ``6_final.odb`` and
@@ -257,8 +259,8 @@ routing window. The net's routing in ``pass3``'s DEF reads:
 The flop's ``SE`` bar on M2 runs from x = 82777 to 83795, and x = 83790 is
 the edge of a window of the first iteration (7 GCells of 570 nm from the
 origin). The second segment begins on the pin with a truncated end, so the
-window east of the edge takes the pin as connected there, while all the
-pin's access points lie west of it. The same stop came back in the first
+window east of the edge takes the pin as connected there, although none of
+the pin's access points lies east of the edge, as the error shows. The same stop came back in the first
 trial of section 7, with 147 nets routed again, no new or resized cell
 within 1 um of the flop, and the wire of ``net14753`` unchanged. A scan of all
 79,226 routed nets of ``pass3`` found this one case only.
@@ -427,39 +429,118 @@ FLW-0997    ``-droute_end_iter 1``: 9 violations left
 7 Trial eco4-pass3
 ==================
 
-The stage ran on the routed block of ``pass3``, rebuilt from commit dfa7e35,
-with its sign-off parasitics (``make eco``, 8 threads). A first run stopped
-in detailed routing with ``DRT-1231`` on the ``SE`` pin of
-``u_validator.check_data[450]``, a pin of the ``scan_en`` tree whose kept
-wire ended at that pin on a worker's edge. The script now extends such a
-wire (``FLW-0979``), and the second run routed clean at its first attempt.
-Its own lines:
+Trial ``eco4-pass3`` ran ``make eco`` at 8 threads in a work folder of its
+own, on the routed database of run ``pass3`` rebuilt from commit dfa7e35
+(its ``5_route.odb``), with the SPEF of that rebuild's sign-off run and
+without ``ECO_REROUTE_NETS``. The first attempt, before the step of section 6.2 for
+split ends existed, repaired and legalized as below and stopped 7 minutes
+into routing, in iteration 0:
+
+::
+
+  [ERROR DRT-1231] Pin u_validator.check_data\[450\]$_DFF_P_/SE does not have access point
+  [ERROR FLW-0976] no access point on u_validator.check_data\[450\]$_DFF_P_/SE (net net14753,
+    22 pins), and no new or resized cell within 1 um of u_validator.check_data\[450\]$_DFF_P_
+
+The second attempt, with the script as it stands, printed:
 
 ::
 
   [INFO FLW-0991] before ECO: setup WNS -16.2 ps, TNS -252.8 ps, hold WNS -20.2 ps
-  [INFO FLW-0991] after repair, sign-off parasitics and global routes of changed nets: setup WNS -8.2 ps, TNS -38.1 ps, hold WNS 3.0 ps
-  [INFO FLW-0972] 27 cells added, 2 removed, 18 resized to another footprint, 59 VT swaps on their own footprint, 107 pins moved to another net
+  [INFO RSZ-0051] Resized 78 instances: 18 up, 0 up match, 0 down, 60 VT
+  [INFO RSZ-0032] Inserted 11 hold buffers.
+  [INFO FLW-0991] after repair, sign-off parasitics and global routes of changed nets:
+    setup WNS -8.2 ps, TNS -38.1 ps, hold WNS 3.0 ps
+  [INFO FLW-0972] 27 cells added, 2 removed, 18 resized to another footprint,
+    59 VT swaps on their own footprint, 107 pins moved to another net
   [INFO FLW-0973] legalization moved 31 of 45 new and resized cells, at most 3.89 um
-  [INFO FLW-0974] 79104 nets keep their wires, 147 are routed again, by cause: 47 added, 52 resized, 0 moved, 2 removed, 100 pins, 0 named
+  [INFO FLW-0974] 79104 nets keep their wires, 147 are routed again, by cause:
+    47 added, 52 resized, 0 moved, 2 removed, 100 pins, 0 named
+  [INFO FLW-0979] wire of net14753 split on a pin at a window edge, ends at {M2 83790 152775} extended
   [INFO FLW-0999] ECO routing clean after 1 attempt(s)
 
-The trials on ``pass3`` compare as below.
+The resizer counted 60 VT swaps and the script 59; the cell that makes the
+difference was not looked for. Pin access took 6 min 16 s, and the router's
+iterations are listed below.
 
-==========================================  ==============  ==============
-Figure                                      ``eco-pass3``   ``eco4-pass3``
-==========================================  ==============  ==============
-Nets routed again                           1,442           147
-Violations after iteration 0                28,939          1,199
-Violations by iteration 1 to 6              stayed over     569, 568, 15,
-                                            2,000           3, 3, 0
-Result                                      stopped at      clean after
-                                            iteration 64    iteration 6
-Detailed routing time, peak memory          54 min, 29.5 GB 32 min, 30.1 GB
-==========================================  ==============  ==============
+=========  ==========  ==========  ===============
+Iteration  Mode        Violations  Time
+=========  ==========  ==========  ===============
+0          INCR        1,199       12 min 35 s
+1          INCR        569         12 min 2 s
+2          INCR        568         3 min 17 s
+3          DRC         15          2 min 51 s
+4          DRC         3           7 s
+5          DRC         3           7 s
+6          DRC         0           55 s
+=========  ==========  ==========  ===============
 
-The stage then wrote ``6_final.odb`` and ``6_final.gds``. No sign-off run
-has been made on the result, so its slack is known only at the stage's own
-estimate (-8.2 ps setup, +3.0 ps hold). The stage is not yet part of
-``make signoff``, and the V1 keep-out of ``runs/drc.rst`` is not applied in
-its routing.
+Iteration 0 held 291 M1 and 272 M2 metal spacing markers, 120 M2 and 156 M3
+shorts and 99 M2 end-of-line keep-out markers. The M1 spacing markers stayed
+through the two ``INCR`` iterations, in which no old net may move, and went
+in iteration 3. Detailed routing took 32 minutes in all, at a peak of 30.1 GB
+by the router's own count, and the ECO step 42 minutes. The machine's
+available memory did not fall below 15.5 GB. ``do-finish do-gds`` then wrote
+``6_final.odb`` and ``6_final.gds`` in 4 minutes more. The trial is compared
+with ``eco-pass3`` below.
+
+================================  ===============  ===============
+Figure                            eco-pass3        eco4-pass3
+================================  ===============  ===============
+Cells added, removed, resized     22, 2, 76        27, 2, 78
+Nets routed again                 1,442 reported   147
+Violations after iteration 0      28,939           1,199
+Iterations                        64               7
+Detailed routing                  54 min           32 min
+Router's peak memory              29.5 GB          30.1 GB
+Result                            ``FLW-0997``     0 violations,
+                                                   GDS written
+================================  ===============  ===============
+
+``signoff run signoff/jsi.toml`` with the trial's results and 8 cores ended
+in ``SIGNOFF FAIL`` (26 passed, failed drc, clocks and electrical, open
+slack). Its slack figures are listed below against those of the rebuild's
+own sign-off run before the ECO.
+
+===========  ====================  ====================
+Mode/corner  Before ECO (ps)       After ECO (ps)
+             setup / hold          setup / hold
+===========  ====================  ====================
+func SS      -16.2 / -20.2         -20.9 / -20.8
+func TT      +133.1 / -9.0         +133.2 / -9.4
+func FF      +190.9 / -5.7         +191.2 / -6.1
+shift SS     +5313.1 / -20.2       +5313.1 / -20.8
+shift TT     +5519.0 / -9.0        +5519.0 / -9.4
+shift FF     +5635.3 / -5.7        +5635.1 / -6.1
+===========  ====================  ====================
+
+Setup at func SS missed on 41 of 25,337 endpoints (TNS -0.35 ns), against
+33 (TNS -0.26 ns) before, on the same enable of the gate copy
+``u_depth_stack.u_stage2_gate.u_icg_leaf28``. The drc miss is the one V1.S.2
+marker at (76.57, 150.49) um of the run before, since the trial did not name
+``clknet_leaf_63_u_escape.stage_clk``, and the deck ran on 72 of the die's 357
+windows. The clocks miss is the clock pin slew of 76.8 ps at TT of the run
+before. electrical failed only because the project's pending list holds a
+row for it that nothing failed under, and slack and clocks were judged
+against rows of that list written for another run.
+
+8 Open items
+============
+
+The ECO routes its change in place, but it does not yet improve the block
+at sign-off. The following were seen or not checked:
+
+- The stage's own figures after repair (-8.2 ps setup, +3.0 ps hold) do not
+  hold at sign-off (-20.9 ps, -20.8 ps). The hold miss is on
+  ``u_validator.word_data[12]`` to the ``SI`` of ``u_compactor.skid_code[110]``,
+  which the ECO did not change (that ``SI`` is still driven straight from the
+  flop's ``QN`` in ``6_final.odb``), while the stage read +3.0 ps after repair.
+  Why the stage's estimate of that path moved was not looked into.
+- The move of a new or resized cell on ``DRT-1231`` (section 6.4) was only
+  tested on the small case. On ``pass3`` the stop had another cause.
+- Split ends on nets with non-default rules are not handled, and none was
+  found on ``pass3``.
+- The stage is not yet part of ``make signoff``, and it does not apply the V1
+  keep-out of ``runs/drc.rst`` in its routing.
+- The project's own scripts of ``make signoff`` (WNS correlation among them)
+  were not run on the result, and the sign-off run was not recorded.

@@ -133,9 +133,11 @@ What is open (also in `signoff/pending`), with the cause found for each:
   delay but missed at global routing by 43 to 179 ps, and was dropped;
 - the routed ECO (`make eco`) keeps the wires of every net it does not
   change: on `pass3` it routed 147 nets again (1,442 before) and its
-  routing ended clean after 6 iterations, but no sign-off run has been made
-  on the result and the stage is not yet part of `make signoff`
-  (`runs/eco.rst`);
+  routing ended clean after 6 iterations. Sign-off of the result read
+  setup -20.9 ps and hold -20.8 ps at SS, slightly worse than before the
+  ECO (-16.2 and -20.2 ps), although the stage's own estimate after repair
+  read -8.2 and +3.0 ps; why that estimate differs was not found. The stage
+  is not part of `make signoff` (`runs/eco.rst`);
 - the V1 keep-out against the V1.S.2 class and the 20 ps global-route hold
   margin are in the flow but have not been through a routed pass; the
   V7.AUX.1 supply-grid arrays over the tape buffer are not fixed
