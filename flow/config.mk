@@ -166,6 +166,10 @@ export POST_DETAIL_ROUTE_TCL = $(JSI_SCRIPTS)/route_rules_clear.tcl
 export JSI_SETUP_MARGIN_ECO = 5
 export JSI_HOLD_MARGIN_ECO  = 3
 
+# Rounds of repair, each judged on the sign-off parasitics of every net
+# whose pins did not change (flow/scripts/eco.tcl)
+export JSI_ECO_ROUNDS       = 3
+
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------

@@ -524,23 +524,110 @@ before. electrical failed only because the project's pending list holds a
 row for it that nothing failed under, and slack and clocks were judged
 against rows of that list written for another run.
 
-8 Open items
+8 Estimate against sign-off
+===========================
+
+The stage's figures after repair on ``pass3`` (-8.2 ps setup, +3.0 ps hold)
+did not hold at sign-off (-20.9 ps, -20.8 ps), and the hold miss was on a
+hop that the ECO did not change. Trial ``ecoexp`` ran the stage's script up
+to the end of repair, at 4 threads, on the rebuilt ``pass3`` block and the
+SPEF of its sign-off run, and wrote the slow corner's wire capacitance of
+every net before and after repair (``Net wire_capacitance``) and the hop's
+path.
+
+- 349 nets whose pins repair did not change had another wire capacitance
+  after repair than before (more than 1% apart), with a median ratio of
+  1.14. No clock net was among them.
+- The hop's data net ``_004351_`` (``u_validator.word_data[12]/QN`` to the
+  ``SI`` of ``u_compactor.skid_code[110]`` and one gate input) went from
+  5.20 fF, as extracted, to 10.95 fF, its global-route estimate. Its hold
+  slack went from -20.2 ps to +6.7 ps with no cell or pin of the hop
+  changed.
+- In hold repair the hop was the worst endpoint at iteration 0 (-20.224 ps),
+  and at iteration 10 the worst slack was +2.241 ps after buffers on other
+  paths only.
+
+With global routes as the source of estimates, the stage's figures after
+repair were therefore those of the global-route estimate on several hundred
+unchanged nets, which on this block reads hold about 20 to 40 ps better than
+extraction (``runs/hold.rst``). That is the cause of the difference. Two
+mechanisms can estimate an unchanged net again: repair invalidates the nets
+on every cell that it resizes or swaps, and the incremental global router
+reroutes nets beside each cell that repair inserts. Which of them touched
+each of the 349 nets was not traced net by net. None of the hop's three
+cells (the two flops and ``_070784_``, a ``NAND2x1``) differs after repair,
+though repair may have tried a move on one of them and undone it.
+
+Two further points were found while fixing it, each in a trial of its own
+on the same block:
+
+- ``read_spef`` drops the parasitics of every net that its file does not
+  hold. Reading back a SPEF without the changed nets left all 39 new nets
+  and 152 changed ones at zero wire capacitance, so the first judged setup
+  (+1.3 ps) was optimistic.
+- Reading the sign-off parasitics back between setup and hold repair did
+  not help while estimates came from global routes: hold repair again read
+  the hop as met after buffering other paths (iteration 0 -20.224 ps,
+  iteration 10 +2.241 ps), and the hop was left without a buffer.
+
+The stage now works as follows (``flow/scripts/eco.tcl``):
+
+1. Changed nets are estimated from placement (Steiner trees with each
+   corner's fitted layer RC), not from global routes, so that inserting a
+   cell reroutes nothing else.
+2. After setup repair, and again after hold repair, every net whose pins
+   did not change since the ECO began gets its sign-off parasitics back
+   from a copy of each corner's SPEF without the changed nets
+   (``flow/scripts/spef_subset.py``, ``FLW-1321``), and the changed nets are
+   estimated again (``est::estimate_parasitic_net``, ``FLW-1322``).
+3. The block is judged on those parasitics. While setup or hold is open,
+   another round of repair follows, up to ``JSI_ECO_ROUNDS`` (3).
+4. After routing the same restore comes before the last figures.
+
+Trial ``ecoexp`` with this script, repair only:
+
+================================  =============  =============  ===========
+Figure                            Before repair  Old script     New script
+================================  =============  =============  ===========
+Setup WNS, func SS                -16.2 ps       -8.2 ps        +1.0 ps
+Setup TNS                         -252.8 ps      -38.1 ps       0
+Hold WNS                          -20.2 ps       +3.0 ps        +3.0 ps
+Hold slack of the open hop        -20.2 ps       +6.7 ps (1)    +22.4 ps (2)
+Unchanged nets estimated again    n/a            349            0 (3)
+Rounds                            n/a            1              1
+================================  =============  =============  ===========
+
+(1) Unchanged hop, read on its global-route estimate. (2) With hold buffer
+``hold26640`` inserted in the hop, read on the sign-off parasitics of the
+unchanged nets. (3) 108 nets that existed before repair have another wire
+capacitance after it, and all of them are nets whose pins changed; the 24
+new nets have placement estimates, none of them zero.
+
+In the new script the figures that repair printed and those judged after
+the sign-off parasitics were read back were the same (+1.0 ps and
++3.0 ps). The old script's figures are those of section 7. Setup repair
+inserted 10 buffers and resized 65 cells (52 VT swaps), hold repair
+inserted 12 buffers, and 136 nets changed. These figures are from
+repair alone: the trial did not route, and no sign-off run was made on it.
+``spef_subset.py`` was seen to fail on a file without a ``*D_NET`` section
+(exit 1, ``no *D_NET section``), which stops the stage with ``FLW-1320``.
+
+9 Open items
 ============
 
 The ECO routes its change in place, but it does not yet improve the block
 at sign-off. The following were seen or not checked:
 
-- The stage's own figures after repair (-8.2 ps setup, +3.0 ps hold) do not
-  hold at sign-off (-20.9 ps, -20.8 ps). The hold miss is on
-  ``u_validator.word_data[12]`` to the ``SI`` of ``u_compactor.skid_code[110]``,
-  which the ECO did not change (that ``SI`` is still driven straight from the
-  flop's ``QN`` in ``6_final.odb``), while the stage read +3.0 ps after repair.
-  Why the stage's estimate of that path moved was not looked into.
+- The cause of the difference between the stage's figures and sign-off on
+  ``pass3`` is found and fixed in repair (section 8), but the fixed stage
+  has been run through repair only on ``pass3``; its routing and a sign-off
+  run of its result follow in section 10 where they were made.
 - The move of a new or resized cell on ``DRT-1231`` (section 6.4) was only
   tested on the small case. On ``pass3`` the stop had another cause.
 - Split ends on nets with non-default rules are not handled, and none was
   found on ``pass3``.
-- The stage is not yet part of ``make signoff``, and it does not apply the V1
-  keep-out of ``runs/drc.rst`` in its routing.
+- The stage is not yet part of ``make signoff``. It now lays the V1 keep-out
+  of ``runs/drc.rst`` before each routing attempt and removes it after, as
+  the flow's detailed routing does.
 - The project's own scripts of ``make signoff`` (WNS correlation among them)
   were not run on the result, and the sign-off run was not recorded.

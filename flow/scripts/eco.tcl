@@ -228,16 +228,100 @@ foreach inst [$block getInsts] {
     [$inst getLocation] [$inst getOrient] [jsi_eco_pins $inst]]
 }
 
-# Nets that repair changes are estimated from their new global routes,
-# and every other net keeps its sign-off parasitics. With its wires
-# detached the block looks unrouted to repair, so the source is set here.
-est::set_parasitics_src global_routing
+# Nets that repair changes are estimated from their placement (Steiner
+# trees with each corner's fitted layer RC). With its wires detached the
+# block looks unrouted to repair, so the source is set here. Estimates
+# from global routes were used before, but then each cell that repair
+# inserts reroutes its neighbours globally, and their nets, whose pins did
+# not change, are estimated again too: on pass3 hold repair read the open
+# hold hop as met after inserting buffers on other paths only.
+est::set_parasitics_src placement
 
-log_cmd repair_design -verbose
-log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
-  -sequence "unbuffer,sizeup,swap,buffer" -verbose
-log_cmd repair_timing -hold -hold_margin $::env(JSI_HOLD_MARGIN_ECO) -verbose
-jsi_eco_slacks "after repair, sign-off parasitics and global routes of changed nets"
+# Repair also estimates again every net on a cell that it resizes or
+# swaps, although its pins did not change. With global-route estimates
+# that gave 349 unchanged nets of pass3 a new estimate (median 1.14 times
+# the extracted wire capacitance), among them the data net of the open
+# hold hop (5.20 fF extracted, 10.95 fF estimated), whose hold slack then
+# read +6.7 ps against -20.2 ps at sign-off (runs/eco.rst). After each
+# repair every net whose pins did not change since the ECO began gets its
+# sign-off parasitics back, the block is judged on those, and a further
+# round repairs what is still open.
+proc jsi_eco_changed_nets {before} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set pins [jsi_eco_pins $inst]
+    if {![dict exists $before $name]} {
+      foreach net [dict values $pins] { dict set changed $net 1 }
+      continue
+    }
+    lassign [dict get $before $name] old_master location orient old_pins
+    if {$old_master ne [[$inst getMaster] getName]
+        && [jsi_eco_footprint [[ord::get_db] findMaster $old_master]]
+           ne [jsi_eco_footprint [$inst getMaster]]} {
+      foreach net [concat [dict values $old_pins] [dict values $pins]] { dict set changed $net 1 }
+      continue
+    }
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $pins]]] {
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set new_net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+      if {$old_net ne $new_net} {
+        if {$old_net ne ""} { dict set changed $old_net 1 }
+        if {$new_net ne ""} { dict set changed $new_net 1 }
+      }
+    }
+  }
+  dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net [dict values [lindex $record 3]] { dict set changed $net 1 }
+    }
+  }
+  return [dict keys $changed]
+}
+
+proc jsi_eco_restore_parasitics {before spef_dir} {
+  set changed [jsi_eco_changed_nets $before]
+  set list_file $::env(OBJECTS_DIR)/eco_changed_nets.txt
+  set handle [open $list_file w]
+  puts $handle [join $changed \n]
+  close $handle
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set subset $::env(OBJECTS_DIR)/eco_unchanged_$file
+    if {[catch {exec python3 $::env(JSI_SCRIPTS)/spef_subset.py $spef_dir/$file $list_file $subset} message]} {
+      utl::error FLW 1320 "sign-off parasitics of the unchanged nets not written: $message"
+    }
+    utl::info FLW 1321 "$corner: $message"
+    log_cmd read_spef -corner $corner $subset
+  }
+  # read_spef drops the parasitics of every net that its file leaves out,
+  # so the changed nets are estimated again
+  set estimated 0
+  foreach net_name $changed {
+    set net [sta::find_net $net_name]
+    if {$net eq "NULL" || $net eq ""} { continue }
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  utl::info FLW 1322 "$estimated changed nets estimated from their placement"
+  return [llength $changed]
+}
+
+set rounds $::env(JSI_ECO_ROUNDS)
+# Hold repair runs on restored parasitics of its own, since setup repair
+# swaps cells beside hold paths and so estimates their nets again.
+for {set round 1} {$round <= $rounds} {incr round} {
+  log_cmd repair_design -verbose
+  log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
+    -sequence "unbuffer,sizeup,swap,buffer" -verbose
+  jsi_eco_slacks "round $round, setup repair, as repair saw it"
+  jsi_eco_restore_parasitics $before $spef_dir
+  log_cmd repair_timing -hold -hold_margin $::env(JSI_HOLD_MARGIN_ECO) -verbose
+  jsi_eco_slacks "round $round, hold repair, as repair saw it"
+  set changed_nets [jsi_eco_restore_parasitics $before $spef_dir]
+  jsi_eco_slacks "round $round, sign-off parasitics on every net but the $changed_nets changed ones"
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} { break }
+}
 
 # ------------------------------------------------------------------
 # Change classes
@@ -583,7 +667,12 @@ proc jsi_eco_free_pin {pin_name movable} {
 # Iteration 17 and every eighth after it rip up every net in each
 # worker, so a run that reaches them routes the whole block again. The
 # ECO must be clean within the marker-driven iterations before them.
+# The V1 keep-out of the flow's detailed routing (route_rules.tcl) holds
+# here too. It is laid again before each attempt, since a retry may move
+# a cell, and removed before the database is written.
 for {set attempt 1} {1} {incr attempt} {
+  source $::env(JSI_SCRIPTS)/route_rules_clear.tcl
+  source $::env(JSI_SCRIPTS)/route_rules.tcl
   utl::teeStringBegin
   set failed [catch {
     log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
@@ -605,6 +694,7 @@ if {![design_is_routed]} {
   utl::error FLW 998 "ECO routing left unrouted nets"
 }
 utl::info FLW 999 "ECO routing clean after $attempt attempt(s)"
+source $::env(JSI_SCRIPTS)/route_rules_clear.tcl
 
 # ------------------------------------------------------------------
 # Fill and write
@@ -614,9 +704,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Changed nets still carry their global-route estimates here, since no
-# extraction runs in this stage
-jsi_eco_slacks "after ECO, sign-off parasitics and global routes of changed nets"
+# Changed nets carry placement estimates here, since no extraction runs
+# in this stage; every other net has its sign-off parasitics again
+jsi_eco_restore_parasitics $before $spef_dir
+jsi_eco_slacks "after ECO, sign-off parasitics and placement estimates of changed nets"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
