@@ -87,6 +87,16 @@ eco: $(TECH_MK)
 
 .PHONY: eco
 
+# The sign-off command's extraction of the routed block alone, the
+# parasitics that the ECO of make signoff repairs on
+ECO_PARASITICS = $(WORK_DIR)/eco_parasitics
+
+eco-parasitics:
+	signoff run signoff/jsi.toml --only parasitics --out $(ECO_PARASITICS)
+	test -s $(ECO_PARASITICS)/parasitics/SS.spef && test -s $(ECO_PARASITICS)/parasitics/FF.spef
+
+.PHONY: eco-parasitics
+
 # ------------------------------------------------------------------
 # Checks on the placed database
 # ------------------------------------------------------------------
@@ -148,13 +158,20 @@ tree-picture:
 # Sign-off
 # ------------------------------------------------------------------
 
-# From a clean build to GDS, then the sign-off command and the project's
+# From a clean build to GDS, the routed ECO on the sign-off command's own
+# extraction of that block, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them did.
+# When the ECO stops, its routed database is not written, so sign-off
+# judges the block as the flow routed it.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory picture
 	status=0; \
+	$(MAKE) --no-print-directory eco-parasitics || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics || status=1; \
+	fi; \
+	$(MAKE) --no-print-directory picture || status=1; \
 	signoff run signoff/jsi.toml || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \

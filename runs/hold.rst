@@ -203,6 +203,15 @@ the change costs few buffers. A net whose global route overstates its
 capacitance twofold is left to the routed ECO, which repairs on the
 extracted parasitics. The fix has not yet run through a routed pass.
 
+The margin was withdrawn before any routed pass used it. The first release
+run of 1.1 (a clean clone of commit c1619f8, stopped) reached global
+routing with the tree of ``pass4``, where 9,399 endpoints lay under 20 ps at
+SS against 136 under 10 ps in ``pass4``, since post-CTS repair leaves many
+endpoints between its own 15 ps margin and 20 ps. Hold repair had inserted
+3,194 buffers (area +1.5%) after 3,830 iterations when the run was stopped.
+``pass4``, with 10 ps, met hold at every corner at sign-off, so the margin
+is 10 ps again, and the open hop of ``pass3`` is left to the routed ECO.
+
 Hold buffers of pass4
 =====================
 
