@@ -214,6 +214,14 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
   log_cmd read_spef -corner $corner $spef_dir/$file
 }
 
+# The constraints count each port budget from the register nearest the
+# mean clock arrival (at_mean_arrival), which they find on the parasitics
+# loaded when they are read. Read once more on the sign-off parasitics,
+# the budgets are those of sign-off: on pass4, read before them, the stage
+# saw setup +6.2 ps and hold -0.1 ps where sign-off read -1.9 and +4.4 ps
+# on port paths.
+read_sdc $::env(JSI_SDC_FILE)
+
 jsi_eco_slacks "before ECO"
 
 # ------------------------------------------------------------------
