@@ -612,16 +612,62 @@ repair alone: the trial did not route, and no sign-off run was made on it.
 ``spef_subset.py`` was seen to fail on a file without a ``*D_NET`` section
 (exit 1, ``no *D_NET section``), which stops the stage with ``FLW-1320``.
 
-9 Open items
-============
+9 Trial eco5-pass4
+==================
+
+Trial ``eco5-pass4`` ran ``make eco`` at 6 threads on the routed database of
+``pass4`` and the SPEF of its sign-off run, with the stage of section 8 and
+the constraints read again on the sign-off parasitics. A first start, with
+the constraints read only before the SPEF, printed setup +6.2 ps and hold
+-0.1 ps before repair, where sign-off had read -1.9 ps and +4.4 ps: the
+constraints count each port budget from the register nearest the mean clock
+arrival, found on the parasitics loaded when they are read, and the worst
+paths of ``pass4`` start at the port ``m_axis_tready``. Read again after the
+SPEF, the stage printed hold +4.4 ps, as sign-off, and setup -5.3 ps (TNS
+-21.5 ps). The flow's constraints leave ``scan_en`` and ``test_mode`` free,
+where sign-off holds them in each mode, which is taken to be why setup reads
+3.4 ps worse than sign-off's func mode on the same port paths; this was not
+traced further.
+
+=====================================  ==========  =========  =========  =========
+Figure                                 Before      Round 1    Round 2    Round 3
+=====================================  ==========  =========  =========  =========
+Setup WNS (ps), sign-off parasitics    -5.3        -5.0       -5.0       -5.0
+Setup TNS (ps)                         -21.5       -12.3      -11.7      -11.7
+Hold WNS (ps)                          +4.4        +4.4       +4.4       +4.4
+Changed nets                           n/a         45         43         43
+=====================================  ==========  =========  =========  =========
+
+``repair_design`` found the one slow net of ``pass4`` (4 pins at 332 ps at
+sign-off) and buffered it. Setup repair removed 1 buffer, inserted 2 and
+upsized 4 cells, and hold repair inserted 1 buffer after setup repair had
+taken hold to +2.5 ps. The worst paths, from ``m_axis_tready`` into
+``u_tape_buffer.last_flag[7]`` and ``u_tape_output.keep[0]``, run through
+SLVT cells only and end at registers clocked about 50 ps before the
+register that the port budget counts from, so sizing gained 0.3 ps; rounds
+2 and 3 each swapped one cell and gained nothing. In all 4 cells were added,
+1 removed and 4 resized, 36 pins moved, and 40 nets lost their wires.
+
+Routing then laid the V1 keep-out (189,176 cell cuts in 12,338 cells) on a
+block that had been routed without it. Pin access took 9 min 9 s, and
+iteration 0 ran 19 min 34 s at a peak of 35.0 GB and ended with 796
+violations, among them 134 V1 cut spacing markers, where wires of
+``pass4`` meet the keep-out, and 307 M1 and 247 M2 metal spacing markers,
+as in iteration 0 of section 7. The machine's memory guard stopped the
+trial in iteration 1, when the release run's own detailed routing began
+beside it, so no routed result or sign-off figure exists for this trial.
+The block of the release run is routed with the keep-out from the start.
+
+10 Open items
+=============
 
 The ECO routes its change in place, but it does not yet improve the block
 at sign-off. The following were seen or not checked:
 
 - The cause of the difference between the stage's figures and sign-off on
   ``pass3`` is found and fixed in repair (section 8), but the fixed stage
-  has been run through repair only on ``pass3``; its routing and a sign-off
-  run of its result follow in section 10 where they were made.
+  has been run through repair only on ``pass3``, and on ``pass4`` it was
+  stopped in routing (section 9).
 - The move of a new or resized cell on ``DRT-1231`` (section 6.4) was only
   tested on the small case. On ``pass3`` the stop had another cause.
 - Split ends on nets with non-default rules are not handled, and none was
