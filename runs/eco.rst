@@ -658,7 +658,48 @@ trial in iteration 1, when the release run's own detailed routing began
 beside it, so no routed result or sign-off figure exists for this trial.
 The block of the release run is routed with the keep-out from the start.
 
-10 Open items
+10 Release run pass5
+====================
+
+In the release run (``runs/release.rst``) ``make signoff`` ran the stage at 8
+threads on the routed block of ``pass5``, routed with the V1 keep-out, and
+the parasitics of ``make eco-parasitics``. Repair went as on ``pass4``:
+
+=====================================  ==========  =========  =========  =========
+Figure                                 Before      Round 1    Round 2    Round 3
+=====================================  ==========  =========  =========  =========
+Setup WNS (ps), sign-off parasitics    -5.4        -5.0       -5.0       -5.0
+Setup TNS (ps)                         -22.4       -12.6      -12.1      -12.1
+Hold WNS (ps)                          +4.1        +4.1       +4.1       +4.1
+Changed nets                           n/a         48         46         46
+=====================================  ==========  =========  =========  =========
+
+``repair_design`` buffered the one slow net, setup repair inserted 2 buffers
+and upsized 5 cells, and hold repair inserted 1 buffer. In all 4 cells were
+added, 1 removed and 5 resized, 34 pins moved, and 41 nets lost their wires
+(three split ends extended, ``FLW-0979``). Routing:
+
+=========  ==========  ==========  ===============
+Iteration  Mode        Violations  Time
+=========  ==========  ==========  ===============
+0          INCR        677         11 min 37 s
+1          INCR        560         11 min 41 s
+2          INCR        stopped     under 2 min
+=========  ==========  ==========  ===============
+
+Iteration 0 peaked at 35.3 GB and iteration 1 at 36.1 GB. At about 70% of
+iteration 2 the router stopped with ``DRT-1231`` on the ``ENA`` pin of the
+gate copy ``u_tape_packer.g_row[1].g_entry[9].u_entry_gate.u_icg_leaf1``,
+whose net has 5 pins and no new or resized cell within 1 um. The stage
+stopped as it must (``FLW-0976``), wrote no database, and ``make signoff``
+went on with the block as the flow had routed it. The release block
+therefore holds no ECO change, and the slow net that the ECO had buffered
+is in it unrepaired. Why that pin lost its access in an incremental
+iteration, whether through a kept wire split at a window edge (section
+6.1) on a net that the stage does not extend, or through the V1 keep-out
+beside the gate's own cuts, was not found in this session.
+
+11 Open items
 =============
 
 The ECO routes its change in place, but it does not yet improve the block
@@ -666,13 +707,17 @@ at sign-off. The following were seen or not checked:
 
 - The cause of the difference between the stage's figures and sign-off on
   ``pass3`` is found and fixed in repair (section 8), but the fixed stage
-  has been run through repair only on ``pass3``, and on ``pass4`` it was
-  stopped in routing (section 9).
+  has been run through repair only on ``pass3``; on ``pass4`` it was
+  stopped in routing by the memory guard (section 9), and in the release run
+  it stopped on ``DRT-1231`` in iteration 2 (section 10), so it has not yet
+  changed a released block.
+- Rounds 2 and 3 of repair gain nothing once sizing is exhausted; a round
+  that does not improve the slacks should end the loop.
 - The move of a new or resized cell on ``DRT-1231`` (section 6.4) was only
   tested on the small case. On ``pass3`` the stop had another cause.
 - Split ends on nets with non-default rules are not handled, and none was
   found on ``pass3``.
-- The stage is not yet part of ``make signoff``. It now lays the V1 keep-out
+- The stage is part of ``make signoff`` from commit f924e98. It lays the V1 keep-out
   of ``runs/drc.rst`` before each routing attempt and removes it after, as
   the flow's detailed routing does.
 - The project's own scripts of ``make signoff`` (WNS correlation among them)

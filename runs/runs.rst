@@ -51,6 +51,9 @@ cts-j      tree         +4.0      not read   +8.5       not run  n/a   not read 
 pass4      tree         -14.2     not read   +12.9      not run  n/a   not read        clock_tree
 pass4      global route -16.1     not read   +6.9       0        n/a   not read        clock_tree
 pass4      routed       -1.9      -5         +4.4       0        0     19,262 total    signoff
+pass5      global route -16.1     not read   +6.9       0        n/a   not read        release
+eco-pass5  ECO repair   -5.0      -12        +4.1       n/a      560   not read        eco
+pass5      routed       -5.3      -22        +4.1     0        0     19,262 total    release
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -76,3 +79,15 @@ The ``pass1-cts1`` and ``exp-icg`` figures are before repair, and
 ``pass1-cts1`` was stopped during repair. The routed figures of ``pass1`` are the
 sign-off command's, with extracted parasitics, and its DRC count is the
 detailed router's, which the deck confirmed.
+
+``pass5`` is the release run of release 1.1, one ``make signoff`` from a
+clean clone of commit 6a9b208 (``runs/release.rst``): the flow of ``pass4``
+with the V1 keep-out in detailed routing and the routed ECO in
+``make signoff``. Up to global routing it repeated ``pass4`` exactly (the
+same database checksums after placement, the same global-route figures and
+147 hold buffers). The ``eco-pass5`` figures are the ECO's own after repair,
+on the sign-off parasitics of every unchanged net and with the flow's
+constraints, which leave the test pins free; its DRC count is the router's
+when it stopped on ``DRT-1231`` in iteration 2, so the routed figures of
+``pass5`` are those of the block without the ECO (``runs/eco.rst``,
+section 10).

@@ -17,46 +17,60 @@ buffer. The specification is in `doc/spec.rst`, the ports and registers in
 
 ![Routed block](runs/jsi_routed.png)
 
-The picture shows the routed block of run `pass3` (`runs/jsi_routed_pass4.png`
-shows `pass4`, of the same floorplan): the input buffer as a 2x2
-macro block in the west, the tape buffer as two columns of four register
-files in the east with their own grid, and the 20 x 20 um keep-out at the
-north-east corner. Standard cells, fill and the power grid cover the rest
-of the core.
+Clock tree of `pass5` at SS: `runs/clock_tree_pass5.png`; IR drop map: `runs/ir_pass5.png`.
+
+The picture shows the routed block of release 1.1, run `pass5` (commit
+6a9b208): the input buffer as a 2x2 macro block in the west, the tape buffer
+as two columns of four register files in the east with their own grid, and
+the 20 x 20 um keep-out at the north-east corner. Standard cells, fill and
+the power grid cover the rest of the core.
 
 ## Status
 
-The block is not signed off. Release 1.0 (commit 380f3b9) is the third
-full pass, run `pass3`: one `make signoff` on a clean clone of commit
-435dd5f with an empty build folder (2 h 32 min at 8 threads), followed by
-`signoff run signoff/jsi.toml --record` and `--release` on the same block
-(`runs/release.rst`). The recorded run ended in SIGNOFF OPEN: 25 checks
-passed, and drc, slack and clocks are open. The same `make signoff`, run
-again from a clean clone of commit dfa7e35 on a new machine (run
-`pass3b`), gave every sign-off figure of `pass3` again.
+The block is not signed off. Release 1.1 is commit 6a9b208, run `pass5`:
+one `make signoff` on a clean clone of that commit with an empty build
+folder (2 h 54 min at 8 threads, started one hour into a session, load
+average 7.3 in the median), then `signoff run signoff/jsi.toml --record`
+and `--release` on the same block (`runs/release.rst`). The recorded run
+ended in SIGNOFF FAIL: 26 checks passed, slack is open (setup -5.3 ps at
+func SS on 7 endpoints, listed) and electrical failed (4 pins of one net at
+332 ps against 320 ps, not listed). The release run fails on both. Release
+1.0 (commit 380f3b9, run `pass3`) is superseded.
 
-Release 1.1 has not been made. The changes for it are in the flow and the
-RTL and have been judged on the placement of `pass3` and in run `pass4`
-(`runs/clock_tree.rst`, `runs/runs.rst`): a clock tree built in SLVT, 92 ps
-shallower at the estimate; the depth stack's stage 2 gate enable formed
-from registers (`runs/clock_gates.rst`); the kit's via resistances kept in
-the database, so that the flow's own extraction matches sign-off's
-(`flow/technology.rst`); a 20 ps hold margin at global routing, from the
-gap measured on `pass3`; a V1 keep-out against the V1.S.2 markers
-(`runs/drc.rst`) (`runs/hold.rst`); and a routed ECO that keeps the
-wires of every net it does not change (`runs/eco.rst`). Run `pass4`, a
-clean clone of commit 41771a7 built to GDS and judged by `signoff run`
-(`runs/signoff.rst`), holds all of these but the hold margin, the V1
-keep-out and the ECO. It ended in SIGNOFF FAIL on setup (-1.9 ps at SS on 4
-endpoints) and on 4 data pins at 332 ps of slew against 320 ps, which
-`signoff/pending` now lists, on the record of `pass3`, and on the clocks and
-drc rows of `pass3`, which had nothing left under them and are dropped.
+`make signoff` now builds the block to GDS, extracts it with the sign-off
+command alone (`make eco-parasitics`), runs the routed ECO on those
+parasitics (`make eco`), and then runs the sign-off command and the
+project's own checks. In `pass5` the ECO repaired to -5.0 ps setup (its own
+view, test pins free) and buffered the slow net, but its routing stopped on
+`DRT-1231` at a gate-copy enable pin in iteration 2, so it wrote no database
+and the released block is the flow's routed block without the ECO
+(`runs/eco.rst`, section 10). The pending list was committed before the
+run without a row for the slow net, on the expectation that the ECO would
+repair it; that is why electrical fails rather than stands open.
 
-The records are `runs/signoff.rst`, `runs/clock_tree.rst`, `runs/scan.rst`,
-`runs/eco.rst`, `runs/drc.rst`, `runs/power_grid.rst`, `runs/rc_fit.rst`,
-`runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`. The figures of
-the table below are those of `pass4` (commit 41771a7), with `pass3`
-(commit 435dd5f, the figures that `runs/signoff.csv` holds) beside them.
+Since release 1.0 the following changed, each for a cause in its record:
+the clock tree is built in SLVT, 92 ps shallower (`runs/clock_tree.rst`);
+the depth stack's stage 2 gate enable is formed from registers, a form
+proven equivalent (`runs/clock_gates.rst`); the flow's extraction keeps the
+kit's via resistances (`flow/technology.rst`); a V1 keep-out around the
+cells' own cuts during detailed routing, after which the draw of the DRC
+deck judged no marker (`runs/drc.rst`); and the routed ECO keeps the wires
+of every net it does not change and now judges and repairs on the sign-off
+parasitics of every unchanged net. The cause of its optimistic figures on
+`pass3` was found: global-route estimates had replaced those parasitics on
+349 unchanged nets, the open hold hop among them (`runs/eco.rst`, section
+8). A 20 ps global-route hold margin was tried and withdrawn before a
+routed pass, since on the tree of `pass4` it put 9,399 endpoints under it
+(`runs/hold.rst`). Up to global routing `pass5` repeated `pass4` exactly;
+after detailed routing with the keep-out, setup at SS reads -5.3 ps where
+`pass4` read -1.9 ps, on the same port paths.
+
+The records are `runs/release.rst`, `runs/signoff.rst`, `runs/clock_tree.rst`,
+`runs/scan.rst`, `runs/eco.rst`, `runs/drc.rst`, `runs/power_grid.rst`,
+`runs/rc_fit.rst`, `runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`.
+The figures of the table below are those of `pass5` (commit 6a9b208, the
+figures that `runs/signoff.csv` holds), with `pass4` (commit 41771a7) in
+parentheses.
 
 The RTL was frozen at commit c4ea246 and changed once after freeze, in the
 depth stack's enable, by a form proven equivalent (specification,
@@ -66,27 +80,24 @@ section 12.1. The block is one flat level, so no timing across a hierarchy
 is needed. Macro timing (typical view with a 10% derate) and macro power
 rest on the typical-only SRAM models and are estimates.
 
-The table lists the specification's targets against the routed block of
-`pass4`, with `pass3` in parentheses.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -1.9 ps, TNS -5.3 ps (4 endpoints) at SS; +113.1 ps at TT, +169.9 ps at FF; shift +5.3 ns (-16.2 ps, 33 endpoints) | `pass4` sign-off |
-| Hold | 8 ps uncertainty, every corner | +14.0 ps at SS, +8.9 ps at TT, +4.4 ps at FF, both modes (-20.2 ps at SS) | `pass4` sign-off |
-| Port register skew | 5% of the period (45.5 ps) from the mean | 22.7 ps (44.0 ps) | `pass4` sign-off |
-| Clock pin slew | at most 60 ps at TT | 57.1 ps, no pin over (76.8 ps on 25 pins) | `pass4` sign-off |
-| Clock skew (`clk`, all registers) | at most 60 ps at SS | 95.2 ps, 383.9 to 479.0 ps, mean 420.9 ps (80.2 ps, mean 513.3 ps) | `pass4` sign-off, `runs/checks/figures.txt` |
-| Macro clock lead | about 20 ps ahead of the register mean | 9.4 ps (1.2 ps) | `pass4`, flow extraction |
+| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -5.3 ps, TNS -21.6 ps (7 endpoints, from `m_axis_tready`) at SS; +113.2 ps at TT, +168.9 ps at FF; shift +5.3 ns (-1.9 ps, 4 endpoints) | `pass5` sign-off |
+| Hold | 8 ps uncertainty, every corner | +12.8 ps at SS, +9.3 ps at TT, +4.1 ps at FF, both modes (+14.0, +8.9, +4.4 ps) | `pass5` sign-off |
+| Port register skew | 5% of the period (45.5 ps) from the mean | 22.7 ps at SS, 17.4 ps at TT and FF (22.7 ps) | `pass5` sign-off |
+| Clock pin slew | at most 60 ps at TT | 57.5 ps, no pin over (57.1 ps) | `pass5` sign-off |
+| Clock skew (`clk`, all registers) | at most 60 ps at SS | 95.2 ps at SS (383.9 to 479.1 ps, mean 420.5 ps), 68.0 ps at TT (mean 314.4 ps), 56.7 ps at FF (mean 257.0 ps); not met at SS (95.2 ps) | `pass5`, clock table on sign-off parasitics |
+| Macro clock lead | about 20 ps ahead of the register mean | 9.5 ps at SS, 10.8 ps at TT, 11.7 ps at FF (9.4 ps at SS) | `pass5`, clock table on sign-off parasitics |
 | Accepted words per cycle | 100% under the throughput condition | `accept_rate_pct` 100 | bench `workload` |
 | Latency, acceptance to tape | at most 20 cycles | `latency_cycles` 18 | bench `workload` |
-| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 76,397 standard cells (8,034 hold buffers: 1,568 on scan paths, 1,056 at macro inputs, 5,410 functional), plus 5,691 taps (78,195) | `pass4` routed |
-| Starting utilization | 53% | 52.99% at the floorplan, 59.8% routed | `pass4` |
-| SLVT share | at most 35% of cells | 11.8% of standard cells (7.4%) | `pass4` routed |
-| Static IR drop | within 3% per rail | 1.66% (2.04%); macro power is an estimate | `pass4` sign-off |
-| Slew | at most 320 ps | 332 ps on 4 data pins (met) | `pass4` sign-off |
-| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw; on `pass3` seven V1.S.2 places and one V7.AUX.1 array pair were found over four draws (`runs/drc.rst`) | `pass4` sign-off |
-| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.7% within 10%, median ratio 1.017 (49.2%) | `pass4`, `runs/checks/rc_correlation.txt` |
-| Post-CTS and global-route WNS against sign-off | within 25 ps | 12.3 ps and 14.2 ps (-14.2 and -16.1 ps against -1.9 ps), met | `pass4` |
+| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 76,397 standard cells (8,034 hold buffers: 1,564 on scan paths, 1,056 at macro inputs, 5,414 functional), plus 5,691 taps (76,397) | `pass5` routed |
+| Starting utilization | 53% | 52.99% at the floorplan, 59.8% routed | `pass5` |
+| SLVT share | at most 35% of cells | 11.8% of standard cells (11.8%) | `pass5` routed |
+| Static IR drop | within 3% per rail | VDD 1.66%, VSS 1.60% (1.66%); macro power is an estimate | `pass5` sign-off |
+| Slew | at most 320 ps | 332 ps on 4 pins of one net, not met (the same net in `pass4`) | `pass5` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw (72 of 357 windows); on `pass3` seven V1.S.2 places and one V7.AUX.1 array pair were found over four draws (`runs/drc.rst`) | `pass5` sign-off |
+| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.8% within 10%, median ratio 1.016 (47.7%), not met | `pass5`, `runs/checks/rc_correlation.txt` |
+| Post-CTS and global-route WNS against sign-off | within 25 ps | 8.9 ps and 10.8 ps (-14.2 and -16.1 ps against -5.3 ps), met | `pass5` |
 
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
@@ -101,54 +112,45 @@ What is closed:
   runs pass, with mutants (29 of 30; the survivor proven unobservable by
   `make check-mutant-equiv`), coverage (lines and branches 100%) and the
   planted throughput fault passing;
-- on the routed block of `pass4`: gate-level simulation, equivalence and RTL
+- on the routed block of `pass5`: gate-level simulation, equivalence and RTL
   comparison, structure, crossings, placement, macros, grid, routing,
-  corners, parasitics, power, IR drop, clocks (clock pin slew and port
-  register skew), hold at every corner, LVS (traced, the kit has no deck),
-  SDC, constraints and exceptions;
+  corners, parasitics, power, IR drop, DRC in its draw, clocks (clock pin
+  slew and port register skew), hold at every corner, LVS (traced, the kit
+  has no deck), SDC, constraints and exceptions;
 - sixteen scan chains holding every scan flop, flushed by the project's
-  scan shift simulation of the final netlist of `pass4` (`make check-scan`);
+  scan shift simulation of the final netlist of `pass5` (`make check-scan`);
 - the four-state reset simulation, the SLVT share and the WNS correlation
-  on `pass4` (`make check-own`);
-- one figure for each clock quantity: the flow's extraction keeps the kit's
-  via resistances, and the figures script gives the `clk` mean and spread
-  of sign-off within 0.4 ps;
-- the hand-off views of `pass3` (`runs/views.rst`); they were not built
-  again from `pass4`;
+  on `pass5` (`make check-own`);
+- one figure for each clock quantity: the figures script gives the `clk`
+  mean and spread of the clock table on sign-off parasitics within 0.1 ps
+  on `pass5` (420.5 ps, 95.2 ps);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on clean clones of commits 0a15739 (14.3 min) and
-  eb48fa9 (14.2 min); the later commits change the routed ECO and records.
+- CI (`make ci`), passed on a clean clone of the release commit 6a9b208
+  (15.8 min, beside the release run); the later commits change records only.
 
-What is open (also in `signoff/pending`), with the cause found for each:
-- setup at SS (-1.9 ps on 4 endpoints), from `m_axis_tready` into tape
-  output registers that are clocked 50 ps before the register mean that
-  the port budget counts from (`runs/signoff.rst`);
-- slew on 4 data pins (332 ps against 320 ps);
-- the all-register skew, 95.2 ps against 60 ps: the balancing holds the
-  registers within 31 ps at the placement estimate, and the leaves of the
-  tape output and tape packer move apart once routed; the macro lead of
-  9.4 ps against the planned 20 ps (`runs/clock_tree.rst`). Splitting the
-  gates into register groups before the tree took 130 ps off the insertion
-  delay but missed at global routing by 43 to 179 ps, and was dropped;
-- the routed ECO (`make eco`) keeps the wires of every net it does not
-  change: on `pass3` it routed 147 nets again (1,442 before) and its
-  routing ended clean after 6 iterations. Sign-off of the result read
-  setup -20.9 ps and hold -20.8 ps at SS, slightly worse than before the
-  ECO (-16.2 and -20.2 ps), although the stage's own estimate after repair
-  read -8.2 and +3.0 ps; why that estimate differs was not found. The stage
-  is not part of `make signoff` (`runs/eco.rst`);
-- the V1 keep-out against the V1.S.2 class and the 20 ps global-route hold
-  margin are in the flow but have not been through a routed pass; the
-  V7.AUX.1 supply-grid arrays over the tape buffer are not fixed
-  (`runs/drc.rst`);
-- the capacitance correlation (47.7%), limited by the spread of the
+What is open, with the cause found for each:
+- setup at SS, -5.3 ps on 7 endpoints (listed in `signoff/pending`), from
+  `m_axis_tready` into tape output and tape buffer registers that are
+  clocked about 50 ps before the register mean that the port budget counts
+  from, through a path already in SLVT (`runs/signoff.rst`, `runs/eco.rst`);
+- slew on 4 pins of one net (332 ps against 320 ps), the weak scan flop
+  output `u_escape.escape_data[338]` to a far scan input. The routed ECO
+  buffers it but did not complete, and the pending list holds no row for
+  it, so electrical fails;
+- the routed ECO in `make signoff` stopped on `DRT-1231` at the enable pin
+  of a gate copy in its third routing iteration, with no new or resized
+  cell near it; the cause is not found (`runs/eco.rst`, section 10);
+- the all-register skew, 95.2 ps at SS against 60 ps, and the macro lead of
+  9.5 ps against the planned 20 ps (`runs/clock_tree.rst`);
+- the V7.AUX.1 supply-grid arrays over the tape buffer, found in other draws
+  of the deck on `pass3`, are not fixed, and the further draws were not made
+  on `pass5` (`runs/drc.rst`);
+- the capacitance correlation (47.8%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
 - the placed cell count, 76,397 against the corrected plan of about
   66,000, with 8,034 hold buffers and 1,260 balancing buffers
-  (`runs/hold.rst`);
-- release 1.1: its run, `make signoff` from a clean checkout followed by
-  `--record` and `--release`, has not been made.
+  (`runs/hold.rst`).
 
 ## Building
 
@@ -164,7 +166,7 @@ flow. The flow writes everything under `build/`.
 | `make` (`make final`) | the block to GDS (`6_final.odb`, `.gds`, `.v`) from the committed files |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | the flow stages, a database saved after each |
 | `make stage STEPS="do-5_1_grt ..."` | the named ORFS steps again on the saved databases, without remaking what they read |
-| `make signoff` | a clean build to GDS, the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
+| `make signoff` | a clean build to GDS, the sign-off extraction (`make eco-parasitics`), the routed ECO, the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
 | `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
 | `make check-scan`, `make check-scan-bad` | the scan shift simulation of the final netlist, and on two planted chain faults |
 | `make early` | `signoff run --early` on the placed database |
@@ -172,7 +174,7 @@ flow. The flow writes everything under `build/`.
 | `make picture` | the layout picture in `runs/`, of the routed block once it exists |
 | `make ir-picture IR_RUN=name` | the static IR drop map of the last sign-off run, in `runs/ir_name.png` |
 | `make tree-picture TREE_RUN=name` | the clock tree with each sink's arrival at SS, in `runs/clock_tree_name.png` |
-| `make eco` | the routed ECO on the last sign-off run's parasitics, then fill, reports and GDS again (`ECO_REROUTE_NETS` names nets to route again) |
+| `make eco` | the routed ECO on the last sign-off run's parasitics (or `ECO_SPEF_DIR`), then fill, reports and GDS again (`ECO_REROUTE_NETS` names nets to route again) |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views from the routed block, their read-back checks, and the checks on bad inputs (`runs/views.rst`) |
 | `make check-tech`, `make check-tech-bad` | the technology set-up run without design input and compared byte for byte, and on two bad copies |
 
