@@ -143,9 +143,24 @@ export JSI_BALANCE_STEP       = 20
 export JSI_BALANCE_QUANTILE   = 0.99
 export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
 
+# Registers whose input port paths have under 20 ps of setup slack after
+# the tree (placement estimate, before repair) are clocked one balancing
+# step later, if the paths that they launch keep 40 ps beyond the step and
+# their clock stays within 25 ps after the register mean
+# (flow/scripts/port_skew.tcl)
+export JSI_PORT_SKEW_SLACK    = 20
+export JSI_PORT_SKEW_ROOM     = 40
+export JSI_PORT_SKEW_LATE     = 25
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
+
+# Slew repair at global route aims 30% under the limit. On the routed
+# block of pass5, sign-off's slew on the 256 pins over 250 ps was up to
+# 1.39 times the global-route estimate (0.72 of it on one net), and one
+# net passed repair at a 10% margin and reached 332 ps against 320 ps.
+export JSI_SLEW_MARGIN_GRT   = 30
 
 export PRE_GLOBAL_ROUTE_TCL  = $(JSI_SCRIPTS)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(JSI_SCRIPTS)/grt_report.tcl
@@ -169,6 +184,11 @@ export JSI_HOLD_MARGIN_ECO  = 3
 # Rounds of repair, each judged on the sign-off parasitics of every net
 # whose pins did not change (flow/scripts/eco.tcl)
 export JSI_ECO_ROUNDS       = 3
+
+# A pin that the ECO's router finds without access, with no new or
+# resized cell beside it, costs the wires of its net if the net has at
+# most this many pins; a larger net stops the stage
+export JSI_ECO_REROUTE_PINS = 12
 
 # ------------------------------------------------------------------
 # Reports

@@ -699,7 +699,23 @@ iteration, whether through a kept wire split at a window edge (section
 6.1) on a net that the stage does not extend, or through the V1 keep-out
 beside the gate's own cuts, was not found in this session.
 
-11 Open items
+11 Changes after pass5
+======================
+
+Two changes to the stage follow from section 10. Neither has run on a
+routed block yet:
+
+- A pin that the router finds without access, with no new or resized cell
+  within 1 um, now costs the wires of its net if the net has at most
+  ``JSI_ECO_REROUTE_PINS`` pins (12, ``flow/config.mk``; was 4), and the
+  attempt is repeated, up to four attempts. The net of section 10 has 5
+  pins. A larger net, such as a branch of the ``scan_en`` tree, still stops
+  the stage (``FLW-0976``).
+- Repair ends after a round whose setup WNS, TNS and hold WNS equal those
+  of the round before (``FLW-1323``). In ``pass5`` rounds 2 and 3 gave the
+  same figures, about 8 minutes of repair.
+
+12 Open items
 =============
 
 The ECO routes its change in place, but it does not yet improve the block
@@ -711,10 +727,15 @@ at sign-off. The following were seen or not checked:
   stopped in routing by the memory guard (section 9), and in the release run
   it stopped on ``DRT-1231`` in iteration 2 (section 10), so it has not yet
   changed a released block.
-- Rounds 2 and 3 of repair gain nothing once sizing is exhausted; a round
-  that does not improve the slacks should end the loop.
+- Rounds 2 and 3 of repair gain nothing once sizing is exhausted; the loop
+  now ends on such a round (section 11), not yet run.
 - The move of a new or resized cell on ``DRT-1231`` (section 6.4) was only
-  tested on the small case. On ``pass3`` the stop had another cause.
+  tested on the small case. On ``pass3`` the stop had another cause. The
+  rerouting of nets of up to 12 pins (section 11) is not yet run.
+- The routing of the ECO reads the guides of every net (759,109 in
+  ``pass5``) and assigns tracks on the whole block; each iteration took
+  about 11.6 min at 36 GB for 41 changed nets. Why an incremental run
+  works on the whole die was not read in the router's documentation.
 - Split ends on nets with non-default rules are not handled, and none was
   found on ``pass3``.
 - The stage is part of ``make signoff`` from commit f924e98. It lays the V1 keep-out

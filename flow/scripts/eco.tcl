@@ -318,6 +318,9 @@ proc jsi_eco_restore_parasitics {before spef_dir} {
 set rounds $::env(JSI_ECO_ROUNDS)
 # Hold repair runs on restored parasitics of its own, since setup repair
 # swaps cells beside hold paths and so estimates their nets again.
+# Rounds end early once a round gains nothing on setup WNS, TNS or hold
+# WNS: in pass5, rounds 2 and 3 repeated round 2's figures.
+set last_figures {}
 for {set round 1} {$round <= $rounds} {incr round} {
   log_cmd repair_design -verbose
   log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
@@ -329,6 +332,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set changed_nets [jsi_eco_restore_parasitics $before $spef_dir]
   jsi_eco_slacks "round $round, sign-off parasitics on every net but the $changed_nets changed ones"
   if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} { break }
+  set figures [list [format %.1f [sta::worst_slack -max]] [format %.1f [sta::total_negative_slack -max]] \
+    [format %.1f [sta::worst_slack -min]]]
+  if {$figures eq $last_figures} {
+    utl::info FLW 1323 "round $round gained nothing on round [expr {$round - 1}], repair ends"
+    break
+  }
+  set last_figures $figures
 }
 
 # ------------------------------------------------------------------
@@ -542,7 +552,10 @@ if {[dict size $split] > 0} {
 # Frees a pin that the router found without an access point. The new or
 # resized cell nearest to the pin's cell, within a halo of 1 um, moves to
 # the nearest free site outside the halo while every other cell stays
-# locked. Only a net of a few pins may lose its wires instead.
+# locked. Only a net of at most JSI_ECO_REROUTE_PINS pins may lose its
+# wires instead: in pass5 the router stopped on the enable pin of a gate
+# copy, a net of 5 pins with no new or resized cell near it, and the ECO
+# then wrote no database.
 proc jsi_eco_free_pin {pin_name movable} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -574,7 +587,7 @@ proc jsi_eco_free_pin {pin_name movable} {
   }
 
   if {$nearest eq ""} {
-    if {$pins > 4} {
+    if {$pins > $::env(JSI_ECO_REROUTE_PINS)} {
       utl::error FLW 976 "no access point on $pin_name (net [$net getName], $pins pins),\
         and no new or resized cell within 1 um of [$inst getName]"
     }

@@ -4,3 +4,7 @@
 
 set ::env(SETUP_SLACK_MARGIN) $::env(JSI_SETUP_MARGIN_GRT)
 set ::env(HOLD_SLACK_MARGIN) $::env(JSI_HOLD_MARGIN_GRT)
+
+# The estimate at global route reads slew up to 28% under sign-off
+# (flow/config.mk), so repair aims further under the limit here
+set ::env(SLEW_MARGIN) $::env(JSI_SLEW_MARGIN_GRT)

@@ -187,6 +187,12 @@ estimate_parasitics -placement
 read_sdc $::env(JSI_SDC_FILE)
 estimate_parasitics -placement
 
+# Registers that capture slow input port paths are clocked one step later,
+# and the budgets are read again from the new mean
+source $::env(JSI_SCRIPTS)/port_skew.tcl
+read_sdc $::env(JSI_SDC_FILE)
+estimate_parasitics -placement
+
 report_clock_skew -setup
 report_clock_latency -clocks clk
 
