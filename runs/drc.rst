@@ -223,3 +223,25 @@ that the router's checker reports on the unchanged ``pass3`` route, after
 its last iteration had reported none, were not examined. V2 and V3 carry the
 same corner rules in section 3.13 and were not measured. The V7.AUX.1 arrays
 of section 5 are not touched by this fix.
+
+9 Supply via arrays narrower than their cuts
+============================================
+
+The V7.AUX.1 places of section 5 come from the power grid step. pdngen
+names each via array that it generates ``viaA_B_W_H_...``, with W and H
+(nm) the overlap of the two straps that it joins. On the floorplan of
+``pass5`` (``2_floorplan.odb``, the same grid as ``pass3``) four of the 200
+V7 arrays are ``via7_8_544_8_1_7_78_78``: each sits on an 8 nm overlap
+between the end of a tape buffer M7 strap and the edge of a core M8 strap,
+at y = 71.348 um and x = 143.782, 148.102, 172.186 and 176.506 um, so its
+32 nm cuts stand 24 nm outside M8. The two that seed 3 drew are among them.
+
+``pdn_finish.tcl`` now takes every supply via array whose cuts are wider
+or taller than the overlap in its name out of the grid (``FLW-0923``),
+and stops the flow if one is left (``FLW-0924``). The M7 straps of the
+tape buffer join M8 at their other crossings. Run on the floorplan of
+``pass5``, the check found the four arrays and failed (``FLW-0924``, the
+bad input); after the removal it found none. This comes after run
+``pass5`` and the trial ``pass6``, so no routed block and no draw of the
+deck has it yet, and its effect on the IR drop (two of the tape buffer's
+M7 straps lose one crossing each) is not yet measured.

@@ -120,3 +120,38 @@ proc jsi_keepout_box {} {
   set size [ord::microns_to_dbu $::env(JSI_KEEPOUT)]
   return [list [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]]
 }
+
+# ------------------------------------------------------------------
+# Supply via arrays narrower than their cuts
+# ------------------------------------------------------------------
+
+# pdngen names each via array it generates viaA_B_W_H_..., where W and H
+# (nm) are the overlap of the two straps that it joins, and fills the
+# overlap with cuts of the kit's size. Where the overlap is narrower than a
+# cut, the cuts stand outside a strap: in pass3 four V7 arrays of the tape
+# buffer's grid over an 8 nm overlap of an M8 strap gave V7.AUX.1
+# (runs/drc.rst, section 5). Returns the sboxes of such arrays.
+proc jsi_narrow_supply_vias {} {
+  set block [ord::get_db_block]
+  set narrow {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} continue
+        if {![regexp {^via\d+_\d+_(\d+)_(\d+)_} [$via getName] -> width height]} continue
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+          if {[$box getDX] > $width || [$box getDY] > $height} {
+            lappend narrow $sbox
+            break
+          }
+        }
+      }
+    }
+  }
+  return $narrow
+}

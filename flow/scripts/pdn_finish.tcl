@@ -42,4 +42,18 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 921 "$clipped supply pins clipped at the keep-out"
 
+# Via arrays over an overlap narrower than a cut are taken out; the
+# straps that they would join meet at other crossings
+set narrow [jsi_narrow_supply_vias]
+foreach sbox $narrow {
+  set via [$sbox getBlockVia]
+  utl::info FLW 923 [format "supply via %s at (%.3f, %.3f) over an overlap narrower than its cuts, removed" \
+    [$via getName] [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]]]
+  odb::dbSBox_destroy $sbox
+}
+set narrow [jsi_narrow_supply_vias]
+if {[llength $narrow]} {
+  utl::error FLW 924 "[llength $narrow] supply via arrays still narrower than their cuts"
+}
+
 jsi_check_supply
