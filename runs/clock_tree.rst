@@ -465,3 +465,59 @@ Not checked here
 The skew at the port registers against the sign-off limit (5% of the
 period or 30 ps from the mean) is judged by the sign-off run. The hold
 slack of -19.5 ps is before the repair at global routing.
+
+Port capture registers one step later (trial pass6)
+===================================================
+
+Cause
+-----
+
+In ``pass4`` and ``pass5`` the only setup misses at sign-off were paths
+from the input ``m_axis_tready`` (-1.9 and -5.3 ps at func SS). The port
+budget of 410 ps counts from the register nearest the mean clock arrival,
+and the path after the port crosses about 200 um through the stall logic
+of the tape output, tape buffer and tape packer (``runs/signoff.rst``).
+Timing repair at global route stopped on them at -4.5 ps against its
+15 ps margin, and the routed ECO gained 0.3 ps by sizing. The tree cannot
+help such a path by balancing, since its launch does not move with the
+capture register's leaf; the capture clock can move later where the
+register has room on the paths that it launches.
+
+Fix
+---
+
+``flow/scripts/port_skew.tcl`` runs in the tree hook after the constraints
+are read again and before repair. Each register whose worst setup slack
+from a data input port is under 20 ps at the placement estimate takes one
+balancing buffer (``BUFx2``, about 20 ps at SS) ahead of its clock pin, if
+the paths that it launches keep 60 ps of slack and its clock stays within
+25 ps after the register mean (so that the port register skew stays within
+the limit of 5% of the period). Registers of one leaf share the buffer.
+The constraints are then read again, since the mean moves.
+
+Trial ``pass6`` ran the tree and global-route stages of commit 7af0a53
+on the placed database of ``pass5``, which ``make`` reproduces exactly up
+to that point (``runs/runs.rst``):
+
+==============================================  ==============  ==============
+Figure                                          ``pass5``       ``pass6``
+==============================================  ==============  ==============
+Registers under 20 ps from a port               n/a             241
+... with room after them and not late           n/a             236
+Registers delayed, buffers                      0               236, 36
+Hold buffers after the tree                     7,887           7,933
+Post-CTS setup, hold (ps)                       -14.2, +12.9    -1.2, +12.9
+Slew repair at global route (pins, buffers)     39, 73          174, 246
+Setup repair at global route, end (ps)          -4.5            -11.9
+Hold buffers at global route                    147             59
+Global-route setup, hold (ps)                   -16.1, +6.9     -15.5, +7.9
+==============================================  ==============  ==============
+
+The delayed registers are 131 of the tape buffer, 90 of the tape packer
+and 15 of the tape output. The slew repair at global route of ``pass6``
+also aims 30% under the limit (``flow/config.mk``, was 10%), which
+accounts for the rise in slew buffers there. At global route the port
+paths still end the repair (-11.9 ps against the 15 ps margin, at
+``u_tape_buffer.last_flag[55]``, which had more than 20 ps at the tree
+and was not delayed), so the gain at the tree estimate did not hold
+through global routing.

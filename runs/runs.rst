@@ -54,6 +54,8 @@ pass4      routed       -1.9      -5         +4.4       0        0     19,262 to
 pass5      global route -16.1     not read   +6.9       0        n/a   not read        release
 eco-pass5  ECO repair   -5.0      -12        +4.1       n/a      560   not read        eco
 pass5      routed       -5.3      -22        +4.1     0        0     19,262 total    release
+pass6      tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
+pass6      global route -15.5     not read   +7.9       0        n/a   not read        clock_tree
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -91,3 +93,9 @@ constraints, which leave the test pins free; its DRC count is the router's
 when it stopped on ``DRT-1231`` in iteration 2, so the routed figures of
 ``pass5`` are those of the block without the ECO (``runs/eco.rst``,
 section 10).
+
+``pass6`` is a trial of commit 7af0a53 from the placed database of
+``pass5`` (the tree, global-route, routing and finishing steps of the flow
+run with ``make stage``): the input port capture registers one balancing
+step later (``runs/clock_tree.rst``) and slew repair at global route 30%
+under the limit. It is not a release run.
