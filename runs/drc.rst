@@ -245,3 +245,29 @@ bad input); after the removal it found none. This comes after run
 ``pass5`` and the trial ``pass6``, so no routed block and no draw of the
 deck has it yet, and its effect on the IR drop (two of the tape buffer's
 M7 straps lose one crossing each) is not yet measured.
+
+10 Seed runs on the release block of pass5
+==========================================
+
+The drc check was run on the routed block of release 1.1 (``pass5``) with
+seeds 1, 2 and 3, one after another at 4 threads, with the command of
+section 5 (``RESULTS`` the results folder of that release run):
+
+====  =======  ================================================  =========================  ======
+Seed  Windows  Judged markers                                    Stock markers              Time
+====  =======  ================================================  =========================  ======
+0     72       none (run inside ``make signoff``)                n/a                        n/a
+1     72       none                                              38,923 in 16 rules         850 s
+2     72       none                                              38,778 in 17 rules         870 s
+3     72       V7.AUX.1, 14 markers at y = 71.35 um, x from      36,990 in 16 rules         843 s
+               172.2 to 172.7 and from 176.5 to 177.0 um
+====  =======  ================================================  =========================  ======
+
+No V1.S.2 marker was drawn in any of them, so the keep-out of section 6
+held in every window drawn. Seed 3 drew the same two V7.AUX.1 arrays as on
+``pass3``: the grid of ``pass5`` still has the four narrow arrays of
+section 9, whose removal came after that run. The four draws together
+cover about 161 of the 357 windows, counted from the position of each
+window file's cuts, which is an estimate (two windows of a draw can fall
+on one count). The block of release 1.1 therefore fails drc in the draw of
+seed 3, a miss that the release run did not see.
