@@ -131,21 +131,33 @@ What is closed:
 
 What is open, with the cause found for each:
 - setup at SS, -5.3 ps on 7 endpoints (listed in `signoff/pending`), from
-  `m_axis_tready` into tape output and tape buffer registers that are
-  clocked about 50 ps before the register mean that the port budget counts
-  from, through a path already in SLVT (`runs/signoff.rst`, `runs/eco.rst`);
-- slew on 4 pins of one net (332 ps against 320 ps), the weak scan flop
-  output `u_escape.escape_data[338]` to a far scan input. The routed ECO
-  buffers it but did not complete, and the pending list holds no row for
-  it, so electrical fails;
+  `m_axis_tready` through about 200 um of stall logic into tape output and
+  tape buffer registers. The earlier reading that these registers are
+  clocked 50 ps before the mean was wrong: at sign-off their clock arrives
+  within about 3 ps of the register mean, and the 50 ps between the port
+  budget's reference pin (late, derated by 5%) and the capture pin (early,
+  derated by 5%) is mostly the OCV derate on two clock paths that share
+  only the `clk` pin. The flow now clocks such capture registers one
+  balancing step later (commit 7af0a53, `runs/clock_tree.rst`), which is
+  not yet in a release;
+- slew on 4 pins of one net in release 1.1 (332 ps against 320 ps), the
+  weak scan flop output `u_escape.escape_data[338]` to a far scan input.
+  The flow now repairs slew at global route 30% under the limit, since
+  sign-off read up to 1.39 times the global-route estimate (commit
+  7af0a53), not yet in a release;
 - the routed ECO in `make signoff` stopped on `DRT-1231` at the enable pin
-  of a gate copy in its third routing iteration, with no new or resized
-  cell near it; the cause is not found (`runs/eco.rst`, section 10);
+  of a gate copy (a net of 5 pins) in its third routing iteration. The
+  stage now reroutes a net of up to 12 pins in that case and ends repair
+  rounds that gain nothing (commit 7af0a53), not yet run; why the pin
+  lost its access is not found (`runs/eco.rst`, sections 10 to 12);
 - the all-register skew, 95.2 ps at SS against 60 ps, and the macro lead of
   9.5 ps against the planned 20 ps (`runs/clock_tree.rst`);
-- the V7.AUX.1 supply-grid arrays over the tape buffer, found in other draws
-  of the deck on `pass3`, are not fixed, and the further draws were not made
-  on `pass5` (`runs/drc.rst`);
+- DRC: the draw of seed 3 on the release block of release 1.1 finds
+  V7.AUX.1 (14 markers at two supply via arrays over the tape buffer), so
+  that block fails drc outside the release run's draw. The flow now removes
+  supply via arrays narrower than their cuts and checks for them after the
+  power grid (commit 5c65cab, `runs/drc.rst`, sections 9 and 10), not yet
+  in a release;
 - the capacitance correlation (47.8%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
 - the placed cell count, 76,397 against the corrected plan of about
