@@ -143,12 +143,16 @@ export JSI_BALANCE_STEP       = 20
 export JSI_BALANCE_QUANTILE   = 0.99
 export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
 
-# Registers whose input port paths have under 20 ps of setup slack after
+# Registers whose input port paths have under 40 ps of setup slack after
 # the tree (placement estimate, before repair) are clocked one balancing
 # step later, if the paths that they launch keep 40 ps beyond the step and
 # their clock stays within 25 ps after the register mean
-# (flow/scripts/port_skew.tcl)
-export JSI_PORT_SKEW_SLACK    = 20
+# (flow/scripts/port_skew.tcl). On the placement of pass5, 20 ps delayed
+# 236 registers and global route read -15.5 ps (trial pass6); 40 ps
+# delayed 243 and global route read +8.5 ps (pass6c, the same at 4 and 8
+# threads). Which of the seven more registers made the difference was not
+# examined.
+export JSI_PORT_SKEW_SLACK    = 40
 export JSI_PORT_SKEW_ROOM     = 40
 export JSI_PORT_SKEW_LATE     = 25
 
