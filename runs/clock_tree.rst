@@ -499,19 +499,20 @@ Trial ``pass6`` ran the tree and global-route stages of commit 7af0a53
 on the placed database of ``pass5``, which ``make`` reproduces exactly up
 to that point (``runs/runs.rst``):
 
-==============================================  ==============  ==============
-Figure                                          ``pass5``       ``pass6``
-==============================================  ==============  ==============
-Registers under 20 ps from a port               n/a             241
-... with room after them and not late           n/a             236
-Registers delayed, buffers                      0               236, 36
-Hold buffers after the tree                     7,887           7,933
-Post-CTS setup, hold (ps)                       -14.2, +12.9    -1.2, +12.9
-Slew repair at global route (pins, buffers)     39, 73          174, 246
-Setup repair at global route, end (ps)          -4.5            -11.9
-Hold buffers at global route                    147             59
-Global-route setup, hold (ps)                   -16.1, +6.9     -15.5, +7.9
-==============================================  ==============  ==============
+==============================================  ==============  ==============  ==============
+Figure                                          ``pass5``       ``pass6``       ``pass6c``
+==============================================  ==============  ==============  ==============
+Slack threshold at the tree (ps)                n/a             20              40
+Registers under the threshold from a port       n/a             241             251
+... with room after them and not late           n/a             236             243
+Registers delayed, buffers                      0               236, 36         243, 36
+Hold buffers after the tree                     7,887           7,933           7,928
+Post-CTS setup, hold (ps)                       -14.2, +12.9    -1.2, +12.9     -1.2, +12.9
+Slew repair at global route (pins, buffers)     39, 73          174, 246        162, 214
+Setup repair at global route, end (ps)          -4.5            -11.9           +15.6
+Hold buffers at global route                    147             59              177
+Global-route setup, hold (ps)                   -16.1, +6.9     -15.5, +7.9     +8.5, +9.7
+==============================================  ==============  ==============  ==============
 
 The delayed registers are 131 of the tape buffer, 90 of the tape packer
 and 15 of the tape output. The slew repair at global route of ``pass6``
@@ -521,3 +522,12 @@ paths still end the repair (-11.9 ps against the 15 ps margin, at
 ``u_tape_buffer.last_flag[55]``, which had more than 20 ps at the tree
 and was not delayed), so the gain at the tree estimate did not hold
 through global routing.
+
+Trial ``pass6c`` ran the same steps with the threshold at 40 ps (commit
+159ed7f makes it the flow's), once at 4 and once at 8 threads with the same
+figures. Seven more registers were delayed, and repair at global route then
+ended 0.6 ps above its 15 ps margin, so global route reads +8.5 ps setup
+and +9.7 ps hold, the first positive global-route setup of any pass. Which
+of the seven registers made the difference was not examined, and
+``pass6c`` has not been routed; the routed trial is ``pass6``, with the
+20 ps threshold.

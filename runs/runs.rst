@@ -56,6 +56,8 @@ eco-pass5  ECO repair   -5.0      -12        +4.1       n/a      560   not read 
 pass5      routed       -5.3      -22        +4.1     0        0     19,262 total    release
 pass6      tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
 pass6      global route -15.5     not read   +7.9       0        n/a   not read        clock_tree
+pass6c     tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
+pass6c     global route +8.5      not read   +9.7       0        n/a   not read        clock_tree
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -98,4 +100,5 @@ section 10).
 ``pass5`` (the tree, global-route, routing and finishing steps of the flow
 run with ``make stage``): the input port capture registers one balancing
 step later (``runs/clock_tree.rst``) and slew repair at global route 30%
-under the limit. It is not a release run.
+under the limit. It is not a release run. ``pass6c`` is the same trial up
+to global route with the threshold of commit 159ed7f (40 ps).
