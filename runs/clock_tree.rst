@@ -531,3 +531,37 @@ and +9.7 ps hold, the first positive global-route setup of any pass. Which
 of the seven registers made the difference was not examined, and
 ``pass6c`` has not been routed; the routed trial is ``pass6``, with the
 20 ps threshold.
+
+Routed trial pass6
+------------------
+
+``pass6`` (20 ps threshold) was routed and finished with ``make stage``
+(detailed route 0 violations after 7 iterations) and judged by the
+sign-off command's timing group alone (``signoff run signoff/jsi.toml
+--only timing``, from a clone of commit 7af0a53), which extracts the block
+itself. Figures from its reports:
+
+=======  ======  ====================================  ===================
+Mode     Corner  Setup WNS                             Hold WNS
+=======  ======  ====================================  ===================
+func     SS      -9.1 ps (4 endpoints, TNS -28.2 ps)   +11.7 ps
+func     TT      +108.0 ps                             +2.7 ps
+func     FF      +165.1 ps                             -2.1 ps (2 endpoints)
+shift    SS      met                                   +11.7 ps
+shift    TT      met                                   +2.7 ps
+shift    FF      met                                   -2.1 ps (2 endpoints)
+=======  ======  ====================================  ===================
+
+- Electrical passed (13 of 13): the slow net of release 1.1 is repaired by
+  the 30% slew margin at global route, and no other pin is over.
+- Setup at SS is worse than ``pass5`` (-5.3 ps), on the same
+  ``m_axis_tready`` paths, as its global-route figure (-15.5 ps) foretold.
+  The threshold of 40 ps (``pass6c``) is the change meant for it, not yet
+  routed.
+- Hold at FF is a new miss of -2.1 ps at a macro data input
+  (``u_input_stage.stage_data[507]`` to ``wd_in[251]`` of
+  ``u_input_buffer.u_ram_odd_high``), where ``pass5`` read +4.1 ps; its
+  cause was not examined in this session.
+- The clocks, sdc, constrained and exceptions checks of the same run had
+  not ended when this record was written, and no other group was run.
+

@@ -56,6 +56,7 @@ eco-pass5  ECO repair   -5.0      -12        +4.1       n/a      560   not read 
 pass5      routed       -5.3      -22        +4.1     0        0     19,262 total    release
 pass6      tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
 pass6      global route -15.5     not read   +7.9       0        n/a   not read        clock_tree
+pass6      routed       -9.1      -28        -2.1       0        0     not read        clock_tree
 pass6c     tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
 pass6c     global route +8.5      not read   +9.7       0        n/a   not read        clock_tree
 ========== ============ ========= ========== ========== ======== ===== =============== ==========

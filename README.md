@@ -37,6 +37,20 @@ func SS on 7 endpoints, listed) and electrical failed (4 pins of one net at
 332 ps against 320 ps, not listed). The release run fails on both. Release
 1.0 (commit 380f3b9, run `pass3`) is superseded.
 
+After release 1.1 the flow changed in three places, none yet in a
+release (commits 7af0a53, 5c65cab and 159ed7f): input port capture
+registers are clocked one balancing step later when their port paths are
+short of slack after the tree (`runs/clock_tree.rst`), slew repair at
+global route aims 30% under the limit, and supply via arrays narrower than
+their cuts are taken out of the grid (`runs/drc.rst`, section 9). The
+trial `pass6` (20 ps threshold) was routed from the placement of `pass5`
+and judged by the sign-off command's timing group only: electrical passed,
+setup at func SS read -9.1 ps on the same port paths, and hold at FF
+-2.1 ps at one macro input. With the 40 ps threshold of commit 159ed7f
+(`pass6c`) global route reads +8.5 ps setup and +9.7 ps hold, the first
+positive global-route setup of any pass; it has not been routed. No
+release run was made in this session; the next one takes these changes.
+
 `make signoff` now builds the block to GDS, extracts it with the sign-off
 command alone (`make eco-parasitics`), runs the routed ECO on those
 parasitics (`make eco`), and then runs the sign-off command and the
@@ -127,7 +141,8 @@ What is closed:
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on a clean clone of the release commit 6a9b208
-  (15.8 min, beside the release run); the later commits change records only.
+  (15.8 min, beside the release run) and on a clean clone of commit
+  159ed7f (14.5 min); the commits after it change records only.
 
 What is open, with the cause found for each:
 - setup at SS, -5.3 ps on 7 endpoints (listed in `signoff/pending`), from
