@@ -562,6 +562,25 @@ shift    FF      met                                   -2.1 ps (2 endpoints)
   (``u_input_stage.stage_data[507]`` to ``wd_in[251]`` of
   ``u_input_buffer.u_ram_odd_high``), where ``pass5`` read +4.1 ps; its
   cause was not examined in this session.
-- The clocks, sdc, constrained and exceptions checks of the same run had
-  not ended when this record was written, and no other group was run.
+- The timing group ended in SIGNOFF FAIL (6 passed; clocks failed; slack
+  open), and no other group was run. sdc, constrained and exceptions
+  passed.
+- Clocks failed on two counts that the port skew step caused:
+
+  - port register skew at func SS: ``u_tape_output.keep[8]`` is clocked
+    at 473.8 ps against a mean of 422.6 ps, 51.1 ps after it against the
+    limit of 45.5 ps (3 of 1,401 port registers over; 1 at TT, 46.2 ps).
+    The step's own test (at most 25 ps after the mean, with a 20 ps step)
+    is made on the placement estimate before repair, and the delayed leaf
+    came out about 30 ps later than that at sign-off;
+  - clock pin slew at TT: 61.7 ps against 60 ps on 6 of 11,309 pins under
+    one of the step's ``BUFx2`` buffers (``u_tape_packer`` entry
+    registers), which drives every delayed register of its leaf without a
+    limit on their number.
+
+  Both come from the step as committed, and so also stand in the flow
+  with the 40 ps threshold (``pass6c``), whose clocks were not judged.
+  A cap on the registers behind one buffer, or a stronger buffer, and a
+  margin on the lateness test are the fixes to try; none was made in this
+  session.
 

@@ -45,8 +45,11 @@ global route aims 30% under the limit, and supply via arrays narrower than
 their cuts are taken out of the grid (`runs/drc.rst`, section 9). The
 trial `pass6` (20 ps threshold) was routed from the placement of `pass5`
 and judged by the sign-off command's timing group only: electrical passed,
-setup at func SS read -9.1 ps on the same port paths, and hold at FF
--2.1 ps at one macro input. With the 40 ps threshold of commit 159ed7f
+setup at func SS read -9.1 ps on the same port paths, hold at FF
+-2.1 ps at one macro input, and clocks failed, both through the new step:
+one delayed port register 51.1 ps after the mean against 45.5 ps, and
+61.7 ps clock pin slew at TT on 6 pins under one of its buffers
+(`runs/clock_tree.rst`). With the 40 ps threshold of commit 159ed7f
 (`pass6c`) global route reads +8.5 ps setup and +9.7 ps hold, the first
 positive global-route setup of any pass; it has not been routed. No
 release run was made in this session; the next one takes these changes.
@@ -167,6 +170,10 @@ What is open, with the cause found for each:
   lost its access is not found (`runs/eco.rst`, sections 10 to 12);
 - the all-register skew, 95.2 ps at SS against 60 ps, and the macro lead of
   9.5 ps against the planned 20 ps (`runs/clock_tree.rst`);
+- the port skew step of commit 7af0a53 breaks the clocks check in trial
+  `pass6` (port register skew 51.1 ps against 45.5 ps, clock pin slew
+  61.7 ps against 60 ps at TT), since it limits neither the registers
+  behind one buffer nor the lateness with a margin; not fixed;
 - DRC: the draw of seed 3 on the release block of release 1.1 finds
   V7.AUX.1 (14 markers at two supply via arrays over the tape buffer), so
   that block fails drc outside the release run's draw. The flow now removes
