@@ -151,10 +151,15 @@ export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
 # 236 registers and global route read -15.5 ps (trial pass6); 40 ps
 # delayed 243 and global route read +8.5 ps (pass6c, the same at 4 and 8
 # threads). Which of the seven more registers made the difference was not
-# examined.
+# examined. A buffer takes at most JSI_PORT_SKEW_FANOUT registers of one
+# leaf within JSI_PORT_SKEW_SPAN um (half perimeter), a group still more
+# than JSI_PORT_SKEW_LATE ps after the mean once timed with its buffer is
+# undone (runs/clock_tree.rst, "Fixes after pass6").
 export JSI_PORT_SKEW_SLACK    = 40
 export JSI_PORT_SKEW_ROOM     = 40
 export JSI_PORT_SKEW_LATE     = 25
+export JSI_PORT_SKEW_FANOUT   = 8
+export JSI_PORT_SKEW_SPAN     = 10
 
 # ------------------------------------------------------------------
 # Routing
@@ -193,6 +198,11 @@ export JSI_ECO_ROUNDS       = 3
 # resized cell beside it, costs the wires of its net if the net has at
 # most this many pins; a larger net stops the stage
 export JSI_ECO_REROUTE_PINS = 12
+
+# A port skew group whose latest register lies more than this many ps
+# after the clk register mean on the sign-off parasitics goes back onto its
+# leaf (limit 45.5 ps, 5% of the period)
+export JSI_ECO_PORT_LATE    = 40
 
 # ------------------------------------------------------------------
 # Reports

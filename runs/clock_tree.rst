@@ -584,3 +584,93 @@ shift    FF      met                                   -2.1 ps (2 endpoints)
   margin on the lateness test are the fixes to try; none was made in this
   session.
 
+
+Causes read again after pass6
+-----------------------------
+
+The clocks failures of ``pass6`` were read on its routed database with the
+sign-off command's parasitics of that trial (SS and TT), in OpenROAD with
+the kit's Liberty of each corner:
+
+- The 6 pins over the clock pin slew limit at TT are not under a port skew
+  buffer. They are the registers of ``u_tape_packer.g_row[0].g_entry[0]``
+  behind the gate copy ``u_entry_gate.u_icg_leaf0``, which stands at
+  (137.2, 52.7) um while its seven registers lie around (157, 60) um: the
+  copy takes the place of its leaf buffer, and that buffer lay 26 um from
+  the registers. On the tree of ``pass5`` (the same placement) 77 of the
+  1,027 gate copies stand more than 10 um from their registers' centre
+  (71 in the tape packer, 4 in the compactor, one each in the escape unit
+  and the classifier), up to 37.9 um. The earlier reading above,
+  which put these pins under a port skew buffer, was wrong.
+- The late port registers lie on the leaves 202 and 209 of the east tape
+  output columns (``clknet_5_28__leaf_clk_regs``, whose buffer drives nine
+  loads over about 90 um). On those two leaves sign-off read the leaf 33
+  to 35 ps later, relative to the register mean, than the global-route
+  estimate of the same trial; over the other 34 port skew groups it read
+  between 14 ps earlier and 11 ps later. The step's buffers themselves
+  added 18 to 46 ps at SS where 20 was planned, the most where one buffer
+  drove registers spread over 28 to 35 um (65 ps of slew at SS on one
+  of them).
+- Hold at FF at ``wd_in[251]`` of ``u_input_buffer.u_ram_odd_high``: the
+  global-route estimate of the trial read +13.3 ps where sign-off read
+  -2.1 ps. Sign-off clocks the launching register 14.2 ps earlier and the
+  macro 11.1 ps earlier than the estimate, and its data path is 12.3 ps
+  shorter, 12.2 ps of it on the last net into the macro pin (24.9 ps of
+  wire delay estimated, 12.7 ps extracted). The flow's global-route hold
+  margin is 10 ps; the routed ECO of ``make signoff`` repairs hold on the
+  sign-off parasitics of the fast corner, and did not run in the trial.
+
+Fixes after pass6
+-----------------
+
+Three trials ran the tree and global-route stages from the placed database
+of ``pass5`` (``make stage``, 8 threads for ``pass7`` and ``pass7c``, 4 for
+``pass7b``):
+
+===========================================  ============  ============  ============
+Figure                                       ``pass7``     ``pass7b``    ``pass7c``
+===========================================  ============  ============  ============
+Registers per port skew buffer, box          8, 10 um      10, 15 um     10, 15 um
+Register mean for the step's test            before macro  at the step   at the step
+Leaves with a clock hop over 80 um skipped   no            no            yes
+Gate copies moved to their registers         no            no            77
+Registers delayed, buffers                   243, 55       243, 39       239, 37
+Post-CTS setup, hold (ps)                    -12.0, +12.9  -12.3, +12.9  -13.0, +13.2
+Global-route setup, hold (ps)                +9.7, +9.9    -6.7, +5.9    -19.2, +8.8
+Worst endpoint at global route               keep[0]       keep[0]       gate copy ENA
+===========================================  ============  ============  ============
+
+Global route had no overflow in ``pass7``. In ``pass7c`` the setup repair
+at global route ended on the enable of the gate copy
+``u_tape_output.u_data_gate.u_icg_leaf34`` with 50 endpoints under its
+margin. Its setup is 12.5 ps below ``pass7b``, which differs from it only
+in the hop test and the moved copies, so moving the far gate copies to
+their registers is not in the flow. The differences between
+``pass7`` and ``pass7b`` are within what the repair at global route varies
+by on small changes (``pass6c`` against ``pass6``), so ``pass7``, the one
+measured good, is what the flow keeps:
+
+- Port skew step (``flow/scripts/port_skew.tcl``): registers of one leaf
+  are grouped, at most ``JSI_PORT_SKEW_FANOUT`` (8) within a box of
+  ``JSI_PORT_SKEW_SPAN`` (10 um) per buffer, and each group is timed with
+  its buffer in place and undone if its latest register is then more than
+  25 ps after the register mean. In ``pass7`` none was undone (latest
+  24.7 ps at the tree). Each buffer carries the database property
+  ``jsi_port_skew``.
+- At the global-route estimate of ``pass7`` (SS) the latest group lies
+  44.5 ps after the mean, on leaf 209, and the worst clock pin slew at TT
+  reads 65.8 ps, at the registers of the gate copy
+  ``u_tape_packer.g_row[1].g_entry[9].u_entry_gate.u_icg_leaf2``, 18 um
+  from them. Both are therefore expected at sign-off too.
+- Routed ECO (``flow/scripts/eco.tcl``): before repair, on the sign-off
+  parasitics, a port skew group whose latest register lies more than
+  ``JSI_ECO_PORT_LATE`` (40 ps) after the clk register mean goes back
+  onto its leaf, and repair then sees its port paths. The piece was run
+  alone on the routed database of ``pass6`` with its sign-off SS
+  parasitics, with the property set on the trial's 36 buffers of the step:
+  it put the two groups of leaves 209 and 202 back (51.6 and 43.1 ps after
+  the mean, 6 registers), and setup WNS then read -14.8 ps in that
+  session. The whole ECO stage with it has not run before the release
+  run.
+- The far gate copies stay open: the clock pin slew at TT is listed in
+  ``signoff/pending`` with this cause.

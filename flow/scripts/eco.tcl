@@ -245,6 +245,64 @@ foreach inst [$block getInsts] {
 # hold hop as met after inserting buffers on other paths only.
 est::set_parasitics_src placement
 
+# ------------------------------------------------------------------
+# Port register skew
+# ------------------------------------------------------------------
+
+# The tree stage clocks registers of slow input port paths one buffer
+# later (buffers with the property jsi_port_skew,
+# flow/scripts/port_skew.tcl), judged on the placement estimate. In the
+# routed trial pass6 two such groups in the east tape output columns came
+# out 43 and 52 ps after the clk register mean at
+# sign-off, against the port register skew limit of 5% of the period
+# (45.5 ps). On the sign-off parasitics, a group whose latest register
+# lies more than JSI_ECO_PORT_LATE ps after the mean goes back onto its
+# leaf net here, ahead of repair, which then sees its port paths.
+proc jsi_eco_register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks clk] -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {![llength $arrivals]} { utl::error FLW 1324 "no clk register arrivals on the sign-off parasitics" }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set port_mean [jsi_eco_register_mean]
+set port_groups {}
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst jsi_port_skew] ne "NULL"} { lappend port_groups $inst }
+}
+set port_undone 0
+set port_registers 0
+set port_worst -1e9
+foreach buffer $port_groups {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set iterms {}
+  set latest -1e9
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    lappend iterms $iterm
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {$arrival > $latest} { set latest $arrival }
+  }
+  if {$latest - $port_mean > $port_worst} { set port_worst [expr {$latest - $port_mean}] }
+  if {$latest - $port_mean <= $::env(JSI_ECO_PORT_LATE)} continue
+  utl::info FLW 1325 [format "%s: %d registers %.1f ps after the clk register mean, back onto %s" \
+    [$buffer getName] [llength $iterms] [expr {$latest - $port_mean}] [$input getName]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr port_undone
+  incr port_registers [llength $iterms]
+}
+utl::info FLW 1326 [format "port skew groups: %d, latest %.1f ps after the clk register mean of %.1f ps; %d groups of %d registers over %s ps undone" \
+  [llength $port_groups] $port_worst $port_mean $port_undone $port_registers $::env(JSI_ECO_PORT_LATE)]
+if {$port_undone} { jsi_eco_slacks "port skew groups undone" }
+
 # Repair also estimates again every net on a cell that it resizes or
 # swaps, although its pins did not change. With global-route estimates
 # that gave 349 unchanged nets of pass3 a new estimate (median 1.14 times

@@ -21,8 +21,16 @@
 #   - its clock arrives at most JSI_PORT_SKEW_LATE ps after the register
 #     mean once delayed, so that the port register skew (5% of the period
 #     from the mean) and the all-register spread do not grow.
-# Registers on one leaf net share one buffer. Hold repair covers the
-# capture paths that the later clock shortens.
+# Registers on one leaf net share a buffer in groups of at most
+# JSI_PORT_SKEW_FANOUT registers within a box of JSI_PORT_SKEW_SPAN um
+# (half perimeter): in the routed trial pass6, where one buffer took every
+# chosen register of its leaf, a BUFx2 over 35 um of registers gave 65 ps
+# of clock pin slew at SS, and one over 28 um a step of 31 ps instead of
+# 20. Once the buffers are in, each group is timed again, and a group whose
+# latest register is then more than JSI_PORT_SKEW_LATE ps after the mean
+# goes back onto its leaf. Hold repair covers the capture paths that the
+# later clock shortens. Each buffer carries the property jsi_port_skew in
+# the database, by which the routed ECO finds it (flow/scripts/eco.tcl).
 #
 # Input: register_mean (post_cts.tcl), jsi_balance_split (clock_balance.tcl)
 
@@ -30,7 +38,8 @@ set skew_cell   [[ord::get_db] findMaster $::env(JSI_BALANCE_CELL)]
 set skew_step   $::env(JSI_BALANCE_STEP)
 set skew_limit  $::env(JSI_PORT_SKEW_SLACK)
 set skew_room   [expr {$skew_step + $::env(JSI_PORT_SKEW_ROOM)}]
-set skew_latest [expr {$register_mean + $::env(JSI_PORT_SKEW_LATE)}]
+set skew_mean $register_mean
+set skew_latest [expr {$skew_mean + $::env(JSI_PORT_SKEW_LATE)}]
 
 # Data inputs only: clocks, resets, and the test pins, which sign-off holds
 # by case analysis, are left out
@@ -93,13 +102,78 @@ foreach end $skew_ends {
   dict incr skew_counts chosen
 }
 
-set skew_buffers 0
+# Groups of nearby registers on each leaf, filled in order of x
+set skew_fanout $::env(JSI_PORT_SKEW_FANOUT)
+set skew_span [ord::microns_to_dbu $::env(JSI_PORT_SKEW_SPAN)]
+set skew_groups {}
 dict for {name entry} $skew_leaves {
   lassign $entry leaf_net iterms
-  jsi_balance_split $leaf_net $iterms $skew_cell
-  incr skew_buffers
+  set placed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $x $y $iterm]
+  }
+  set groups {}
+  foreach item [lsort -integer -index 0 $placed] {
+    lassign $item x y iterm
+    set joined 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] x0 y0 x1 y1 members
+      if {[llength $members] >= $skew_fanout} continue
+      set nx0 [expr {min($x0, $x)}]; set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]; set ny1 [expr {max($y1, $y)}]
+      if {($nx1 - $nx0) + ($ny1 - $ny0) > $skew_span} continue
+      lappend members $iterm
+      lset groups $g [list $nx0 $ny0 $nx1 $ny1 $members]
+      set joined 1
+      break
+    }
+    if {!$joined} { lappend groups [list $x $y $x $y [list $iterm]] }
+  }
+  foreach group $groups {
+    lappend skew_groups [list $leaf_net [lindex $group 4]]
+  }
 }
-utl::info FLW 1110 [format "port paths under %.0f ps: %d registers, %d with %.0f ps of room after them, %d not late, %d delayed behind %d buffers" \
+
+set skew_inserted {}
+foreach group $skew_groups {
+  lassign $group leaf_net iterms
+  set buffer [jsi_balance_split $leaf_net $iterms $skew_cell]
+  odb::dbIntProperty_create $buffer jsi_port_skew 1
+  lappend skew_inserted [list $buffer $leaf_net $iterms]
+}
+estimate_parasitics -placement
+
+# Each group timed with its buffer in place; a late group is undone
+set skew_buffers 0
+set skew_undone 0
+set skew_kept_registers 0
+set skew_worst -1e9
+foreach entry $skew_inserted {
+  lassign $entry buffer leaf_net iterms
+  set latest -1e9
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+    if {$arrival > $latest} { set latest $arrival }
+  }
+  if {$latest > $skew_latest} {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr skew_undone
+    continue
+  }
+  incr skew_buffers
+  incr skew_kept_registers [llength $iterms]
+  if {$latest > $skew_worst} { set skew_worst $latest }
+}
+utl::info FLW 1110 [format "port paths under %.0f ps: %d registers, %d with %.0f ps of room after them, %d not late, %d in %d groups" \
   $skew_limit [dict get $skew_counts slow] [dict get $skew_counts room] $skew_room \
-  [dict get $skew_counts late] [dict get $skew_counts chosen] $skew_buffers]
+  [dict get $skew_counts late] [dict get $skew_counts chosen] [llength $skew_groups]]
+utl::info FLW 1111 [format "port paths: %d registers delayed behind %d buffers, latest %.1f ps after the register mean; %d groups later than %.0f ps after it undone" \
+  $skew_kept_registers $skew_buffers [expr {$skew_buffers ? $skew_worst - $skew_mean : 0.0}] $skew_undone $::env(JSI_PORT_SKEW_LATE)]
 estimate_parasitics -placement
