@@ -59,6 +59,12 @@ pass6      global route -15.5     not read   +7.9       0        n/a   not read 
 pass6      routed       -9.1      -28        -2.1       0        0     not read        clock_tree
 pass6c     tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
 pass6c     global route +8.5      not read   +9.7       0        n/a   not read        clock_tree
+pass7      tree         -12.0     not read   +12.9      not run  n/a   not read        clock_tree
+pass7      global route +9.7      not read   +9.9       0        n/a   not read        clock_tree
+pass7b     tree         -12.3     not read   +12.9      not run  n/a   not read        clock_tree
+pass7b     global route -6.7      not read   +5.9       0        n/a   not read        clock_tree
+pass7c     tree         -13.0     not read   +13.2      not run  n/a   not read        clock_tree
+pass7c     global route -19.2     not read   +8.8       0        n/a   not read        clock_tree
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -103,3 +109,8 @@ run with ``make stage``): the input port capture registers one balancing
 step later (``runs/clock_tree.rst``) and slew repair at global route 30%
 under the limit. It is not a release run. ``pass6c`` is the same trial up
 to global route with the threshold of commit 159ed7f (40 ps).
+
+``pass7``, ``pass7b`` and ``pass7c`` are trials of the tree and
+global-route stages from the same placed database, with the port skew
+groups and the gate copy placements of ``runs/clock_tree.rst`` ("Fixes
+after pass6"); commit 632da11 keeps the settings of ``pass7``.
