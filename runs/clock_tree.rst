@@ -674,3 +674,23 @@ measured good, is what the flow keeps:
   run.
 - The far gate copies stay open: the clock pin slew at TT is listed in
   ``signoff/pending`` with this cause.
+
+Release run pass8
+-----------------
+
+The release run (``runs/release.rst``) built the tree of ``pass7`` again
+(243 registers behind 55 buffers, post-CTS -12.0 ps). On the sign-off
+parasitics the routed ECO put back one group of 3 registers on leaf 209
+(43.8 ps after the mean). Sign-off then read:
+
+- port register skew 38.7 ps at SS (``u_tape_output.keep[8]``), 36.7 ps
+  at TT, 35.5 ps at FF, against 45.5 ps: met;
+- setup +4.4 ps at func SS, the port paths from ``m_axis_tready`` no longer
+  the worst (the worst is inside the tape packer);
+- clock pin slew 67.7 ps at TT on the 6 registers of
+  ``u_tape_packer.g_row[0].g_entry[0]`` behind the far gate copy, as
+  foreseen, listed;
+- ``clk`` at SS (clock table on sign-off parasitics): mean 419.5 ps,
+  382.2 to 462.0 ps (79.8 ps), macros 8.1 ps ahead of the mean; at TT mean
+  314.1 ps, spread 60.2 ps, lead 9.6 ps; at FF mean 256.8 ps, spread
+  55.1 ps, lead 10.6 ps.

@@ -743,3 +743,27 @@ at sign-off. The following were seen or not checked:
   the flow's detailed routing does.
 - The project's own scripts of ``make signoff`` (WNS correlation among them)
   were not run on the result, and the sign-off run was not recorded.
+
+13 Release run pass8
+====================
+
+In the release run of release 1.2 (``runs/release.rst``, commit 632da11)
+the stage completed for the first time and changed the released block:
+
+- before the ECO, on the sign-off command's extraction (its own view, test
+  pins free): setup -3.1 ps, TNS -8.4 ps, hold +2.4 ps;
+- port skew groups (new in this stage, ``flow/scripts/eco.tcl``): of 55,
+  one (3 registers of leaf 209) lay 43.8 ps after the clk register mean of
+  447.9 ps and went back onto its leaf;
+- repair ended after round 1 with setup +8.4 ps, TNS 0 and hold +3.6 ps,
+  so the round limit and the repeat test were not reached;
+- changes: 1 cell added, 1 removed, 3 resized to another footprint, 0 VT
+  swaps, 6 pins moved to another net; legalization moved 1 cell by 0.14 um;
+- 77,694 nets kept their wires and 15 were routed again (2 added, 10
+  resized, 1 removed, 5 pins); router violations by iteration 654, 567,
+  567, 4, 0, clean after the first attempt, 41 min, 33.3 GB peak;
+- sign-off on the result: setup +4.4 ps at func SS and hold +3.6 ps at FF,
+  against the stage's own +8.4 and +3.6 ps.
+
+The ``DRT-1231`` branch that reroutes nets of up to 12 pins did not run,
+since the router found every pin.

@@ -1,55 +1,73 @@
 .. ------------------------------------------------------------------
-.. release.rst  Release 1.1 run of the jsi block
+.. release.rst  Release 1.2 run of the jsi block
 .. ------------------------------------------------------------------
 
 =================
-Release 1.1 run
+Release 1.2 run
 =================
 
 1 Run
 =====
 
-Release 1.1 rests on run ``pass5``. A clean clone of commit 6a9b208 was
-made in a folder of its own, with an empty build folder, and the README's
-commands were run there at the default of 8 threads. The run started at
-05:58 UTC, one hour into a session on a machine with 15 cores and 47 GB.
-The pending list was committed before the run and was not edited by hand
-in the clone.
+Release 1.2 rests on run ``pass8``. A clean clone of commit 632da11 was
+made in a folder of its own, with an empty build folder, and
+``make signoff`` ran there at the default of 8 threads. The run started at
+18:07 UTC, about one and a half hours into a session, on a machine with 15
+cores and 47 GB. The pending list of commit 632da11 named two expected
+misses: setup at func SS (from the routed trial ``pass6``) and clock pin
+slew at TT.
+
+``make signoff``'s own sign-off run met setup at every corner, so nothing
+failed under the setup row, and the sign-off command fails such a row. The
+row was removed in commit b2ebf7c, which differs from 632da11 only in
+``signoff/pending`` and ``runs/runs.rst``, neither an input of the build
+or of the sign-off checks' designs. The clone was then brought to commit
+b2ebf7c (its files written by ``make check-own`` and ``make picture`` were
+saved and set back first), and ``--record`` and ``--release`` ran on the
+block that ``make signoff`` built, without building it again. Release 1.2
+is commit b2ebf7c.
 
 ====  ===============================================  ===========  ==========================================
 Step  Command                                          Wall time    Result
 ====  ===============================================  ===========  ==========================================
-1     ``make signoff``                                 2 h 54 min  GDS built; ECO stopped (FLW-0976); SIGNOFF FAIL (26 passed; failed: electrical, record; open: slack); check-scan passed; check-own failed on check-rc-correlation only
-2     ``signoff run signoff/jsi.toml --record``        17 min   SIGNOFF FAIL (26 passed; failed: electrical; open: slack)
-3     ``signoff run signoff/jsi.toml --release``       17 min   SIGNOFF FAIL (27 passed; failed: slack, electrical)
+1     ``make signoff`` (commit 632da11)                3 h 00 min   GDS built; ECO completed (routing clean); SIGNOFF FAIL (27 passed; failed: slack, on the pending row alone; open: clocks); check-scan passed; check-own failed on check-rc-correlation only
+2     ``signoff run signoff/jsi.toml --record``        17 min       SIGNOFF OPEN (27 passed; open: clocks)
+3     ``signoff run signoff/jsi.toml --release``       19 min       SIGNOFF FAIL (28 passed; failed: clocks, the listed slew, which the release bars do not allow open)
 ====  ===============================================  ===========  ==========================================
 
 Machine load during step 1, sampled every 5 minutes (1-minute load average
-and memory in use): median 7.3, at most 14.8, memory in use at most 37 GB. No other job ran beside it except a CI run of
-commit 6a9b208 from 06:59 to 07:15 and an ECO trial on ``pass4``, which the
-machine's memory guard stopped at 06:48 when the release run's detailed
-routing began (``runs/eco.rst``, section 9). Step 1 took 37.0 GB at its
-peak, in the ECO's detailed routing.
+and memory in use): median 6.4, at most 14.8, memory in use at most 33 GB.
+A CI run of commit 632da11 (18:08 to 18:22) and two short database reads
+(about 18:30) ran beside it, and nothing else. The largest process of
+step 1 took 34.1 GB (maximum resident set); the ECO's detailed router
+reported a peak of 33.3 GB.
 
-``make signoff`` now runs, after the flow to GDS: the sign-off command's
-extraction alone (``make eco-parasitics``, ``--only parasitics``), the routed
-ECO on those parasitics (``make eco``), the picture, ``signoff run`` and the
-project's own checks. Its own ``signoff run`` fails the record check, since
-``runs/signoff.csv`` held the figures of ``pass3`` until step 2 wrote those
-of ``pass5``. ``make check-own`` writes its own rows of ``signoff/pending``
-(the capacitance correlation) in the clone, and those rows are the only
-change to a committed file between the steps; the sign-off command does not
-judge them.
+Step 1 in detail:
 
-The recorded run wrote ``runs/signoff.csv`` with the figures of ``pass5``.
+- Up to placement the cells, their masters and places equal those of
+  ``pass5``. The tree stage delayed 243 port capture registers behind 55
+  buffers (latest 24.7 ps after the mean at the tree's estimate);
+  post-CTS setup -12.0 ps, hold +12.9 ps; global route +2.1 ps setup,
+  +9.9 ps hold, no overflow.
+- Detailed routing ended with 0 violations.
+- The ECO read the sign-off command's extraction (``make eco-parasitics``):
+  setup -3.1 ps, TNS -8.4 ps, hold +2.4 ps before it (its own view, test
+  pins free). It put back one port skew group (3 registers of leaf 209,
+  43.8 ps after the mean of 447.9 ps), then repaired in one round to
+  +8.4 ps setup and +3.6 ps hold: 1 cell added, 1 removed, 3 resized, 6
+  pins moved to another net. 77,694 nets kept their wires and 15 were
+  routed again (2 added, 10 resized, 1 removed, 5 pins); the router's
+  violations by iteration were 654, 567, 567, 4 and 0 (41 min, 33.3 GB).
+
+The recorded run wrote ``runs/signoff.csv`` with the figures of ``pass8``.
 Its verdict line::
 
-  SIGNOFF FAIL jsi (not signed off): 26 passed; failed: electrical; open: slack;
+  SIGNOFF OPEN jsi (not signed off): 27 passed; open: clocks;
   not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 and the release run's::
 
-  SIGNOFF FAIL jsi (not signed off): 27 passed; failed: slack, electrical;
+  SIGNOFF FAIL jsi (not signed off): 28 passed; failed: clocks;
   not applicable: lock, frozen, antenna, rebuilt, levels
 
 The lock check reads not applicable in a clone that has no copy of the
@@ -59,37 +77,37 @@ locked limits beside it.
 =================
 
 ======================  ==================================================
-Item                    Figure of ``pass5``
+Item                    Figure of ``pass8``
 ======================  ==================================================
-slack, setup            -5.3 ps at func SS, 7 endpoints, TNS -21.6 ps, from
-                        ``m_axis_tready`` (listed)
-electrical, slew        332 ps on 4 pins of one net, limit 320 ps (not
-                        listed: the row was dropped before the run on the
-                        expectation that the ECO would repair it)
-routed ECO              stopped on DRT-1231 in routing iteration 2
-all-register skew       95.2 ps at SS (target 60 ps)
-macro clock lead        9.5 ps at SS (planned about 20 ps)
-cells                   76,397 placed standard cells (corrected plan about
+clocks, slew            67.7 ps at TT on 6 of 11,309 clock pins, limit
+                        60 ps (listed): one tape packer gate copy 26 um
+                        from its registers
+all-register skew       79.8 ps at SS (target 60 ps)
+macro clock lead        8.1 ps at SS (planned about 20 ps)
+cells                   76,644 placed standard cells (corrected plan about
                         66,000)
-rc_correlation          47.8% of nets within 10% (target 95%)
+rc_correlation          48.1% of nets within 10% (target 95%)
 ======================  ==================================================
 
-Hold met at every corner (+12.8 ps SS, +9.3 ps TT, +4.1 ps FF), clock pin
-slew 57.5 ps at TT, port skew 22.7 ps at SS, IR drop 1.66% (VDD) and 1.60%
-(VSS), DRC 0 judged markers in the deck's draw of 72 of 357 windows. Figures
-that rest on the typical-only SRAM models are estimates.
+Setup met at every corner (func SS +4.4 ps, TT +133.7 ps, FF +183.2 ps;
+shift +5.28 ns at SS), hold met at every corner (+13.3 ps SS, +9.6 ps TT,
++3.6 ps FF), port register skew 38.7 ps at SS against 45.5 ps, slew
+281 ps worst against 320 ps, IR drop 1.65% (VDD) and 1.60% (VSS), DRC 0
+judged markers in the deck's draw of 72 of 357 windows. Figures that rest
+on the typical-only SRAM models are estimates.
 
 3 Views
 =======
 
-After the release run, ``make views`` (9 min 42 s) and ``make check-views``
-(1 min 42 s) ran in the release clone on the release block. All checks
-passed; ``make check-views-bad`` was not run on this block.
+After step 2, ``make views`` (13 min 1 s) and ``make check-views``
+(7 min 35 s) ran in the release clone on the release block, beside step 3
+and the clock figures, so both took longer than on an idle machine. All 14
+checks passed; ``make check-views-bad`` was not run on this block.
 
 4 Not run
 =========
 
 The README's commands other than those above (``make ci``,
 ``make check-own-bad``, ``make check-scan-bad``, ``make check-tech``) were
-run by CI on clean clones of the release commit and later ones, not in the
+run by CI on clean clones of commit 632da11 and later ones, not in the
 release clone.

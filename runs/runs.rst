@@ -65,6 +65,10 @@ pass7b     tree         -12.3     not read   +12.9      not run  n/a   not read 
 pass7b     global route -6.7      not read   +5.9       0        n/a   not read        clock_tree
 pass7c     tree         -13.0     not read   +13.2      not run  n/a   not read        clock_tree
 pass7c     global route -19.2     not read   +8.8       0        n/a   not read        clock_tree
+pass8      tree         -12.0     not read   +12.9      not run  n/a   not read        release
+pass8      global route +2.1      not read   +9.9       0        n/a   not read        release
+eco-pass8  ECO repair   +8.4      0          +3.6       n/a      0     not read        eco
+pass8      routed       +4.4      0          +3.6       0        0     not read        release
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -114,3 +118,13 @@ to global route with the threshold of commit 159ed7f (40 ps).
 global-route stages from the same placed database, with the port skew
 groups and the gate copy placements of ``runs/clock_tree.rst`` ("Fixes
 after pass6"); commit 632da11 keeps the settings of ``pass7``.
+
+``pass8`` is the release run of release 1.2, one ``make signoff`` from a
+clean clone of commit 632da11 (``runs/release.rst``). Up to placement it
+repeated ``pass5`` cell for cell (the power grid differs by the via arrays
+that commit 5c65cab removes), and its tree stage gave the figures of
+``pass7``; global route read +2.1 ps where ``pass7`` read +9.7 ps. Its
+routed hold figure is the worst of the three corners (FF); SS reads
++13.3 ps. The ``eco-pass8`` figures are the ECO's own after repair, on the
+sign-off parasitics of every unchanged net; its DRC count is the router's
+at the end.

@@ -17,77 +17,59 @@ buffer. The specification is in `doc/spec.rst`, the ports and registers in
 
 ![Routed block](runs/jsi_routed.png)
 
-Clock tree of `pass5` at SS: `runs/clock_tree_pass5.png`; IR drop map: `runs/ir_pass5.png`.
+Clock tree of `pass8` at SS: `runs/clock_tree_pass8.png`; IR drop map: `runs/ir_pass8.png`.
 
-The picture shows the routed block of release 1.1, run `pass5` (commit
-6a9b208): the input buffer as a 2x2 macro block in the west, the tape buffer
-as two columns of four register files in the east with their own grid, and
-the 20 x 20 um keep-out at the north-east corner. Standard cells, fill and
-the power grid cover the rest of the core.
+The picture shows the routed block of release 1.2, run `pass8` (built from
+commit 632da11): the input buffer as a 2x2 macro block in the west, the
+tape buffer as two columns of four register files in the east with their
+own grid, and the 20 x 20 um keep-out at the north-east corner. Standard
+cells, fill and the power grid cover the rest of the core.
 
 ## Status
 
-The block is not signed off. Release 1.1 is commit 6a9b208, run `pass5`:
-one `make signoff` on a clean clone of that commit with an empty build
-folder (2 h 54 min at 8 threads, started one hour into a session, load
-average 7.3 in the median), then `signoff run signoff/jsi.toml --record`
-and `--release` on the same block (`runs/release.rst`). The recorded run
-ended in SIGNOFF FAIL: 26 checks passed, slack is open (setup -5.3 ps at
-func SS on 7 endpoints, listed) and electrical failed (4 pins of one net at
-332 ps against 320 ps, not listed). The release run fails on both. Release
-1.0 (commit 380f3b9, run `pass3`) is superseded.
+The block is not signed off: its sign-off ends in SIGNOFF OPEN, with one
+listed miss, clock pin slew at TT. Release 1.2 is commit b2ebf7c, run
+`pass8`: one `make signoff` on a clean clone of commit 632da11 with an empty
+build folder (3 h 00 min at 8 threads, started at the beginning of a
+session, load average 6.4 in the median), then in the same clone, brought
+to commit b2ebf7c, `signoff run signoff/jsi.toml --record` and `--release`
+on the same block (`runs/release.rst`). Commit b2ebf7c differs from 632da11
+only in `signoff/pending`, where it removes the setup row (nothing failed
+under it, and the sign-off command fails such a row), and in the run table.
 
-After release 1.1 the flow changed in three places, none yet in a
-release (commits 7af0a53, 5c65cab and 159ed7f): input port capture
-registers are clocked one balancing step later when their port paths are
-short of slack after the tree (`runs/clock_tree.rst`), slew repair at
-global route aims 30% under the limit, and supply via arrays narrower than
-their cuts are taken out of the grid (`runs/drc.rst`, section 9). The
-trial `pass6` (20 ps threshold) was routed from the placement of `pass5`
-and judged by the sign-off command's timing group only: electrical passed,
-setup at func SS read -9.1 ps on the same port paths, hold at FF
--2.1 ps at one macro input, and clocks failed, both through the new step:
-one delayed port register 51.1 ps after the mean against 45.5 ps, and
-61.7 ps clock pin slew at TT on 6 pins under one of its buffers
-(`runs/clock_tree.rst`). With the 40 ps threshold of commit 159ed7f
-(`pass6c`) global route reads +8.5 ps setup and +9.7 ps hold, the first
-positive global-route setup of any pass; it has not been routed. No
-release run was made in this session; the next one takes these changes.
+- `make signoff`'s own sign-off run: SIGNOFF FAIL, 27 passed; failed: slack,
+  on the pending row alone (every timing item passed); open: clocks.
+- `--record`: SIGNOFF OPEN, 27 passed; open: clocks (clock pin slew at TT,
+  67.7 ps against 60 ps on 6 of 11,309 pins, listed).
+- `--release`: SIGNOFF FAIL, 28 passed; failed: clocks, the listed slew,
+  since the release bars allow nothing open.
 
-`make signoff` now builds the block to GDS, extracts it with the sign-off
-command alone (`make eco-parasitics`), runs the routed ECO on those
-parasitics (`make eco`), and then runs the sign-off command and the
-project's own checks. In `pass5` the ECO repaired to -5.0 ps setup (its own
-view, test pins free) and buffered the slow net, but its routing stopped on
-`DRT-1231` at a gate-copy enable pin in iteration 2, so it wrote no database
-and the released block is the flow's routed block without the ECO
-(`runs/eco.rst`, section 10). The pending list was committed before the
-run without a row for the slow net, on the expectation that the ECO would
-repair it; that is why electrical fails rather than stands open.
+Setup and hold are met in both modes at every corner for the first time:
+func SS setup +4.4 ps and hold +13.3 ps, TT +133.7 and +9.6 ps, FF +183.2
+and +3.6 ps. The routed ECO of `make signoff` completed for the first time:
+it put one port skew group of 3 registers back onto its leaf (43.8 ps after
+the register mean on the sign-off parasitics), added 1 cell, removed 1,
+resized 3, moved 6 pins, and routed 15 nets again with no violation after
+the router's fifth pass (41 min, 33.3 GB). Releases 1.1 (commit 6a9b208,
+run `pass5`) and 1.0 (commit 380f3b9, run `pass3`) are superseded.
 
-Since release 1.0 the following changed, each for a cause in its record:
-the clock tree is built in SLVT, 92 ps shallower (`runs/clock_tree.rst`);
-the depth stack's stage 2 gate enable is formed from registers, a form
-proven equivalent (`runs/clock_gates.rst`); the flow's extraction keeps the
-kit's via resistances (`flow/technology.rst`); a V1 keep-out around the
-cells' own cuts during detailed routing, after which the draw of the DRC
-deck judged no marker (`runs/drc.rst`); and the routed ECO keeps the wires
-of every net it does not change and now judges and repairs on the sign-off
-parasitics of every unchanged net. The cause of its optimistic figures on
-`pass3` was found: global-route estimates had replaced those parasitics on
-349 unchanged nets, the open hold hop among them (`runs/eco.rst`, section
-8). A 20 ps global-route hold margin was tried and withdrawn before a
-routed pass, since on the tree of `pass4` it put 9,399 endpoints under it
-(`runs/hold.rst`). Up to global routing `pass5` repeated `pass4` exactly;
-after detailed routing with the keep-out, setup at SS reads -5.3 ps where
-`pass4` read -1.9 ps, on the same port paths.
+Since release 1.1 the flow changed as follows, each for a cause in its
+record: input port capture registers whose port paths are short of slack
+after the tree are clocked one balancing buffer later, in groups of at
+most 8 registers within 10 um (`runs/clock_tree.rst`); the routed ECO puts
+back any such group that sign-off parasitics show more than 40 ps after the
+register mean, since the port register skew limit is 45.5 ps; slew repair
+at global route aims 30% under the limit; supply via arrays narrower than
+their cuts are taken out of the power grid (`runs/drc.rst`, section 9); and
+the ECO reroutes a net of up to 12 pins on `DRT-1231` and ends repair
+rounds that gain nothing (`runs/eco.rst`). Up to placement `pass8`
+repeated `pass5` cell for cell.
 
 The records are `runs/release.rst`, `runs/signoff.rst`, `runs/clock_tree.rst`,
 `runs/scan.rst`, `runs/eco.rst`, `runs/drc.rst`, `runs/power_grid.rst`,
 `runs/rc_fit.rst`, `runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`.
-The figures of the table below are those of `pass5` (commit 6a9b208, the
-figures that `runs/signoff.csv` holds), with `pass4` (commit 41771a7) in
-parentheses.
+The figures of the table below are those of `pass8` (the figures that
+`runs/signoff.csv` holds), with `pass5` (commit 6a9b208) in parentheses.
 
 The RTL was frozen at commit c4ea246 and changed once after freeze, in the
 depth stack's enable, by a form proven equivalent (specification,
@@ -99,22 +81,22 @@ rest on the typical-only SRAM models and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS -5.3 ps, TNS -21.6 ps (7 endpoints, from `m_axis_tready`) at SS; +113.2 ps at TT, +168.9 ps at FF; shift +5.3 ns (-1.9 ps, 4 endpoints) | `pass5` sign-off |
-| Hold | 8 ps uncertainty, every corner | +12.8 ps at SS, +9.3 ps at TT, +4.1 ps at FF, both modes (+14.0, +8.9, +4.4 ps) | `pass5` sign-off |
-| Port register skew | 5% of the period (45.5 ps) from the mean | 22.7 ps at SS, 17.4 ps at TT and FF (22.7 ps) | `pass5` sign-off |
-| Clock pin slew | at most 60 ps at TT | 57.5 ps, no pin over (57.1 ps) | `pass5` sign-off |
-| Clock skew (`clk`, all registers) | at most 60 ps at SS | 95.2 ps at SS (383.9 to 479.1 ps, mean 420.5 ps), 68.0 ps at TT (mean 314.4 ps), 56.7 ps at FF (mean 257.0 ps); not met at SS (95.2 ps) | `pass5`, clock table on sign-off parasitics |
-| Macro clock lead | about 20 ps ahead of the register mean | 9.5 ps at SS, 10.8 ps at TT, 11.7 ps at FF (9.4 ps at SS) | `pass5`, clock table on sign-off parasitics |
+| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS +4.4 ps at SS, TNS 0 (-5.3 ps); +133.7 ps at TT, +183.2 ps at FF; shift +5.28 ns | `pass8` sign-off |
+| Hold | 8 ps uncertainty, every corner | +13.3 ps at SS, +9.6 ps at TT, +3.6 ps at FF, both modes (+12.8, +9.3, +4.1 ps) | `pass8` sign-off |
+| Port register skew | 5% of the period (45.5 ps) from the mean | 38.7 ps at SS, 36.7 ps at TT, 35.5 ps at FF (22.7 ps at SS) | `pass8` sign-off |
+| Clock pin slew | at most 60 ps at TT | 67.7 ps on 6 pins behind one gate copy, not met, listed (57.5 ps) | `pass8` sign-off |
+| Clock skew (`clk`, all registers) | at most 60 ps at SS | 79.8 ps at SS (382.2 to 462.0 ps, mean 419.5 ps), 60.2 ps at TT (mean 314.1 ps), 55.1 ps at FF (mean 256.8 ps); not met at SS (95.2 ps at SS) | `pass8`, clock table on sign-off parasitics |
+| Macro clock lead | about 20 ps ahead of the register mean | 8.1 ps at SS, 9.6 ps at TT, 10.6 ps at FF (9.5 ps at SS) | `pass8`, clock table on sign-off parasitics |
 | Accepted words per cycle | 100% under the throughput condition | `accept_rate_pct` 100 | bench `workload` |
 | Latency, acceptance to tape | at most 20 cycles | `latency_cycles` 18 | bench `workload` |
-| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 76,397 standard cells (8,034 hold buffers: 1,564 on scan paths, 1,056 at macro inputs, 5,414 functional), plus 5,691 taps (76,397) | `pass5` routed |
-| Starting utilization | 53% | 52.99% at the floorplan, 59.8% routed | `pass5` |
-| SLVT share | at most 35% of cells | 11.8% of standard cells (11.8%) | `pass5` routed |
-| Static IR drop | within 3% per rail | VDD 1.66%, VSS 1.60% (1.66%); macro power is an estimate | `pass5` sign-off |
-| Slew | at most 320 ps | 332 ps on 4 pins of one net, not met (the same net in `pass4`) | `pass5` sign-off |
-| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw (72 of 357 windows); on `pass3` seven V1.S.2 places and one V7.AUX.1 array pair were found over four draws (`runs/drc.rst`) | `pass5` sign-off |
-| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.8% within 10%, median ratio 1.016 (47.7%), not met | `pass5`, `runs/checks/rc_correlation.txt` |
-| Post-CTS and global-route WNS against sign-off | within 25 ps | 8.9 ps and 10.8 ps (-14.2 and -16.1 ps against -5.3 ps), met | `pass5` |
+| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 76,644 standard cells (8,131 hold buffers: 1,605 on scan paths, 1,066 at macro inputs, 5,460 functional), plus 5,691 taps (76,397) | `pass8` routed |
+| Starting utilization | 53% | 52.99% at the floorplan, 59.8% routed | `pass8` |
+| SLVT share | at most 35% of cells | 11.4% of standard cells (11.8%) | `pass8` routed |
+| Static IR drop | within 3% per rail | VDD 1.65%, VSS 1.60% (1.66%, 1.60%); macro power is an estimate | `pass8` sign-off |
+| Slew | at most 320 ps | 281 ps worst, no pin over (332 ps on 4 pins) | `pass8` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw (72 of 357 windows); other seeds not drawn on this block (`runs/drc.rst`) | `pass8` sign-off |
+| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 48.1% within 10%, median ratio 1.013 (47.8%), not met | `pass8`, `runs/checks/rc_correlation.txt` |
+| Post-CTS and global-route WNS against sign-off | within 25 ps | 16.4 ps and 2.3 ps (-12.0 and +2.1 ps against +4.4 ps), met | `pass8` |
 
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
@@ -129,62 +111,45 @@ What is closed:
   runs pass, with mutants (29 of 30; the survivor proven unobservable by
   `make check-mutant-equiv`), coverage (lines and branches 100%) and the
   planted throughput fault passing;
-- on the routed block of `pass5`: gate-level simulation, equivalence and RTL
-  comparison, structure, crossings, placement, macros, grid, routing,
-  corners, parasitics, power, IR drop, DRC in its draw, clocks (clock pin
-  slew and port register skew), hold at every corner, LVS (traced, the kit
-  has no deck), SDC, constraints and exceptions;
+- on the routed block of `pass8`: setup and hold in both modes at every
+  corner, electrical (slew and capacitance), port register skew,
+  gate-level simulation, equivalence and RTL comparison, structure,
+  crossings, placement, macros, grid, routing, corners, parasitics, power,
+  IR drop, DRC in its draw, LVS (traced, the kit has no deck), SDC,
+  constraints and exceptions;
+- the routed ECO in `make signoff`, which completed on `pass8` with clean
+  routing;
 - sixteen scan chains holding every scan flop, flushed by the project's
-  scan shift simulation of the final netlist of `pass5` (`make check-scan`);
+  scan shift simulation of the final netlist of `pass8` (`make check-scan`);
 - the four-state reset simulation, the SLVT share and the WNS correlation
-  on `pass5` (`make check-own`);
-- one figure for each clock quantity: the figures script gives the `clk`
-  mean and spread of the clock table on sign-off parasitics within 0.1 ps
-  on `pass5` (420.5 ps, 95.2 ps);
+  on `pass8` (`make check-own`);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of the release commit 6a9b208
-  (15.8 min, beside the release run) and on a clean clone of commit
-  159ed7f (14.5 min); the commits after it change records only.
+- CI (`make ci`), passed on a clean clone of commit 632da11 (13.8 min,
+  beside the release run); the later commits change the pending list and
+  records only.
 
 What is open, with the cause found for each:
-- setup at SS, -5.3 ps on 7 endpoints (listed in `signoff/pending`), from
-  `m_axis_tready` through about 200 um of stall logic into tape output and
-  tape buffer registers. The earlier reading that these registers are
-  clocked 50 ps before the mean was wrong: at sign-off their clock arrives
-  within about 3 ps of the register mean, and the 50 ps between the port
-  budget's reference pin (late, derated by 5%) and the capture pin (early,
-  derated by 5%) is mostly the OCV derate on two clock paths that share
-  only the `clk` pin. The flow now clocks such capture registers one
-  balancing step later (commit 7af0a53, `runs/clock_tree.rst`), which is
-  not yet in a release;
-- slew on 4 pins of one net in release 1.1 (332 ps against 320 ps), the
-  weak scan flop output `u_escape.escape_data[338]` to a far scan input.
-  The flow now repairs slew at global route 30% under the limit, since
-  sign-off read up to 1.39 times the global-route estimate (commit
-  7af0a53), not yet in a release;
-- the routed ECO in `make signoff` stopped on `DRT-1231` at the enable pin
-  of a gate copy (a net of 5 pins) in its third routing iteration. The
-  stage now reroutes a net of up to 12 pins in that case and ends repair
-  rounds that gain nothing (commit 7af0a53), not yet run; why the pin
-  lost its access is not found (`runs/eco.rst`, sections 10 to 12);
-- the all-register skew, 95.2 ps at SS against 60 ps, and the macro lead of
-  9.5 ps against the planned 20 ps (`runs/clock_tree.rst`);
-- the port skew step of commit 7af0a53 breaks the clocks check in trial
-  `pass6` (port register skew 51.1 ps against 45.5 ps, clock pin slew
-  61.7 ps against 60 ps at TT), since it limits neither the registers
-  behind one buffer nor the lateness with a margin; not fixed;
-- DRC: the draw of seed 3 on the release block of release 1.1 finds
-  V7.AUX.1 (14 markers at two supply via arrays over the tape buffer), so
-  that block fails drc outside the release run's draw. The flow now removes
-  supply via arrays narrower than their cuts and checks for them after the
-  power grid (commit 5c65cab, `runs/drc.rst`, sections 9 and 10), not yet
-  in a release;
-- the capacitance correlation (47.8%), limited by the spread of the
+- clock pin slew at TT, 67.7 ps against 60 ps on 6 pins (listed in
+  `signoff/pending`): the registers of one tape packer entry behind the gate
+  copy `u_entry_gate.u_icg_leaf0`, which stands where its leaf buffer was,
+  26 um from them. 77 gate copies stand 10 to 38 um from their registers;
+  moving them to their registers was tried (trial `pass7c`) and cost setup
+  on the gate enables at global route, so it is not in the flow
+  (`runs/clock_tree.rst`);
+- the all-register skew, 79.8 ps at SS and 60.2 ps at TT against 60 ps,
+  and the macro lead of 8.1 ps against the planned 20 ps
+  (`runs/clock_tree.rst`);
+- DRC outside the sign-off draw: the supply via fix of `runs/drc.rst`,
+  section 9, is in this block, but no further seed was drawn on it; the
+  draws of four seeds on the block of release 1.1 covered about 161 of the
+  357 windows;
+- the capacitance correlation (48.1%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
-- the placed cell count, 76,397 against the corrected plan of about
-  66,000, with 8,034 hold buffers and 1,260 balancing buffers
-  (`runs/hold.rst`).
+- the placed cell count, 76,644 against the corrected plan of about
+  66,000, with 8,131 hold buffers (`runs/hold.rst`);
+- the routed ECO's DRT-1231 branch (rerouting a net of up to 12 pins) has
+  not run, since `pass8` did not reach it.
 
 ## Building
 
