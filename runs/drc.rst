@@ -271,3 +271,14 @@ cover about 161 of the 357 windows, counted from the position of each
 window file's cuts, which is an estimate (two windows of a draw can fall
 on one count). The block of release 1.1 therefore fails drc in the draw of
 seed 3, a miss that the release run did not see.
+
+11 Seed 3 on the block of release 1.2
+======================================
+
+``signoff run signoff/jsi.toml --only drc --seed 3 -j 4`` ran in the
+release clone on the block of run ``pass8`` (commit 632da11, with the
+supply via fix of section 9), with an output folder of its own: drc passed
+(3 of 3 items, 12 min 48 s), with no judged marker. The same draw on the
+block of release 1.1 found 14 V7.AUX.1 markers (section 10). The other
+seeds were not drawn on this block, so the deck has judged it on the
+windows of seeds 0 and 3 only.

@@ -94,7 +94,7 @@ rest on the typical-only SRAM models and are estimates.
 | SLVT share | at most 35% of cells | 11.4% of standard cells (11.8%) | `pass8` routed |
 | Static IR drop | within 3% per rail | VDD 1.65%, VSS 1.60% (1.66%, 1.60%); macro power is an estimate | `pass8` sign-off |
 | Slew | at most 320 ps | 281 ps worst, no pin over (332 ps on 4 pins) | `pass8` sign-off |
-| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw (72 of 357 windows); other seeds not drawn on this block (`runs/drc.rst`) | `pass8` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw (72 of 357 windows) and in the draw of seed 3, which found 14 V7.AUX.1 markers on the block of release 1.1; other seeds not drawn on this block (`runs/drc.rst`, section 11) | `pass8` sign-off |
 | Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 48.1% within 10%, median ratio 1.013 (47.8%), not met | `pass8`, `runs/checks/rc_correlation.txt` |
 | Post-CTS and global-route WNS against sign-off | within 25 ps | 16.4 ps and 2.3 ps (-12.0 and +2.1 ps against +4.4 ps), met | `pass8` |
 
@@ -125,9 +125,9 @@ What is closed:
   on `pass8` (`make check-own`);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of commit 632da11 (13.8 min,
-  beside the release run); the later commits change the pending list and
-  records only.
+- CI (`make ci`), passed on clean clones of commit 632da11 (13.8 min,
+  beside the release run) and of commit a270391 (12.8 min); the commits
+  after 632da11 change the pending list and records only.
 
 What is open, with the cause found for each:
 - clock pin slew at TT, 67.7 ps against 60 ps on 6 pins (listed in
@@ -140,10 +140,9 @@ What is open, with the cause found for each:
 - the all-register skew, 79.8 ps at SS and 60.2 ps at TT against 60 ps,
   and the macro lead of 8.1 ps against the planned 20 ps
   (`runs/clock_tree.rst`);
-- DRC outside the sign-off draw: the supply via fix of `runs/drc.rst`,
-  section 9, is in this block, but no further seed was drawn on it; the
-  draws of four seeds on the block of release 1.1 covered about 161 of the
-  357 windows;
+- DRC outside the drawn windows: on this block the deck ran the draws of
+  seeds 0 and 3 only (both clean; seed 3 found the V7.AUX.1 class on the
+  block of release 1.1, which the supply via fix removes);
 - the capacitance correlation (48.1%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
 - the placed cell count, 76,644 against the corrected plan of about
