@@ -132,6 +132,23 @@ export PRE_CTS_TCL            = $(JSI_SCRIPTS)/cts_prepare.tcl
 # as the tree builder's buffers are.
 export JSI_GATE_CLONE_CELL    = ICGx8DC_ASAP7_75t_SL
 export JSI_GATE_BUFFER_CELL   = BUFx4_ASAP7_75t_SL
+
+# The registers of each copy decide where its last clock stage stands:
+# they are halved until each part spans at most JSI_GATE_COPY_SPAN um
+# (half perimeter), and each part is driven from its centre, by a copy
+# of the gate (JSI_GATE_COPY_MODE = copies) or by a clock buffer behind
+# the copy, which then stays beside its leaf buffer (buffers). A copy
+# whose registers fit and whose centre lies within JSI_GATE_COPY_FAR um
+# is left as it is (flow/scripts/clock_gate_clone.tcl). From the placement
+# of pass5, copies at a span of 25 um (trial pass9e) gave a worst TT clock
+# pin slew of 44.1 ps at the global-route estimate, against 65.8 ps with
+# the copies at their leaf buffers (pass7); buffers behind the copies
+# (pass9d, pass9f) lost setup or hold at global route
+# (runs/clock_tree.rst, "Gate copies by their registers").
+export JSI_GATE_COPY_MODE     = copies
+export JSI_GATE_COPY_SPAN     = 25
+export JSI_GATE_COPY_FAR      = 10
+export JSI_GATE_PART_CELL     = BUFx4_ASAP7_75t_SL
 export JSI_MACRO_CLOCK_CELL   = BUFx8_ASAP7_75t_SL
 
 # Leaf balancing after the tree. One SLVT buffer ahead of a tree cell

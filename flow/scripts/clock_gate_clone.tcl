@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 
 set cloned 0
 set copies 0
+set ::jsi_gate_copies {}
 foreach gate $gates {
   set name [$gate getName]
   set gated [[$gate findITerm GCLK] getNet]
@@ -98,9 +99,123 @@ foreach gate $gates {
     }
     $copy setLocation $copy_x $copy_y
     $copy setPlacementStatus PLACED
+    lappend ::jsi_gate_copies [list $copy $net $output]
     incr index
     incr copies
   }
   incr cloned
 }
 utl::info FLW 1121 "$cloned clock gates moved to $copies leaf copies"
+
+# ------------------------------------------------------------------
+# Registers reached from their own centre
+# ------------------------------------------------------------------
+
+# The tree builder clusters a gate's registers into leaves and places
+# each leaf buffer for its cluster as a whole, sometimes well away from
+# the registers (up to 38 um on the placement of pass5), so a copy at the
+# leaf buffer drove that whole distance and broke the clock pin slew at
+# TT. Here the registers of a copy decide where the last clock stage
+# stands: they are cut in two along the longer side of their box until
+# each part spans at most JSI_GATE_COPY_SPAN um (half perimeter), and
+# each part is driven from its own centre. A copy whose registers fit and
+# whose centre lies within JSI_GATE_COPY_FAR um keeps them as they are.
+# With JSI_GATE_COPY_MODE = copies, the copy itself moves to the first
+# part's centre and each further part gets a copy of its own, fed from
+# the same leaf net. With buffers, the copy stays beside its leaf buffer,
+# so that its enable path is unchanged, and each part gets a clock buffer
+# (JSI_GATE_PART_CELL) at its centre behind the copy.
+
+proc jsi_copy_box {registers} {
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return [list [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]] $cx $cy [expr {$x1 - $x0 >= $y1 - $y0}]]
+}
+
+# Halves along the longer side, by position, until each part fits
+proc jsi_copy_parts {registers span} {
+  lassign [jsi_copy_box $registers] extent cx cy wide
+  if {$extent <= $span || [llength $registers] < 2} { return [list $registers] }
+  set keyed {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list [expr {$wide ? $x : $y}] [[$iterm getInst] getName] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] { lappend sorted [lindex $item 2] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [jsi_copy_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [jsi_copy_parts [lrange $sorted $half end] $span]]
+}
+
+set copy_mode $::env(JSI_GATE_COPY_MODE)
+set copy_span $::env(JSI_GATE_COPY_SPAN)
+set copy_far  $::env(JSI_GATE_COPY_FAR)
+set part_master [[ord::get_db] findMaster $::env(JSI_GATE_PART_CELL)]
+if {$copy_mode ni {copies buffers}} { utl::error FLW 1122 "JSI_GATE_COPY_MODE is copies or buffers, not $copy_mode" }
+if {$part_master eq "NULL"} { utl::error FLW 1125 "no master for the part buffers" }
+
+set changed 0
+set added 0
+set farthest 0.0
+foreach entry $::jsi_gate_copies {
+  lassign $entry copy leaf output
+  set registers {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $copy} { lappend registers $iterm }
+  }
+  if {![llength $registers]} continue
+  lassign [jsi_copy_box $registers] extent cx cy wide
+  lassign [$copy getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$extent <= $copy_span && $distance <= $copy_far} continue
+  utl::info FLW 1124 [format "%s: registers' centre %.1f um away, span %.1f um" [$copy getName] $distance $extent]
+
+  set parts [jsi_copy_parts $registers $copy_span]
+  set enable [[$copy findITerm ENA] getNet]
+  set test   [[$copy findITerm SE] getNet]
+  set part_index 0
+  foreach part $parts {
+    lassign [jsi_copy_box $part] part_extent px py part_wide
+    if {$copy_mode eq "copies" && $part_index == 0} {
+      set target $copy
+    } else {
+      set part_net [odb::dbNet_create $block "[$output getName]_part$part_index"]
+      $part_net setSigType CLOCK
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      if {$copy_mode eq "copies"} {
+        set target [odb::dbInst_create $block $clone_master "[$copy getName]_part$part_index"]
+        [$target findITerm CLK] connect $leaf
+        [$target findITerm ENA] connect $enable
+        [$target findITerm SE] connect $test
+        [$target findITerm GCLK] connect $part_net
+      } else {
+        set target [odb::dbInst_create $block $part_master "[$copy getName]_part$part_index"]
+        [$target findITerm A] connect $output
+        [$target findITerm Y] connect $part_net
+      }
+      incr added
+    }
+    $target setLocation $px $py
+    $target setPlacementStatus PLACED
+    incr part_index
+  }
+  incr changed
+}
+utl::info FLW 1123 [format "gate copies reach their registers from their centres (%s): %d copies changed, %d cells added; farthest registers' centre before %.1f um" \
+  $copy_mode $changed $added $farthest]
