@@ -720,30 +720,26 @@ under 40 ps (``pass9c``: 0 ps) of enable setup slack before repair in
 place; before repair the copies' enable slack is not meaningful (median
 -80 ps over the 131 candidates), so that test is not in the flow.
 
-============  ========  =====  ======  ======  ==============  ===========  ========  ==========  ========
-Trial         Mode      Span   Copies  Added   TT slew (ps),   Farthest     Setup,    Worst       Overflow
-                        (um)   changed cells   pins > 55 ps    copy (um)    hold (ps) enable (ps)
-============  ========  =====  ======  ======  ==============  ===========  ========  ==========  ========
-``pass7``     none      none   0       0       65.8, 7         37.9         +9.7,     82.9        0
-                                                                            +9.9
-``pass9a``    copies    none   77      0       54.8, 0         10.0         -22.1,    143.3       not read
-                                                                            +4.4
-``pass9b``    copies    20     131     138     47.0, 0         10.0         +0.8,     98.0        0
-                                                                            +9.7
-``pass9c``    copies    20     13      8       57.9, 6         37.9         -3.7,     121.8       not read
-                                                                            +3.5
-``pass9d``    buffers   20     131     269     not read        not read     about     not read    not read
-                                                                            -12
-``pass9e``    copies    25     107     80      44.1, 0         10.0         -2.3,     94.8        0
-                                                                            +9.2
-``pass9f``    buffers   25     107     187     not read        not read     -3.5,     not read    not read
-                                                                            +1.8
-============  ========  =====  ======  ======  ==============  ===========  ========  ==========  ========
+==========  ========  ========  ========  ========  ========  ========  ========  =========  ========  ========  ========
+Trial       Mode      Span      Copies    Cells     TT slew   Pins >    Farthest  Setup      Hold      Worst     Overflow
+                      (um)      changed   added     (ps)      55 ps     copy      (ps)       (ps)      enable
+                                                                        (um)                           (ps)
+==========  ========  ========  ========  ========  ========  ========  ========  =========  ========  ========  ========
+``pass7``   none      none      0         0         65.8      7         37.9      +9.7       +9.9      82.9      0
+``pass9a``  copies    none      77        0         54.8      0         10.0      -22.1      +4.4      143.3     0
+``pass9b``  copies    20        131       138       47.0      0         10.0      +0.8       +9.7      98.0      0
+``pass9c``  copies    20        13        8         57.9      6         37.9      -3.7       +3.5      121.8     0
+``pass9d``  buffers   20        131       269       not read  not read  not read  about -12  stopped   not read  not read
+``pass9e``  copies    25        107       80        44.1      0         10.0      -2.3       +9.2      94.8      0
+``pass9f``  buffers   25        107       187       not read  not read  not read  -3.5       +1.8      not read  0
+==========  ========  ========  ========  ========  ========  ========  ========  =========  ========  ========  ========
 
 The enable slack column is the worst over all gate copies at TT on the
 separate estimate; at SS that estimate read -20.7 ps on ``pass7``, on the
-same copy of ``u_tape_output.u_data_gate``, which no trial moved. For
-``pass9d`` the figure is the last setup repair row at global route.
+same copy of ``u_tape_output.u_data_gate``, which no trial moved.
+``pass9d`` was stopped during hold repair at global route; its setup
+figure is the last row of the setup repair there, and it was not read
+further.
 
 - Buffers behind the copies raised the balancing target by 12 ps (488 ps
   against 476 ps) and added 400 to 540 balancing buffers, and lost setup

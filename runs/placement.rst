@@ -44,19 +44,19 @@ Run final2-12
 The floorplan stage then met timing with 62 ps to spare, and the placed
 block met setup. The figures before and after the fix are listed below.
 
-================================== ============ ============
-Figure                             final-12     final2-12
-================================== ============ ============
-Setup WNS, slow corner (ps)        -66.1        +41.8
-Setup TNS, slow corner (ps)        -387.5       0
-Hold WNS before hold repair (ps)   -6.7         -3.7
-Standard cells (no taps)           61,472       60,782
-Tap cells                          5,479        5,691
-SLVT share of standard cells       6.5%         7.4%
-Core (um)                          195.3 x 162.8 196.6 x 163.9
-Die (um)                           199.6 x 167.1 200.9 x 168.2
-Utilization after placement        53%          53%
-================================== ============ ============
+================================== ============== =============
+Figure                             final-12       final2-12
+================================== ============== =============
+Setup WNS, slow corner (ps)        -66.1          +41.8
+Setup TNS, slow corner (ps)        -387.5         0
+Hold WNS before hold repair (ps)   -6.7           -3.7
+Standard cells (no taps)           61,472         60,782
+Tap cells                          5,479          5,691
+SLVT share of standard cells       6.5%           7.4%
+Core (um)                          195.3 x 162.8  196.6 x 163.9
+Die (um)                           199.6 x 167.1  200.9 x 168.2
+Utilization after placement        53%            53%
+================================== ============== =============
 
 Not checked here: clock tree, hold repair, routing and extraction, so these
 slacks will move. The run ``trial-16`` at 16 lanes had placed at -38 ps with

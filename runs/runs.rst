@@ -53,7 +53,7 @@ pass4      global route -16.1     not read   +6.9       0        n/a   not read 
 pass4      routed       -1.9      -5         +4.4       0        0     19,262 total    signoff
 pass5      global route -16.1     not read   +6.9       0        n/a   not read        release
 eco-pass5  ECO repair   -5.0      -12        +4.1       n/a      560   not read        eco
-pass5      routed       -5.3      -22        +4.1     0        0     19,262 total    release
+pass5      routed       -5.3      -22        +4.1       0        0     19,262 total    release
 pass6      tree         -1.2      not read   +12.9      not run  n/a   not read        clock_tree
 pass6      global route -15.5     not read   +7.9       0        n/a   not read        clock_tree
 pass6      routed       -9.1      -28        -2.1       0        0     not read        clock_tree
@@ -69,6 +69,18 @@ pass8      tree         -12.0     not read   +12.9      not run  n/a   not read 
 pass8      global route +2.1      not read   +9.9       0        n/a   not read        release
 eco-pass8  ECO repair   +8.4      0          +3.6       n/a      0     not read        eco
 pass8      routed       +4.4      0          +3.6       0        0     not read        release
+pass9a     tree         +1.6      not read   +13.2      not run  n/a   not read        clock_tree
+pass9a     global route -22.1     not read   +4.4       0        n/a   not read        clock_tree
+pass9b     tree         -15.4     not read   +10.3      not run  n/a   not read        clock_tree
+pass9b     global route +0.8      not read   +9.7       0        n/a   not read        clock_tree
+pass9c     tree         +0.2      not read   +2.2       not run  n/a   not read        clock_tree
+pass9c     global route -3.7      not read   +3.5       0        n/a   not read        clock_tree
+pass9d     tree         -13.1     not read   +12.3      not run  n/a   not read        clock_tree
+pass9d     global route stopped   not read   stopped    not read n/a   not read        clock_tree
+pass9e     tree         -12.1     not read   +7.9       not run  n/a   not read        clock_tree
+pass9e     global route -2.3      not read   +9.2       0        n/a   not read        clock_tree
+pass9f     tree         -15.5     not read   +12.1      not run  n/a   not read        clock_tree
+pass9f     global route -3.5      not read   +1.8       0        n/a   not read        clock_tree
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -128,3 +140,8 @@ routed hold figure is the worst of the three corners (FF); SS reads
 +13.3 ps. The ``eco-pass8`` figures are the ECO's own after repair, on the
 sign-off parasitics of every unchanged net; its DRC count is the router's
 at the end.
+
+``pass9a`` to ``pass9f`` are trials of the tree and global-route stages
+from the placed database of ``pass5`` with the gate copies placed by
+their registers (``runs/clock_tree.rst``, "Gate copies by their
+registers"); commit fdd7fd8 keeps the settings of ``pass9e``.
