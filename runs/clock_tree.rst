@@ -756,3 +756,13 @@ further.
   read +2.1 ps at global route, which bounds how far the figure moves
   between runs of one configuration. The flow takes the settings of
   ``pass9e`` (``copies``, 25 um, 10 um).
+
+The release attempt ``pass10`` (``runs/release.rst``, section 5) built
+this tree again on the placement of ``pass8``: post-CTS -12.1 ps and
++7.9 ps, as in ``pass9e``, and global route +13.3 ps setup and +9.6 ps
+hold with no overflow, the readiness figures of ``pass7`` (+9.7 ps,
++9.9 ps) being met for setup and missed by 0.3 ps for hold. On its routed
+block before the ECO, with the sign-off command's TT extraction read in
+OpenROAD, the worst register clock pin slew at TT is 44.5 ps with no pin
+over 55 ps, against 67.7 ps on 6 pins at sign-off in ``pass8``. No
+sign-off run judged it, since the run was stopped in the ECO.

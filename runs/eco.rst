@@ -767,3 +767,37 @@ the stage completed for the first time and changed the released block:
 
 The ``DRT-1231`` branch that reroutes nets of up to 12 pins did not run,
 since the router found every pin.
+
+14 Release attempt pass10
+=========================
+
+In run ``pass10`` (``runs/release.rst``, section 5, commit fdd7fd8) the
+stage ran on a block with the gate copies placed by their registers:
+
+- before the ECO, on the sign-off command's extraction (its own view, test
+  pins free): setup +7.1 ps, TNS 0, hold -1.9 ps;
+- port skew groups: of 55, the latest lay 27.8 ps after the clk register
+  mean of 449.9 ps, so none went back onto its leaf;
+- round 1: setup repair changed nothing (+7.1 ps); hold repair reached
+  +3.1 ps with 5 cells added and 5 pins moved to another net; 78,119 nets
+  kept their wires and 10 were routed again (10 added, 10 pins);
+- routing, first attempt: violations 510 and 495 in iterations 0 and 1,
+  then the router stopped in iteration 2 on ``DRT-1231`` at
+  ``u_compactor.c2_error_code[3]$_DFF_P_/SI`` (net ``_009830_``, 3 pins),
+  with no new cell within 1 um. The ``DRT-1231`` branch ran for the first
+  time (``FLW-0977``): the net lost its wires and global routing ran again
+  incrementally;
+- routing, second attempt: iteration 0 read 26,081 violations after about
+  20 minutes, against 510 in the first attempt, so far more than the
+  one net was routed again. The cause was not examined. The run was
+  stopped in the second attempt when the session's time for runs ran
+  out, so the stage's result and the sign-off runs of ``pass10`` do not
+  exist.
+
+The sign-off command's help on closing (``signoff help closing``, ASAP7
+at 20,000 cells and more) reports that destroying the wires of the nets
+that the router could not reach and routing again took 15 minutes for 40
+buffers on a smaller block; here the second attempt's first iteration
+alone took 20 minutes. What the branch's
+incremental global route changes before the second attempt (guides of
+other nets) is the first thing to read on the databases of ``pass10``.

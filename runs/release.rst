@@ -111,3 +111,42 @@ The README's commands other than those above (``make ci``,
 ``make check-own-bad``, ``make check-scan-bad``, ``make check-tech``) were
 run by CI on clean clones of commit 632da11 and later ones, not in the
 release clone.
+
+5 Release 1.3 attempt, run pass10 (stopped)
+============================================
+
+Release 1.3 is to rest on the flow of commit fdd7fd8, whose tree step
+places the gate copies by their registers (``runs/clock_tree.rst``, "Gate
+copies by their registers"). A clean clone of fdd7fd8 was made beside the
+locked limits, so that the lock check can run (``signoff lock`` read LOCK
+PASS there), with an empty build folder, and ``make signoff`` started at
+00:08 UTC, about 1 h 45 min into a session, at 8 threads. The pending list
+of fdd7fd8 names only the own-script rows ``cells`` and
+``rc_correlation``. CI passed on a clean clone of fdd7fd8 (902 s) beside
+it.
+
+- Up to placement the block equals ``pass8`` (the same ``3_place.odb``).
+- Tree: 107 gate copies changed, 80 cells added, 1,318 balancing buffers,
+  243 port capture registers behind 55 buffers; post-CTS setup -12.1 ps,
+  hold +7.9 ps (the figures of trial ``pass9e``).
+- Global route: setup +13.3 ps, hold +9.6 ps, no overflow. On a separate
+  estimate of its database with the kit's TT Liberty, the worst register
+  clock pin slew is 44.1 ps (no pin over 55 ps) and no gate copy stands
+  more than 10.0 um from its registers' centre.
+- Detailed routing: 0 violations (62.8 min).
+- On the routed block before the ECO, with the sign-off command's TT
+  extraction (``make eco-parasitics``) read in OpenROAD with the kit's TT
+  Liberty and the functional constraints: worst register clock pin slew
+  44.5 ps at TT, at an SRAM's read clock pin, 0 of 11,321 pins over 55 ps
+  (``pass8``: 67.7 ps on 6 pins at sign-off); hold +7.2 ps at TT and
+  -1.9 ps at FF. That reading is the project's, not the sign-off
+  command's. Its setup figure is not quoted, since the constraints were
+  read before the parasitics there, which moves the port budgets.
+- The routed ECO repaired hold (+3.1 ps in its view, 5 cells added) and
+  then took the ``DRT-1231`` branch for the first time; its second routing
+  attempt began with 26,081 violations (``runs/eco.rst``, section 14).
+
+The run was stopped in the ECO's second routing attempt, at about
+3 h 40 min, when the session's time for runs ran out. ``--record``,
+``--release``, the DRC seeds and the views were therefore not run on it,
+and release 1.2 stays the current release.

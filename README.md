@@ -53,6 +53,23 @@ resized 3, moved 6 pins, and routed 15 nets again with no violation after
 the router's fifth pass (41 min, 33.3 GB). Releases 1.1 (commit 6a9b208,
 run `pass5`) and 1.0 (commit 380f3b9, run `pass3`) are superseded.
 
+Since release 1.2 the tree step places each gate copy by its own
+registers (commit fdd7fd8): a copy's registers are halved until each part
+spans at most 25 um, and each part is driven by a copy at its centre, so
+that no copy stands more than 10 um from its registers' centre
+(`runs/clock_tree.rst`, "Gate copies by their registers"). The attempt at
+release 1.3 from a clean clone of fdd7fd8 (run `pass10`,
+`runs/release.rst`, section 5) read +13.3 ps setup and +9.6 ps hold at
+global route, routed with 0 violations, and on its routed block before
+the ECO the worst register clock pin slew at TT read 44.5 ps in the
+project's own reading of the sign-off extraction (no pin over 55 ps). The
+run was stopped in the routed ECO's second routing attempt, after the
+ECO's `DRT-1231` branch ran for the first time (`runs/eco.rst`,
+section 14), so no sign-off run judged it and release 1.2 stays the
+current release. The pending list of this commit is the one for the next
+release run: it no longer lists the TT clock pin slew, so a sign-off run
+of the block of `pass8` under it fails that item as unlisted.
+
 Since release 1.1 the flow changed as follows, each for a cause in its
 record: input port capture registers whose port paths are short of slack
 after the tree are clocked one balancing buffer later, in groups of at
@@ -126,17 +143,16 @@ What is closed:
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on clean clones of commit 632da11 (13.8 min,
-  beside the release run) and of commit a270391 (12.8 min); the commits
-  after 632da11 change the pending list and records only.
+  beside the release run), of commit a270391 (12.8 min) and of commit
+  fdd7fd8 (15.0 min, beside run `pass10`); the commits after fdd7fd8
+  change records only.
 
 What is open, with the cause found for each:
-- clock pin slew at TT, 67.7 ps against 60 ps on 6 pins (listed in
-  `signoff/pending`): the registers of one tape packer entry behind the gate
-  copy `u_entry_gate.u_icg_leaf0`, which stands where its leaf buffer was,
-  26 um from them. 77 gate copies stand 10 to 38 um from their registers;
-  moving them to their registers was tried (trial `pass7c`) and cost setup
-  on the gate enables at global route, so it is not in the flow
-  (`runs/clock_tree.rst`);
+- clock pin slew at TT, 67.7 ps against 60 ps on 6 pins of release 1.2:
+  the flow of commit fdd7fd8 places each gate copy by its registers, and
+  the routed block of `pass10` read 44.5 ps before its ECO in the
+  project's own reading; no sign-off run has judged a block of this flow
+  yet (`runs/clock_tree.rst`);
 - the all-register skew, 79.8 ps at SS and 60.2 ps at TT against 60 ps,
   and the macro lead of 8.1 ps against the planned 20 ps
   (`runs/clock_tree.rst`);
@@ -147,8 +163,14 @@ What is open, with the cause found for each:
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
 - the placed cell count, 76,644 against the corrected plan of about
   66,000, with 8,131 hold buffers (`runs/hold.rst`);
-- the routed ECO's DRT-1231 branch (rerouting a net of up to 12 pins) has
-  not run, since `pass8` did not reach it.
+- the routed ECO's DRT-1231 branch (rerouting a net of up to 12 pins) ran
+  for the first time in `pass10`, on a net of 3 pins, and the router's
+  second attempt then began with 26,081 violations where the first began
+  with 510; the cause was not examined and the run was stopped there
+  (`runs/eco.rst`, section 14);
+- release 1.3 (a `make signoff` of the current flow from a clean clone,
+  `--record`, `--release`, four further DRC seeds and the views) is still
+  to run.
 
 ## Building
 
