@@ -764,5 +764,6 @@ hold with no overflow, the readiness figures of ``pass7`` (+9.7 ps,
 +9.9 ps) being met for setup and missed by 0.3 ps for hold. On its routed
 block before the ECO, with the sign-off command's TT extraction read in
 OpenROAD, the worst register clock pin slew at TT is 44.5 ps with no pin
-over 55 ps, against 67.7 ps on 6 pins at sign-off in ``pass8``. No
-sign-off run judged it, since the run was stopped in the ECO.
+over 55 ps, against 67.7 ps on 6 pins at sign-off in ``pass8``. The
+sign-off run of that block (the ECO wrote nothing) read 44.1 ps at TT,
+0 of 11,309 pins over 60 ps, and passed its clocks check.

@@ -788,11 +788,19 @@ stage ran on a block with the gate copies placed by their registers:
   time (``FLW-0977``): the net lost its wires and global routing ran again
   incrementally;
 - routing, second attempt: iteration 0 read 26,081 violations after about
-  20 minutes, against 510 in the first attempt, so far more than the
-  one net was routed again. The cause was not examined. The run was
-  stopped in the second attempt when the session's time for runs ran
-  out, so the stage's result and the sign-off runs of ``pass10`` do not
-  exist.
+  20 minutes, against 510 in the first attempt, so far more than the one
+  net was routed again; then 4,748, 3,685, 687, and 495 from iteration 4
+  to the last, 16. The stage stopped with ``FLW-0997`` (495 violations
+  left), so it wrote no database and ``make signoff`` went on with the
+  block as routed before the ECO.
+- The 495 markers are all Metal Spacing, 264 on M1 and 231 on M2, most
+  between a clock net of the tree (``clknet_*``, which carry the tree's
+  non-default rule) and a supply rail, many at x = 139 um and 180.9 um,
+  where the tree stands. The first attempt also held 495 after its
+  iteration 1, so the retry did not cause them. The flow's own detailed
+  routing of the same nets ended with 0 violations, and the stage on
+  ``pass8`` ended clean; why the ECO's router reads these clock wires as
+  violations here was not examined.
 
 The sign-off command's help on closing (``signoff help closing``, ASAP7
 at 20,000 cells and more) reports that destroying the wires of the nets
@@ -800,4 +808,5 @@ that the router could not reach and routing again took 15 minutes for 40
 buffers on a smaller block; here the second attempt's first iteration
 alone took 20 minutes. What the branch's
 incremental global route changes before the second attempt (guides of
-other nets) is the first thing to read on the databases of ``pass10``.
+other nets), and why the router reads the clock wires above as spacing
+violations, are the first things to read on the databases of ``pass10``.

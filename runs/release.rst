@@ -144,9 +144,26 @@ it.
   read before the parasitics there, which moves the port budgets.
 - The routed ECO repaired hold (+3.1 ps in its view, 5 cells added) and
   then took the ``DRT-1231`` branch for the first time; its second routing
-  attempt began with 26,081 violations (``runs/eco.rst``, section 14).
+  attempt began with 26,081 violations and ended after iteration 16 with
+  495 Metal Spacing markers on M1 and M2, mostly between clock wires of
+  the tree and supply rails, so the stage stopped with ``FLW-0997`` and
+  wrote no database (``runs/eco.rst``, section 14). ``make signoff`` went
+  on with the block as routed before the ECO, whose hold at FF the ECO
+  had read at -1.9 ps, and began its own sign-off run of that block at
+  about 03:58 UTC.
 
-The run was stopped in the ECO's second routing attempt, at about
-3 h 40 min, when the session's time for runs ran out. ``--record``,
-``--release``, the DRC seeds and the views were therefore not run on it,
-and release 1.2 stays the current release.
+That sign-off run (of the block before the ECO) ended SIGNOFF FAIL, 29
+passed; failed: slack; the lock check passed (2 of 2 items). Its only
+misses are hold at FF in both modes, -1.9 ps on 2 of 25,389 endpoints
+(``u_tape_buffer.read_pointer[3]`` into an SRAM read address), which the
+ECO had repaired in its own view before its routing failed. The clocks
+check passed 16 of 16 items: clock pin slew at TT 44.1 ps, 0 of 11,309
+pins over 60 ps (``pass8``: 67.7 ps on 6 pins), port register skew
+28.2 ps at SS. Setup: func +7.1 ps SS, +136.1 ps TT, +187.6 ps FF; shift
++5.28 ns SS. Hold: +2.5 ps SS, +7.0 ps TT, -1.9 ps FF. IR drop VDD 2.05%,
+VSS 1.72%. Placed cells 77,059. DRC passed in the sign-off draw.
+
+The session's time for runs ran out during the project's own checks that
+follow, about 4 h 10 min after ``make signoff`` started, and the run was
+stopped there. ``--record``, ``--release``, the DRC seeds and the views
+were not run, and release 1.2 stays the current release.

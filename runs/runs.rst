@@ -83,7 +83,7 @@ pass9f     tree         -15.5     not read   +12.1      not run  n/a   not read 
 pass9f     global route -3.5      not read   +1.8       0        n/a   not read        clock_tree
 pass10     tree         -12.1     not read   +7.9       not run  n/a   not read        release
 pass10     global route +13.3     not read   +9.6       0        n/a   not read        release
-pass10     routed       not read  not read   -1.9       0        0     not read        release
+pass10     routed       +7.1      0          -1.9       0        0     not read        release
 eco-pass10 ECO repair   +7.1      0          +3.1       n/a      n/a   not read        eco
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
@@ -151,7 +151,6 @@ their registers (``runs/clock_tree.rst``, "Gate copies by their
 registers"); commit fdd7fd8 keeps the settings of ``pass9e``.
 
 ``pass10`` is the attempt at release 1.3 from a clean clone of commit
-fdd7fd8 (``runs/release.rst``, section 5). Its routed hold figure is the
-ECO's reading before repair on the sign-off extraction (FF, test pins
-free); the ECO's second routing attempt was stopped, so it has no routed
-result after the ECO and no sign-off run.
+fdd7fd8 (``runs/release.rst``, section 5). Its routed figures are the
+sign-off run's of the block before the ECO, since the ECO's routing ended
+with 495 violations and wrote nothing; hold at FF fails there.

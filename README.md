@@ -63,9 +63,14 @@ release 1.3 from a clean clone of fdd7fd8 (run `pass10`,
 global route, routed with 0 violations, and on its routed block before
 the ECO the worst register clock pin slew at TT read 44.5 ps in the
 project's own reading of the sign-off extraction (no pin over 55 ps). The
-run was stopped in the routed ECO's second routing attempt, after the
-ECO's `DRT-1231` branch ran for the first time (`runs/eco.rst`,
-section 14), so no sign-off run judged it and release 1.2 stays the
+routed ECO's `DRT-1231` branch then ran for the first time, and its
+routing ended with 495 Metal Spacing markers between clock wires and
+supply rails, so the ECO wrote nothing (`runs/eco.rst`, section 14). The sign-off run
+of the block before the ECO then ended SIGNOFF FAIL (29 passed, lock
+check passed; failed: slack, hold at FF -1.9 ps on 2 SRAM address
+endpoints, which the ECO had repaired before its routing failed); its
+clocks check passed, with clock pin slew at TT 44.1 ps and no pin over
+60 ps. `--record` and `--release` were not run, so release 1.2 stays the
 current release. The pending list of this commit is the one for the next
 release run: it no longer lists the TT clock pin slew, so a sign-off run
 of the block of `pass8` under it fails that item as unlisted.
@@ -150,9 +155,9 @@ What is closed:
 What is open, with the cause found for each:
 - clock pin slew at TT, 67.7 ps against 60 ps on 6 pins of release 1.2:
   the flow of commit fdd7fd8 places each gate copy by its registers, and
-  the routed block of `pass10` read 44.5 ps before its ECO in the
-  project's own reading; no sign-off run has judged a block of this flow
-  yet (`runs/clock_tree.rst`);
+  the sign-off run of `pass10`'s block before its ECO read 44.1 ps with
+  no pin over (`runs/release.rst`, section 5); no release has been made
+  from that flow yet;
 - the all-register skew, 79.8 ps at SS and 60.2 ps at TT against 60 ps,
   and the macro lead of 8.1 ps against the planned 20 ps
   (`runs/clock_tree.rst`);
@@ -163,11 +168,13 @@ What is open, with the cause found for each:
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
 - the placed cell count, 76,644 against the corrected plan of about
   66,000, with 8,131 hold buffers (`runs/hold.rst`);
-- the routed ECO's DRT-1231 branch (rerouting a net of up to 12 pins) ran
-  for the first time in `pass10`, on a net of 3 pins, and the router's
-  second attempt then began with 26,081 violations where the first began
-  with 510; the cause was not examined and the run was stopped there
-  (`runs/eco.rst`, section 14);
+- the routed ECO on `pass10`: its `DRT-1231` branch (rerouting a net of up
+  to 12 pins) ran for the first time, on a net of 3 pins; the router's
+  second attempt began with 26,081 violations where the first began with
+  510, and both attempts held 495 Metal Spacing markers between clock
+  wires of the tree and supply rails that the flow's own routing of the
+  same block did not report; the ECO wrote nothing, and neither cause was
+  examined (`runs/eco.rst`, section 14);
 - release 1.3 (a `make signoff` of the current flow from a clean clone,
   `--record`, `--release`, four further DRC seeds and the views) is still
   to run.
