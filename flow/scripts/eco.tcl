@@ -70,8 +70,13 @@ proc jsi_eco_gap {a b} {
 # net in its window and takes a pin for each truncated wire end on it.
 # The router splits its own wires at window edges, and where such a split
 # falls on a pin that has no access point inside the next window, that
-# window stops with DRT-1231. Windows of the first iteration are 7 GCells
-# square from the origin.
+# window stops with DRT-1231. The windows of the three INCR iterations
+# (0 to 2) are 7 GCells square, offset from the origin by 0, -2 and -5
+# GCells (the strategy table in src/drt/src/dr/FlexDR.cpp), so their
+# edges lie on GCell lines 7k, 7k+5 and 7k+2. In pass10 the router stopped
+# in iteration 2 on the SI pin of u_compactor.c2_error_code[3]: the M2 wire
+# of its net was split on the pin at x = 120.840 um, GCell line 212 = 7*30+2,
+# an edge of iteration 2 only.
 proc jsi_eco_split_ends {net xedges yedges} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -578,8 +583,8 @@ set gcells [$block getGCellGrid]
 set xedges [dict create]
 set yedges [dict create]
 foreach {axis coordinates} [list xedges [$gcells getGridX] yedges [$gcells getGridY]] {
-  for {set i 7} {$i < [llength $coordinates]} {incr i 7} {
-    dict set $axis [lindex $coordinates $i] 1
+  for {set i 1} {$i < [llength $coordinates]} {incr i} {
+    if {$i % 7 in {0 2 5}} { dict set $axis [lindex $coordinates $i] 1 }
   }
 }
 set split [dict create]
@@ -599,7 +604,20 @@ if {[dict size $split] > 0} {
     set net [$block findNet $net_name]
     if {[jsi_eco_extend_ends $net $ends $def_text]} {
       utl::info FLW 979 "wire of $net_name split on a pin at a window edge, ends at $ends extended"
+      continue
     }
+    # A wire that cannot be encoded again (junctions, rules) loses its
+    # wires and is routed from its guides, if it is small enough
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set guides [llength [$net getGuides]]
+    if {$pins > $::env(JSI_ECO_REROUTE_PINS) || $guides == 0} {
+      utl::warn FLW 981 "wire of $net_name split on a pin at a window edge at $ends,\
+        not extended, and kept ($pins pins, $guides guides)"
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 980 "wire of $net_name split on a pin at a window edge at $ends,\
+      not extended: $pins pins, routed again from its guides"
   }
 }
 
@@ -649,10 +667,16 @@ proc jsi_eco_free_pin {pin_name movable} {
       utl::error FLW 976 "no access point on $pin_name (net [$net getName], $pins pins),\
         and no new or resized cell within 1 um of [$inst getName]"
     }
-    utl::warn FLW 977 "no access point on $pin_name, net [$net getName] ($pins pins) routed again"
-    global_route -start_incremental
+    # The net's pins did not change, so its guides stand, and the router
+    # routes a net without wires from them. No incremental global route
+    # runs here: in pass10 one did after the first attempt, and the second
+    # attempt began with 26,081 violations, the count of a block routed
+    # from nothing (the flow's own iteration 0 read 25,439).
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 982 "no access point on $pin_name, and net [$net getName] has no guides to route from"
+    }
+    utl::warn FLW 977 "no access point on $pin_name, net [$net getName] ($pins pins) routed again from its guides"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    global_route -end_incremental
     return
   }
 
@@ -715,6 +739,16 @@ proc jsi_eco_free_pin {pin_name movable} {
     utl::error FLW 978 "no free site within 20 um for [$nearest getName], which blocks $pin_name"
   }
 
+  # The incremental global route below may destroy the wires of nets that
+  # it reroutes, so every wire is detached around it, as in the repair
+  # above, and only the moved cell's nets lose theirs.
+  set held [dict create]
+  foreach other_net [$block getNets] {
+    if {[$other_net isSpecial] || [$other_net getWire] eq "NULL"} { continue }
+    set other_wire [$other_net getWire]
+    $other_wire detach
+    dict set held [$other_net getName] $other_wire
+  }
   global_route -start_incremental
   set locked {}
   foreach other [$block getInsts] {
@@ -729,12 +763,22 @@ proc jsi_eco_free_pin {pin_name movable} {
   foreach other $locked {
     $other setPlacementStatus PLACED
   }
+  set cut [dict create]
   foreach nearest_iterm [$nearest getITerms] {
     set nearest_net [$nearest_iterm getNet]
     if {$nearest_net eq "NULL" || [$nearest_net isSpecial]} { continue }
-    if {[$nearest_net getWire] ne "NULL"} { odb::dbWire_destroy [$nearest_net getWire] }
+    dict set cut [$nearest_net getName] 1
   }
   global_route -end_incremental
+  dict for {held_name held_wire} $held {
+    set held_net [$block findNet $held_name]
+    if {$held_net eq "NULL" || [dict exists $cut $held_name]} {
+      odb::dbWire_destroy $held_wire
+      continue
+    }
+    if {[$held_net getWire] ne "NULL"} { odb::dbWire_destroy [$held_net getWire] }
+    $held_wire attach $held_net
+  }
   lassign [$nearest getLocation] new_x new_y
   utl::warn FLW 975 [format "no access point on %s (net %s, %d pins), %s moved from (%.3f, %.3f)\
     to (%.3f, %.3f), %.2f um from %s" $pin_name [$net getName] $pins [$nearest getName] \
