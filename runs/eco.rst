@@ -810,3 +810,56 @@ alone took 20 minutes. What the branch's
 incremental global route changes before the second attempt (guides of
 other nets), and why the router reads the clock wires above as spacing
 violations, are the first things to read on the databases of ``pass10``.
+
+15 Causes read on pass10, and the change
+========================================
+
+The databases of ``pass10`` were read in OpenROAD after the run
+(``5_route.pre_eco.odb``, the stage's input).
+
+- **The pin without access.** The wire of ``_009830_`` holds two in-line
+  M2 segments that meet at (120.840, 87.363) um with a truncated end
+  (extension 0), and that point lies on the ``SI`` pin of
+  ``u_compactor.c2_error_code[3]$_DFF_P_`` (x 120.719 to 120.848 um). x =
+  120.840 um is GCell line 212 of the 570 nm grid. The router's strategy
+  table (``strategy()`` in ``src/drt/src/dr/FlexDR.cpp``) gives its first
+  three iterations windows of 7 GCells at offsets 0, -2 and -5, so their
+  edges lie on lines 7k, 7k+5 and 7k+2, and 212 = 7 x 30 + 2 is an edge of
+  iteration 2 only. This is the case of section 6.1 at the third INCR
+  iteration, which the stage did not look for: it extended split ends on
+  the lines 7k only. On the same database, split ends on a pin lie on 11
+  nets, all on lines 7k+2 and none on 7k or 7k+5; the stage's extension
+  re-encodes all 11 (12 s).
+- **The second attempt's restart.** On ``DRT-1231`` the stage destroyed the
+  net's wires inside an incremental global route
+  (``global_route -start_incremental`` ... ``-end_incremental``). The second
+  attempt's iteration 0 read 26,081 violations, against 25,439 in the
+  flow's own first iteration on the unrouted block, and 510 in the first
+  attempt, so nearly every net was routed again. The global router
+  destroys the wire of each net that it reroutes incrementally (section 6.1
+  of this record), and the ECO's own repair keeps the wires detached while
+  it runs for that reason; the retry did not. Which nets the router took
+  as changed there was not read.
+- **The 495 markers.** In the first attempt they stood after iterations 0
+  and 1, which are INCR iterations, in which no net with wires may move
+  (section 6.3). Earlier ECOs held M1 and M2 spacing markers of the same
+  kind through their INCR iterations and cleared them in iteration 3:
+  ``eco4-pass3`` (section 7) and the release run ``pass8`` (section 13,
+  654, 567, 567, then 4 and 0). Why the second attempt kept them from iteration 4
+  to 16 was not found.
+
+The change (commit 53fbeb7):
+
+- split ends on a pin are looked for on the edges of all three INCR
+  iterations (GCell lines 7k, 7k+2 and 7k+5) and extended; a net whose
+  wire cannot be encoded again loses its wires and is routed from its
+  guides if it has at most ``JSI_ECO_REROUTE_PINS`` pins (``FLW-0980``),
+  and is otherwise reported and kept (``FLW-0981``);
+- on ``DRT-1231`` with no new cell near, the net loses its wires and the
+  router routes it from its guides, with no global route (``FLW-0977``;
+  ``FLW-0982`` stops the stage if the net has no guides);
+- where a new cell must move, every wire is detached around the
+  incremental global route and only the moved cell's nets lose theirs.
+
+Only the first item has been run, on the database above, outside the
+stage. The other two have not been run.
