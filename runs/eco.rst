@@ -853,13 +853,16 @@ The change (commit 53fbeb7):
 - split ends on a pin are looked for on the edges of all three INCR
   iterations (GCell lines 7k, 7k+2 and 7k+5) and extended; a net whose
   wire cannot be encoded again loses its wires and is routed from its
-  guides if it has at most ``JSI_ECO_REROUTE_PINS`` pins (``FLW-0980``),
-  and is otherwise reported and kept (``FLW-0981``);
+  guides if it has at most ``JSI_ECO_REROUTE_PINS`` pins (``FLW-1327``),
+  and is otherwise reported and kept (``FLW-1328``);
 - on ``DRT-1231`` with no new cell near, the net loses its wires and the
   router routes it from its guides, with no global route (``FLW-0977``;
-  ``FLW-0982`` stops the stage if the net has no guides);
+  ``FLW-1329`` stops the stage if the net has no guides);
 - where a new cell must move, every wire is detached around the
   incremental global route and only the moved cell's nets lose theirs.
 
-Only the first item has been run, on the database above, outside the
-stage. The other two have not been run.
+Commit 53fbeb7 numbered the three new messages 980, 981 and 982, which
+``grt_report.tcl`` already uses for 980 and 981; the next commit
+renumbered them 1327 to 1329 and changed nothing else. Only the first
+item has been run, on the database above, outside the stage. The other
+two have not been run.

@@ -611,12 +611,12 @@ if {[dict size $split] > 0} {
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     set guides [llength [$net getGuides]]
     if {$pins > $::env(JSI_ECO_REROUTE_PINS) || $guides == 0} {
-      utl::warn FLW 981 "wire of $net_name split on a pin at a window edge at $ends,\
+      utl::warn FLW 1328 "wire of $net_name split on a pin at a window edge at $ends,\
         not extended, and kept ($pins pins, $guides guides)"
       continue
     }
     odb::dbWire_destroy [$net getWire]
-    utl::info FLW 980 "wire of $net_name split on a pin at a window edge at $ends,\
+    utl::info FLW 1327 "wire of $net_name split on a pin at a window edge at $ends,\
       not extended: $pins pins, routed again from its guides"
   }
 }
@@ -673,7 +673,7 @@ proc jsi_eco_free_pin {pin_name movable} {
     # attempt began with 26,081 violations, the count of a block routed
     # from nothing (the flow's own iteration 0 read 25,439).
     if {[llength [$net getGuides]] == 0} {
-      utl::error FLW 982 "no access point on $pin_name, and net [$net getName] has no guides to route from"
+      utl::error FLW 1329 "no access point on $pin_name, and net [$net getName] has no guides to route from"
     }
     utl::warn FLW 977 "no access point on $pin_name, net [$net getName] ($pins pins) routed again from its guides"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
