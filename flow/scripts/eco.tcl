@@ -787,6 +787,40 @@ proc jsi_eco_free_pin {pin_name movable} {
     [expr {[jsi_eco_gap [jsi_eco_box $nearest] [jsi_eco_box $inst]] / $dbu}] [$inst getName]]
 }
 
+# Global routes for nets that have none. Every wire is detached around
+# the incremental global route, as in the repair above, and each net is
+# marked changed by taking one pin off and on again.
+proc jsi_eco_guides {nets} {
+  set block [ord::get_db_block]
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    set wire [$net getWire]
+    $wire detach
+    dict set held [$net getName] $wire
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} { continue }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      odb::dbWire_destroy $wire
+      continue
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $wire attach $net
+  }
+  foreach net $nets {
+    utl::info FLW 1333 "[$net getName]: [llength [$net getGuides]] guides after an incremental global route"
+  }
+}
+
 # Iteration 17 and every eighth after it rip up every net in each
 # worker, so a run that reaches them routes the whole block again. The
 # ECO must be clean within the marker-driven iterations before them.
@@ -802,20 +836,58 @@ for {set attempt 1} {1} {incr attempt} {
       -droute_end_iter 16 -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
-  if {!$failed} { break }
+  if {!$failed} {
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+      utl::error FLW 997 "ECO routing left $violations violations, see 5_route_eco_drc.rpt"
+    }
+    # In the release run of commit 53fbeb7 the routing ended with 0
+    # violations and design_is_routed still failed, which named no net.
+    # The nets are now listed with their guides, the database is kept
+    # for reading, and nets without guides get them before another attempt.
+    utl::teeStringBegin
+    set routed [design_is_routed -verbose]
+    set routed_log [utl::teeStringEnd]
+    if {$routed} { break }
+    set unrouted [regexp -all -inline -line {Net (.+) is not routed\.} $routed_log]
+    set names {}
+    foreach {match name} $unrouted { lappend names $name }
+    if {![llength $names]} {
+      utl::error FLW 1330 "design_is_routed failed and named no net"
+    }
+    if {$attempt == 1} {
+      write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+    }
+    set no_guides {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} {
+        utl::error FLW 1331 "unrouted net $name not found"
+      }
+      set guides [llength [$net getGuides]]
+      set wire   [expr {[$net getWire] eq "NULL" ? "no wire" : "an empty wire"}]
+      set class  [expr {[dict exists $unwired [$net getName]] ? "routed again by the ECO"
+                        : [dict exists $split [$net getName]] ? "split end extended" : "kept its wires"}]
+      utl::warn FLW 1332 "unrouted after attempt $attempt: [$net getName],\
+        [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] pins, $guides guides, $wire, $class"
+      if {$guides == 0} { lappend no_guides $net }
+    }
+    # A net with guides that the router left without wires would be left
+    # so again, so only missing guides earn another attempt
+    if {$attempt >= 4 || ![llength $no_guides]} {
+      utl::error FLW 998 "ECO routing left [llength $names] unrouted nets after $attempt attempt(s),\
+        [llength $no_guides] of them without guides"
+    }
+    jsi_eco_guides $no_guides
+    continue
+  }
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     utl::error FLW 993 "ECO routing stopped: $message"
   }
   jsi_eco_free_pin $pin_name $movable
 }
 
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 997 "ECO routing left $violations violations, see 5_route_eco_drc.rpt"
-}
-if {![design_is_routed]} {
-  utl::error FLW 998 "ECO routing left unrouted nets"
-}
 utl::info FLW 999 "ECO routing clean after $attempt attempt(s)"
 source $::env(JSI_SCRIPTS)/route_rules_clear.tcl
 
