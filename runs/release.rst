@@ -167,3 +167,43 @@ The session's time for runs ran out during the project's own checks that
 follow, about 4 h 10 min after ``make signoff`` started, and the run was
 stopped there. ``--record``, ``--release``, the DRC seeds and the views
 were not run, and release 1.2 stays the current release.
+
+6 Release 1.3 attempt, run pass11
+=================================
+
+The second attempt at release 1.3 rests on commit 53fbeb7, which changes
+only the routed ECO (``runs/eco.rst``, section 15) against fdd7fd8. A
+clean clone of 53fbeb7 was made beside the locked limits with an empty
+build folder, and ``make signoff`` started at 04:36 UTC, 8 minutes into a
+session, at 8 threads. CI passed on a clean clone of 53fbeb7 (835 s)
+beside it. The pending list names only ``cells`` and ``rc_correlation``.
+
+- Every stage up to the ECO gave ``pass10``'s figures again: global route
+  +13.3 ps setup; detailed routing 25,439, 4,420, 3,539, 180, 5 and 0
+  violations, as in ``pass10``; the ECO's repair read -1.9 ps of hold
+  before and +3.1 ps after, with the same 5 cells added and 10 nets to
+  route again.
+- The ECO extended the split ends of 11 nets, all on GCell lines 7k+2,
+  ``_009830_`` among them. Routing went 510, 495, 495, 9, 1, 1 and 0
+  violations in iterations 0 to 6, with no ``DRT-1231`` (39 min, 34.0 GB
+  peak). So the router's stop of ``pass10`` is gone, and the 495 markers
+  of the INCR iterations cleared in iteration 3, as in the ECO of
+  ``pass8``.
+- ``design_is_routed`` then failed, and the stage stopped with
+  ``FLW-0998`` and wrote nothing. The check named no net, since the stage
+  called it without ``-verbose``.
+- ``make signoff`` went on with the block as routed before the ECO, which
+  is ``pass10``'s block: its sign-off run ended SIGNOFF FAIL, 29 passed;
+  failed: slack, with the figures of section 5 (hold at FF -1.9 ps on 2
+  endpoints; clock pin slew at TT 44.1 ps; lock check passed).
+- The project's own checks: four-state, SLVT share, WNS correlation
+  (post-CTS -19.2 ps and global route +6.2 ps from sign-off, limit 25 ps),
+  figures and the scan flush passed; the capacitance correlation failed as
+  listed (47.3% of 8,411 nets within 10%, limit 95%).
+- ``make signoff`` took 2 h 48 min 48 s (34.8 GB maximum resident set) and
+  exited with status 2.
+
+``--record`` and ``--release`` were not run on this block, since it is
+the block of section 5 and its sign-off run had failed slack; the machine's
+memory went to the ECO trial below. DRC seeds and views were not run on
+it either.

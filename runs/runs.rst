@@ -85,6 +85,9 @@ pass10     tree         -12.1     not read   +7.9       not run  n/a   not read 
 pass10     global route +13.3     not read   +9.6       0        n/a   not read        release
 pass10     routed       +7.1      0          -1.9       0        0     not read        release
 eco-pass10 ECO repair   +7.1      0          +3.1       n/a      n/a   not read        eco
+pass11     global route +13.3     not read   +9.6       0        n/a   not read        release
+pass11     routed       +7.1      0          -1.9       0        0     not read        release
+eco-pass11 ECO repair   +7.1      0          +3.1       n/a      0     not read        eco
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -154,3 +157,9 @@ registers"); commit fdd7fd8 keeps the settings of ``pass9e``.
 fdd7fd8 (``runs/release.rst``, section 5). Its routed figures are the
 sign-off run's of the block before the ECO, since the ECO's routing ended
 with 495 violations and wrote nothing; hold at FF fails there.
+
+``pass11`` is the second attempt at release 1.3, from a clean clone of
+commit 53fbeb7 (``runs/release.rst``, section 6). Up to the ECO it
+repeats ``pass10``; the ECO's routing ended with 0 violations (its DRC
+figure), but the stage stopped on ``design_is_routed`` and wrote nothing,
+so its routed figures are again those of the block before the ECO.

@@ -578,6 +578,58 @@ dict for {net_name wire} $wires {
 utl::info FLW 974 "$kept nets keep their wires, [dict size $unwired] are routed again,\
   by cause: [join $counts {, }]"
 
+# Guides of the nets to route. The incremental global route gave none
+# to 3 of the 5 new nets of pass11's ECO (net24967, net24968 and
+# net24970, each from a new hold buffer to one load, over 1 to 10 GCells),
+# and the router leaves a net without guides unrouted, so that routing
+# ended with 0 violations and design_is_routed failed. Such a net gets
+# guides here: M1 over each pin's GCell, and M2 and M3 over the GCells of
+# the pins' bounding box.
+proc jsi_eco_snap {coordinates value up} {
+  set snapped [lindex $coordinates [expr {$up ? "end" : 0}]]
+  foreach line $coordinates {
+    if {!$up && $line <= $value} { set snapped $line }
+    if {$up && $line >= $value} { set snapped $line; break }
+  }
+  return $snapped
+}
+proc jsi_eco_guide {net layer via x0 y0 x1 y1} {
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  odb::dbGuide_create $net $layer $via $rect 0
+}
+set grid_x [lsort -integer [[$block getGCellGrid] getGridX]]
+set grid_y [lsort -integer [[$block getGCellGrid] getGridY]]
+lappend grid_x [[$block getDieArea] xMax]
+lappend grid_y [[$block getDieArea] yMax]
+set tech [ord::get_db_tech]
+set guided 0
+foreach net_name [dict keys $unwired] {
+  set net [$block findNet $net_name]
+  if {[llength [$net getGuides]] > 0} { continue }
+  set boxes {}
+  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  if {[llength $boxes] < 2} { continue }
+  set x0 {}; set y0 {}; set x1 {}; set y1 {}
+  foreach box $boxes {
+    set bx0 [jsi_eco_snap $grid_x [$box xMin] 0]
+    set by0 [jsi_eco_snap $grid_y [$box yMin] 0]
+    set bx1 [jsi_eco_snap $grid_x [$box xMax] 1]
+    set by1 [jsi_eco_snap $grid_y [$box yMax] 1]
+    jsi_eco_guide $net [$tech findLayer M1] [$tech findLayer M2] $bx0 $by0 $bx1 $by1
+    lappend x0 $bx0; lappend y0 $by0; lappend x1 $bx1; lappend y1 $by1
+  }
+  set box [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
+    [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
+  jsi_eco_guide $net [$tech findLayer M2] [$tech findLayer M3] {*}$box
+  jsi_eco_guide $net [$tech findLayer M3] [$tech findLayer M3] {*}$box
+  utl::warn FLW 1334 "$net_name had no global route; guides on M1 to M3 over\
+    [format "(%.3f, %.3f) to (%.3f, %.3f) um" {*}[lmap v $box {expr {$v / double([$block getDbUnitsPerMicron])}}]]"
+  incr guided
+}
+utl::info FLW 1335 "$guided of [dict size $unwired] nets to route had no guides and got them"
+
 # Wire splits on pins at window edges
 set gcells [$block getGCellGrid]
 set xedges [dict create]
