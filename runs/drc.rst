@@ -282,3 +282,31 @@ supply via fix of section 9), with an output folder of its own: drc passed
 block of release 1.1 found 14 V7.AUX.1 markers (section 10). The other
 seeds were not drawn on this block, so the deck has judged it on the
 windows of seeds 0 and 3 only.
+
+12 Seeds on the block of trial eco-pass11
+=========================================
+
+The drc check ran on the block of trial ``eco-pass11`` (the ECO of commit
+e4a7975 on the block of ``pass11``, ``runs/release.rst``, section 7) with
+seeds 1 to 4, two at a time at 4 threads, beside that block's sign-off run
+(seed 0), each with an output folder of its own:
+
+::
+
+  signoff run signoff/jsi.toml --only drc --seed N --out OUT -j 4
+
+====  =======  ==============  =========================  ======
+Seed  Windows  Judged markers  Stock markers              Time
+====  =======  ==============  =========================  ======
+0     72       none            36,590                     n/a
+1     72       none            38,483 in 18 rules         858 s
+2     72       none            38,714 in 18 rules         836 s
+3     72       none            37,122 in 17 rules         645 s
+4     72       none            38,217 in 17 rules         640 s
+====  =======  ==============  =========================  ======
+
+Every draw passed (3 of 3 items each). Seed 3, which found 14 V7.AUX.1
+markers on the block of release 1.1 (section 10), found none here, as on
+the block of release 1.2 (section 11). How many of the 357 windows the
+five draws cover together was not counted. Seed 0's time is part of the
+sign-off run and is not given.

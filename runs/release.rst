@@ -207,3 +207,44 @@ beside it. The pending list names only ``cells`` and ``rc_correlation``.
 the block of section 5 and its sign-off run had failed slack; the machine's
 memory went to the ECO trial below. DRC seeds and views were not run on
 it either.
+
+7 Trial eco-pass11: the ECO of commit e4a7975 on the block of pass11
+=====================================================================
+
+This is a trial, not a release: the block was not built by one
+``make signoff`` from a clean clone of one commit. ``make eco`` of commit
+e4a7975 ran at 8 threads in a clone of its own on a copy of the results
+of ``pass11`` (its ``5_route.odb`` is byte for byte the block before the
+ECO) with ``pass11``'s sign-off extraction, and then
+``signoff run signoff/jsi.toml`` ran there (18 min 11 s). That folder is
+not beside the locked limits, so the lock check read not applicable.
+
+- ECO (``runs/eco.rst``, section 16): hold -1.9 ps before repair and
+  +3.1 ps after, 5 cells added, 5 pins moved, 10 nets routed again, split
+  ends of 11 nets extended, 3 nets given guides of their own; routing 510,
+  495, 495, 9, 1, 1 and 0 violations, clean after 1 attempt (2,041 s);
+  ``make eco`` with fill, reports and GDS took 41 min 22 s.
+- Sign-off: **SIGNOFF PASS, 29 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels.**
+
+=====  ======  ===================  ==================  =================
+Mode   Corner  Setup WNS            Setup TNS           Hold WNS
+=====  ======  ===================  ==================  =================
+func   SS      +7.3 ps              0                   +7.1 ps
+func   TT      +135.3 ps            0                   +6.5 ps
+func   FF      +186.6 ps            0                   +2.8 ps
+shift  SS      +5.28 ns             0                   +7.1 ps
+shift  TT      +5.51 ns             0                   +6.5 ps
+shift  FF      +5.64 ns             0                   +2.8 ps
+=====  ======  ===================  ==================  =================
+
+TNS is 0 wherever setup WNS is positive. Clock pin slew at TT 44.1 ps, 0
+of 11,309 pins over 60 ps; port register skew 28.2 ps at SS, 25.3 ps at
+TT, 23.8 ps at FF; slew 277 ps worst at SS; IR drop VDD 2.05%, VSS 1.72%;
+placed cells 77,064; DRC: 0 judged markers in the sign-off draw (72 of 357
+windows, 36,590 stock markers), and the seeds of ``runs/drc.rst``,
+section 12.
+
+A ``make signoff`` of a later commit from a clean clone repeats this
+block only if every stage repeats as ``pass11`` repeated ``pass10``; that
+is expected, not shown.

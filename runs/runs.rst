@@ -88,6 +88,7 @@ eco-pass10 ECO repair   +7.1      0          +3.1       n/a      n/a   not read 
 pass11     global route +13.3     not read   +9.6       0        n/a   not read        release
 pass11     routed       +7.1      0          -1.9       0        0     not read        release
 eco-pass11 ECO repair   +7.1      0          +3.1       n/a      0     not read        eco
+eco-pass11 routed       +7.3      0          +2.8       0        0     not read        release
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -163,3 +164,8 @@ commit 53fbeb7 (``runs/release.rst``, section 6). Up to the ECO it
 repeats ``pass10``; the ECO's routing ended with 0 violations (its DRC
 figure), but the stage stopped on ``design_is_routed`` and wrote nothing,
 so its routed figures are again those of the block before the ECO.
+``eco-pass11`` is ``make eco`` of commit e4a7975 on a copy of the results
+of ``pass11``, and its routed figures are those of the sign-off run of
+the result (``runs/release.rst``, section 7), which passed; its ECO
+repair row is the first run of the trial with commit 1ef4921, whose
+routing was clean but left 3 nets unrouted (``runs/eco.rst``, section 16).

@@ -57,23 +57,33 @@ Since release 1.2 the tree step places each gate copy by its own
 registers (commit fdd7fd8): a copy's registers are halved until each part
 spans at most 25 um, and each part is driven by a copy at its centre, so
 that no copy stands more than 10 um from its registers' centre
-(`runs/clock_tree.rst`, "Gate copies by their registers"). The attempt at
-release 1.3 from a clean clone of fdd7fd8 (run `pass10`,
-`runs/release.rst`, section 5) read +13.3 ps setup and +9.6 ps hold at
-global route, routed with 0 violations, and on its routed block before
-the ECO the worst register clock pin slew at TT read 44.5 ps in the
-project's own reading of the sign-off extraction (no pin over 55 ps). The
-routed ECO's `DRT-1231` branch then ran for the first time, and its
-routing ended with 495 Metal Spacing markers between clock wires and
-supply rails, so the ECO wrote nothing (`runs/eco.rst`, section 14). The sign-off run
-of the block before the ECO then ended SIGNOFF FAIL (29 passed, lock
-check passed; failed: slack, hold at FF -1.9 ps on 2 SRAM address
-endpoints, which the ECO had repaired before its routing failed); its
-clocks check passed, with clock pin slew at TT 44.1 ps and no pin over
-60 ps. `--record` and `--release` were not run, so release 1.2 stays the
-current release. The pending list of this commit is the one for the next
-release run: it no longer lists the TT clock pin slew, so a sign-off run
-of the block of `pass8` under it fails that item as unlisted.
+(`runs/clock_tree.rst`, "Gate copies by their registers"). Two attempts at
+release 1.3 from clean clones placed beside the locked limits, `pass10`
+(commit fdd7fd8) and `pass11` (commit 53fbeb7), built the same block up to
+the routed ECO, and in both the ECO wrote nothing, each for a different
+cause, so `make signoff` signed off the block before the ECO: SIGNOFF FAIL,
+29 passed, lock check passed; failed: slack, hold at FF -1.9 ps on 2 SRAM
+address endpoints (`runs/release.rst`, sections 5 and 6):
+
+- `pass10`: the router stopped on a pin without access (`DRT-1231`) under a
+  wire split on an edge of its third pass's windows, and the retry's
+  incremental global route took the wires of nearly the whole block;
+- `pass11`: routing ended clean, but 3 new hold-buffer nets had no global
+  route, so the router left them unrouted and the stage stopped on
+  `design_is_routed`.
+
+Commit e4a7975 fixes the second cause (`runs/eco.rst`, sections 15 and
+16). Its `make eco`, run on a copy of `pass11`'s block (trial
+`eco-pass11`), routed clean, and `signoff run signoff/jsi.toml` on the
+result gave **SIGNOFF PASS, 29 passed** (lock check not applicable, since
+that folder was not beside the locked limits): setup +7.3 ps at func SS,
+hold +7.1, +6.5 and +2.8 ps at SS, TT and FF, clock pin slew at TT
+44.1 ps, IR drop 2.05% and 1.72%, DRC clean in the sign-off draw and in
+seeds 1 to 4 (`runs/release.rst`, section 7; `runs/drc.rst`, section 12).
+That is a trial, not a release: release 1.3 needs one `make signoff` of
+the current commit from a clean clone, and `--record`, `--release`, the
+DRC seeds and the views on its block. Release 1.2 stays the current
+release.
 
 Since release 1.1 the flow changed as follows, each for a cause in its
 record: input port capture registers whose port paths are short of slack
@@ -148,16 +158,15 @@ What is closed:
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on clean clones of commit 632da11 (13.8 min,
-  beside the release run), of commit a270391 (12.8 min) and of commit
-  fdd7fd8 (15.0 min, beside run `pass10`); the commits after fdd7fd8
-  change records only.
+  beside the release run), of commit fdd7fd8 (15.0 min), of commit
+  53fbeb7 (13.9 min, beside run `pass11`) and of commit e4a7975
+  (12.0 min); the commits after e4a7975 change records only.
 
 What is open, with the cause found for each:
 - clock pin slew at TT, 67.7 ps against 60 ps on 6 pins of release 1.2:
-  the flow of commit fdd7fd8 places each gate copy by its registers, and
-  the sign-off run of `pass10`'s block before its ECO read 44.1 ps with
-  no pin over (`runs/release.rst`, section 5); no release has been made
-  from that flow yet;
+  the flow since commit fdd7fd8 places each gate copy by its registers,
+  and its blocks read 44.1 ps with no pin over (`pass10`, `pass11`,
+  `eco-pass11`); no release has been made from that flow yet;
 - the all-register skew, 79.8 ps at SS and 60.2 ps at TT against 60 ps,
   and the macro lead of 8.1 ps against the planned 20 ps
   (`runs/clock_tree.rst`);
@@ -168,16 +177,15 @@ What is open, with the cause found for each:
   per-micron capacitance of single nets (`runs/rc_fit.rst`);
 - the placed cell count, 76,644 against the corrected plan of about
   66,000, with 8,131 hold buffers (`runs/hold.rst`);
-- the routed ECO on `pass10`: its `DRT-1231` branch (rerouting a net of up
-  to 12 pins) ran for the first time, on a net of 3 pins; the router's
-  second attempt began with 26,081 violations where the first began with
-  510, and both attempts held 495 Metal Spacing markers between clock
-  wires of the tree and supply rails that the flow's own routing of the
-  same block did not report; the ECO wrote nothing, and neither cause was
-  examined (`runs/eco.rst`, section 14);
-- release 1.3 (a `make signoff` of the current flow from a clean clone,
-  `--record`, `--release`, four further DRC seeds and the views) is still
-  to run.
+- the routed ECO in `make signoff`: it wrote nothing in `pass10` and
+  `pass11`; the fixes of commits 53fbeb7 and e4a7975 routed clean on the
+  trial `eco-pass11`, but no `make signoff` has run with them; the
+  branches for a pin without access and for a cell that must move have
+  not run since their change, and why the global router gave 3 new nets
+  no route was not found (`runs/eco.rst`, sections 15 and 16);
+- release 1.3 (one `make signoff` of the current flow from a clean clone
+  beside the locked limits, `--record`, `--release`, four further DRC
+  seeds and the views) is still to run.
 
 ## Building
 
