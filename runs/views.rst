@@ -467,3 +467,27 @@ check read the sign-off WNS within 0.1 ps (func SS setup -16.2 ps, hold
 -20.2 ps; func TT +133.1 and -9.0 ps; func FF +190.9 and -5.7 ps; shift SS,
 TT and FF setup +5,313.1, +5,519.0 and +5,635.3 ps). The bad-input cases
 were not run again on this block.
+
+8 Block of trial eco-pass11
+===========================
+
+``make views`` (10 min 8 s) and ``make check-views`` (6 min 46 s) ran one
+after the other, without parallel jobs, at 2 threads a tool. They used the
+signed-off block of trial ``eco-pass11`` (``runs/release.rst``, section 7)
+with the report of its sign-off run. All 19 files were built and all 14
+checks passed (LEF, GDS, six models within +1 and -25 ps, six timing
+read-backs). Each timing check read the sign-off WNS to within 0.1 ps:
+
+=====  ======  ============  ===========
+Mode   Corner  Setup (ps)    Hold (ps)
+=====  ======  ============  ===========
+func   SS      +7.3          +7.1
+func   TT      +135.3        +6.5
+func   FF      +186.6        +2.8
+shift  SS      +5,278.5      +7.1
+shift  TT      +5,511.0      +6.5
+shift  FF      +5,639.9      +2.8
+=====  ======  ============  ===========
+
+``make check-views-bad`` was not run on this block. This is not a
+release block.

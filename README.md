@@ -79,7 +79,9 @@ result gave **SIGNOFF PASS, 29 passed** (lock check not applicable, since
 that folder was not beside the locked limits): setup +7.3 ps at func SS,
 hold +7.1, +6.5 and +2.8 ps at SS, TT and FF, clock pin slew at TT
 44.1 ps, IR drop 2.05% and 1.72%, DRC clean in the sign-off draw and in
-seeds 1 to 4 (`runs/release.rst`, section 7; `runs/drc.rst`, section 12).
+seeds 1 to 4, and `make views` and `make check-views` passed 14 of 14 on
+it (`runs/release.rst`, section 7; `runs/drc.rst`, section 12;
+`runs/views.rst`, section 8).
 That is a trial, not a release: release 1.3 needs one `make signoff` of
 the current commit from a clean clone, and `--record`, `--release`, the
 DRC seeds and the views on its block. Release 1.2 stays the current
