@@ -87,6 +87,14 @@ eco: $(TECH_MK)
 
 .PHONY: eco
 
+# Probe of the incremental global route on the routed database: guides of
+# nets made before and after it starts (runs/eco.rst, section 17)
+probe-grt-incremental: $(TECH_MK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/probe_grt_incremental.tcl RUN_LOG_NAME_STEM=probe_grt_incremental \
+	  JSI_PROBE_INPUT=5_route.odb
+
+.PHONY: probe-grt-incremental
+
 # The sign-off command's extraction of the routed block alone, the
 # parasitics that the ECO of make signoff repairs on
 ECO_PARASITICS = $(WORK_DIR)/eco_parasitics
