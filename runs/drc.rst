@@ -310,3 +310,33 @@ markers on the block of release 1.1 (section 10), found none here, as on
 the block of release 1.2 (section 11). How many of the 357 windows the
 five draws cover together was not counted. Seed 0's time is part of the
 sign-off run and is not given.
+
+13 Seeds on the release 1.3 block
+=================================
+
+The drc check ran on the block of release 1.3 (run ``pass12``, commit
+dffbd25, ``runs/release.rst``, section 8) with seeds 1 to 4 in the release
+clone, two at a time at 4 threads, beside that run's ``--record`` and
+``--release`` runs, each with an output folder of its own:
+
+::
+
+  signoff run signoff/jsi.toml --only drc --seed N --out OUT -j 4
+
+====  =======  ==============  =========================  ======
+Seed  Windows  Judged markers  Stock markers              Time
+====  =======  ==============  =========================  ======
+0     72       none            36,590 in 18 rules         n/a
+1     72       none            38,483 in 18 rules         711 s
+2     72       none            38,714 in 18 rules         684 s
+3     72       none            37,122 in 17 rules         676 s
+4     72       none            38,217 in 17 rules         673 s
+====  =======  ==============  =========================  ======
+
+Every draw passed (3 of 3 items each), with no class of marker beyond
+the stock rules. Seed 0 is the draw of ``make signoff``'s own sign-off
+run; its time is part of that run. The stock marker counts equal those of
+trial ``eco-pass11`` seed for seed (section 12): the two blocks' final
+DEF files (cells, places and wires) compared equal, apart from lines
+starting with ``#`` or naming a date or version. How many of the 357 windows the five draws cover together
+was not counted, so DRC outside the drawn windows is still not judged.

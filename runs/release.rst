@@ -1,10 +1,14 @@
 .. ------------------------------------------------------------------
-.. release.rst  Release 1.2 run of the jsi block
+.. release.rst  Release runs of the jsi block
 .. ------------------------------------------------------------------
 
-=================
-Release 1.2 run
-=================
+==============
+Release runs
+==============
+
+Sections 1 to 4 are the run of release 1.2, sections 5 to 7 the attempts
+and the trial that led to release 1.3, and section 8 the run of release
+1.3, the current release.
 
 1 Run
 =====
@@ -248,3 +252,126 @@ section 12.
 A ``make signoff`` of a later commit from a clean clone repeats this
 block only if every stage repeats as ``pass11`` repeated ``pass10``; that
 is expected, not shown.
+
+8 Release 1.3, run pass12
+=========================
+
+Release 1.3 is commit dffbd25 and rests on run ``pass12``, the third
+attempt. A clean clone of commit dffbd25 was made in a folder beside the
+locked limits, so that the lock check can run, with an empty build
+folder, and ``make signoff`` ran there at the default of 8 threads. It
+started at 10:19 UTC, at the beginning of a session, on a machine with 15
+cores and 47 GB. The pending list of commit dffbd25 names only the two
+rows of the project's own scripts, ``cells`` and ``rc_correlation``.
+``--record`` and ``--release`` then ran side by side in the same clone on
+the block that ``make signoff`` built, without building it again, each
+with an output folder of its own.
+
+====  ===============================================  ===========  ==========================================
+Step  Command                                          Wall time    Result
+====  ===============================================  ===========  ==========================================
+1     ``make signoff`` (commit dffbd25)                2 h 56 min   GDS built; ECO completed (routing clean after 1 attempt); **SIGNOFF PASS** (30 passed, lock passed); check-scan passed; check-own failed on check-rc-correlation only (listed), exit status 2
+2     ``signoff run signoff/jsi.toml --record``        31 min 50 s  **SIGNOFF PASS** (29 passed)
+3     ``signoff run signoff/jsi.toml --release``       31 min 42 s  **SIGNOFF PASS** (30 passed)
+====  ===============================================  ===========  ==========================================
+
+Steps 2 and 3 ran beside each other and beside DRC seeds 3 and 4, at a
+load average of up to 37.6 on 15 cores, so they took longer than on an
+idle machine (17 and 19 min in release 1.2). Machine load during step 1,
+sampled every 5 minutes (1-minute load average and memory in use): median
+6.9, at most 15.4, memory in use at most 33 GB; nothing else ran beside
+it but a short probe of the global router (``runs/eco.rst``, section 17)
+and database reads. The largest process of step 1 took 34.4 GB
+(maximum resident set); the ECO's detailed router reported a peak of
+33.6 GB. ``make signoff`` took 2 h 56 min 3 s in all.
+
+The verdict lines::
+
+  make signoff:  SIGNOFF PASS jsi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  --record:      SIGNOFF PASS jsi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  --release:     SIGNOFF PASS jsi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check passed (2 of 2 items) in all three. The recorded run
+wrote ``runs/signoff.csv`` with the figures of ``pass12``.
+
+Step 1 in detail:
+
+- Every stage up to the ECO repeated ``pass11``: post-CTS setup
+  -12.1 ps and hold +7.9 ps; global route setup +13.3 ps, hold +9.6 ps,
+  no overflow; detailed routing 25,439 violations at the first iteration
+  and 0 at the end.
+- The ECO (``runs/eco.rst``, sections 16 and 17) read the sign-off
+  command's extraction: setup +7.1 ps, hold -1.9 ps before it. It added 5
+  hold buffers and moved 5 pins (0 removed, 0 resized, 0 VT swaps), to
+  hold +3.1 ps in its own view; 78,119 nets kept their wires and 10 were
+  routed again; split ends of 11 nets on window edges were extended; 3
+  new nets (``net24967``, ``net24968``, ``net24970``) had no global route
+  and got guides of their own (``FLW-1334``). The router's violations by
+  iteration were 508, 495, 495, 9, 1, 1 and 0, clean after 1 attempt
+  (``FLW-0999``, 32 min 13 s of routing).
+- The final DEF of ``pass12`` equals that of trial ``eco-pass11``
+  (section 7) line for line, apart from lines starting with ``#`` or
+  naming a date or version.
+
+=====  ======  ===================  ==================  =================
+Mode   Corner  Setup WNS            Setup TNS           Hold WNS
+=====  ======  ===================  ==================  =================
+func   SS      +7.3 ps              0                   +7.1 ps
+func   TT      +135.3 ps            0                   +6.5 ps
+func   FF      +186.6 ps            0                   +2.8 ps
+shift  SS      +5.28 ns             0                   +7.1 ps
+shift  TT      +5.51 ns             0                   +6.5 ps
+shift  FF      +5.64 ns             0                   +2.8 ps
+=====  ======  ===================  ==================  =================
+
+Setup at func SS ends at ``u_depth_stack.stack[17]``; hold at FF ends at
+a scan input of the tape packer. TNS is 0 wherever setup WNS is positive.
+
+- Clocks: clock pin slew at TT 44.1 ps worst, 0 of 11,309 pins over
+  60 ps; port register skew 28.2 ps at SS, 25.3 ps at TT and 23.8 ps at
+  FF against 45.5 ps; of the 1,107 gate copies the farthest stands 10.0 um
+  from its registers' centre (``u_compactor.u_stage3_gate.u_icg_leaf13``),
+  none over 10 um, the widest span 25.0 um.
+- ``clk`` by the clock table on the sign-off parasitics (11,082
+  registers, 20 macro clock pins):
+
+  ======  ==============  ==============  =======  ==========
+  Corner  Mean insertion  Range           Spread   Macro lead
+  ======  ==============  ==============  =======  ==========
+  SS      421.7 ps        385.1-468.9 ps  83.8 ps  6.1 ps
+  TT      315.1 ps        293.3-350.7 ps  57.4 ps  7.6 ps
+  FF      257.4 ps        241.6-288.1 ps  46.5 ps  8.6 ps
+  ======  ==============  ==============  =======  ==========
+
+  ``pclk`` at SS: mean 110.2 ps, spread 2.4 ps over 227 registers.
+- Slew 277 ps worst at SS against 320 ps; IR drop VDD 2.05% (14.3 mV),
+  VSS 1.72% (12.1 mV) against 3%; power 160.5 mW.
+- DRC: 0 router violations; 0 judged markers in the sign-off draw (72 of
+  357 windows, 36,590 stock markers) and in seeds 1 to 4
+  (``runs/drc.rst``, section 13).
+- Placed cells: 77,064 standard cells, by master and name: logic 36,827,
+  buffers and inverters 14,822, registers 11,309, hold buffers 8,371
+  (1,657 on scan paths, 1,229 at macro inputs, 5,485 functional), clock
+  tree 4,084, clock gates 1,107, ties 544; besides them 5,691 taps, 12
+  macros and 86,573 fill cells. SLVT share 11.7% of standard cells.
+- Project's own scripts (``make check-own`` and ``make check-scan`` in
+  step 1): four-state reset, SLVT share, WNS correlation (post-CTS
+  19.4 ps and global route 6.0 ps from sign-off, limit 25 ps) and the
+  figures passed; scan shift flushed 16 chains with 11,305 flops; the
+  capacitance correlation failed, 47.2% of 8,413 nets within 10%
+  (median 1.017) against 95%, and is listed.
+
+Open at release, each listed or outside the sign-off command's bars:
+
+======================  ==================================================
+Item                    Figure of ``pass12``
+======================  ==================================================
+all-register skew       83.8 ps at SS (target 60 ps)
+macro clock lead        6.1 ps at SS (planned about 20 ps)
+cells                   77,064 placed standard cells (corrected plan about
+                        66,000), listed
+rc_correlation          47.2% of nets within 10% (target 95%), listed
+======================  ==================================================
+
+Figures that rest on the typical-only SRAM models (macro timing, macro
+power) are estimates.

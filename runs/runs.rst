@@ -89,6 +89,10 @@ pass11     global route +13.3     not read   +9.6       0        n/a   not read 
 pass11     routed       +7.1      0          -1.9       0        0     not read        release
 eco-pass11 ECO repair   +7.1      0          +3.1       n/a      0     not read        eco
 eco-pass11 routed       +7.3      0          +2.8       0        0     not read        release
+pass12     tree         -12.1     not read   +7.9       not run  n/a   not read        release
+pass12     global route +13.3     not read   +9.6       0        n/a   not read        release
+pass12     ECO repair   +7.1      0          +3.1       n/a      0     not read        eco
+pass12     routed       +7.3      0          +2.8       0        0     not read        release
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -169,3 +173,10 @@ of ``pass11``, and its routed figures are those of the sign-off run of
 the result (``runs/release.rst``, section 7), which passed; its ECO
 repair row is the first run of the trial with commit 1ef4921, whose
 routing was clean but left 3 nets unrouted (``runs/eco.rst``, section 16).
+
+``pass12`` is release 1.3: one ``make signoff`` from a clean clone of
+commit dffbd25 beside the locked limits (``runs/release.rst``, section 8).
+Every stage up to the ECO repeated ``pass11``, and the ECO repeated the
+second run of ``eco-pass11``, routing clean after 1 attempt; its routed
+figures are those of its sign-off run, which passed with the lock check
+passed.

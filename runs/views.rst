@@ -489,5 +489,36 @@ shift  TT      +5,511.0      +6.5
 shift  FF      +5,639.9      +2.8
 =====  ======  ============  ===========
 
-``make check-views-bad`` was not run on this block. This is not a
-release block.
+``make check-views-bad`` was not run on this block when the views were
+built; it ran there later (43 s), and each of its cases failed as
+expected. This is not a release block.
+
+9 Release 1.3 block, run pass12
+===============================
+
+In the release clone, after ``--record`` and ``--release`` of run
+``pass12`` (``runs/release.rst``, section 8), ``make views`` (8 min 43 s),
+``make check-views`` (5 min 49 s) and ``make check-views-bad`` (37 s) ran
+one after the other at 2 threads a tool, beside the clock figures, on the
+release block with the report of ``make signoff``'s own sign-off run. All
+19 files were built and all 14 checks passed (LEF, GDS, six models within
++1 and -25 ps, six timing read-backs). Each timing check read the
+sign-off WNS to within 0.1 ps:
+
+=====  ======  ============  ===========
+Mode   Corner  Setup (ps)    Hold (ps)
+=====  ======  ============  ===========
+func   SS      +7.3          +7.1
+func   TT      +135.3        +6.5
+func   FF      +186.6        +2.8
+shift  SS      +5,278.5      +7.1
+shift  TT      +5,511.0      +6.5
+shift  FF      +5,639.9      +2.8
+=====  ======  ============  ===========
+
+``make check-views-bad`` ended with every case failing as expected: the
+writer's own abstract with obstructions over the keep-out (LEF, 7
+faults), the GDS with its top cell renamed and an M1 shape in the
+keep-out (2 faults), the FF model of func against the block's port slacks at SS (1,840
+faults) and the timing read-back with ideal clocks (setup -12.3 ps and
+hold +33.0 ps beyond 2 ps at func SS).

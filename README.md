@@ -17,75 +17,55 @@ buffer. The specification is in `doc/spec.rst`, the ports and registers in
 
 ![Routed block](runs/jsi_routed.png)
 
-Clock tree of `pass8` at SS: `runs/clock_tree_pass8.png`; IR drop map: `runs/ir_pass8.png`.
+Clock tree of `pass12` at SS: `runs/clock_tree_pass12.png`; IR drop map: `runs/ir_pass12.png`.
 
-The picture shows the routed block of release 1.2, run `pass8` (built from
-commit 632da11): the input buffer as a 2x2 macro block in the west, the
-tape buffer as two columns of four register files in the east with their
-own grid, and the 20 x 20 um keep-out at the north-east corner. Standard
-cells, fill and the power grid cover the rest of the core.
+The picture shows the routed block of release 1.3, run `pass12` (built
+from commit dffbd25): the input buffer as a 2x2 macro block in the west,
+the tape buffer as two columns of four register files in the east with
+their own grid, and the 20 x 20 um keep-out at the north-east corner.
+Standard cells, fill and the power grid cover the rest of the core.
 
 ## Status
 
-The block is not signed off: its sign-off ends in SIGNOFF OPEN, with one
-listed miss, clock pin slew at TT. Release 1.2 is commit b2ebf7c, run
-`pass8`: one `make signoff` on a clean clone of commit 632da11 with an empty
-build folder (3 h 00 min at 8 threads, started at the beginning of a
-session, load average 6.4 in the median), then in the same clone, brought
-to commit b2ebf7c, `signoff run signoff/jsi.toml --record` and `--release`
-on the same block (`runs/release.rst`). Commit b2ebf7c differs from 632da11
-only in `signoff/pending`, where it removes the setup row (nothing failed
-under it, and the sign-off command fails such a row), and in the run table.
+The block is signed off: **SIGNOFF PASS**. Release 1.3 is commit
+dffbd25, run `pass12`: one `make signoff` on a clean clone of commit
+dffbd25, placed beside the locked limits, with an empty build folder
+(2 h 56 min at 8 threads, started at the beginning of a session), then in
+the same clone `signoff run signoff/jsi.toml --record` and `--release`
+side by side on the same block (`runs/release.rst`, section 8):
 
-- `make signoff`'s own sign-off run: SIGNOFF FAIL, 27 passed; failed: slack,
-  on the pending row alone (every timing item passed); open: clocks.
-- `--record`: SIGNOFF OPEN, 27 passed; open: clocks (clock pin slew at TT,
-  67.7 ps against 60 ps on 6 of 11,309 pins, listed).
-- `--release`: SIGNOFF FAIL, 28 passed; failed: clocks, the listed slew,
-  since the release bars allow nothing open.
+- `make signoff`'s own sign-off run: SIGNOFF PASS, 30 passed, the lock
+  check among them; not applicable: frozen, antenna, rebuilt, levels.
+- `--record`: SIGNOFF PASS, 29 passed (record not applicable).
+- `--release`: SIGNOFF PASS, 30 passed.
+- The project's own scripts passed (four-state reset, SLVT share, WNS
+  correlation, figures, scan shift of 16 chains), apart from the
+  capacitance correlation, 47.2% against 95%, which is listed as pending
+  together with the placed cell count.
 
-Setup and hold are met in both modes at every corner for the first time:
-func SS setup +4.4 ps and hold +13.3 ps, TT +133.7 and +9.6 ps, FF +183.2
-and +3.6 ps. The routed ECO of `make signoff` completed for the first time:
-it put one port skew group of 3 registers back onto its leaf (43.8 ps after
-the register mean on the sign-off parasitics), added 1 cell, removed 1,
-resized 3, moved 6 pins, and routed 15 nets again with no violation after
-the router's fifth pass (41 min, 33.3 GB). Releases 1.1 (commit 6a9b208,
-run `pass5`) and 1.0 (commit 380f3b9, run `pass3`) are superseded.
+Setup and hold are met in both modes at every corner: func SS setup
++7.3 ps and hold +7.1 ps, TT +135.3 and +6.5 ps, FF +186.6 and +2.8 ps.
+Clock pin slew at TT, the miss of release 1.2, reads 44.1 ps with no pin
+over 60 ps, since the tree step places each gate copy by its own
+registers (commit fdd7fd8; `runs/clock_tree.rst`, "Gate copies by their
+registers"): the farthest of the 1,107 copies stands 10.0 um from its
+registers' centre. DRC passed in the sign-off draw and in four further
+seeds (`runs/drc.rst`, section 13), and `make views`, `make check-views`
+and `make check-views-bad` ran on the release block
+(`runs/views.rst`, section 9).
 
-Since release 1.2 the tree step places each gate copy by its own
-registers (commit fdd7fd8): a copy's registers are halved until each part
-spans at most 25 um, and each part is driven by a copy at its centre, so
-that no copy stands more than 10 um from its registers' centre
-(`runs/clock_tree.rst`, "Gate copies by their registers"). Two attempts at
-release 1.3 from clean clones placed beside the locked limits, `pass10`
-(commit fdd7fd8) and `pass11` (commit 53fbeb7), built the same block up to
-the routed ECO, and in both the ECO wrote nothing, each for a different
-cause, so `make signoff` signed off the block before the ECO: SIGNOFF FAIL,
-29 passed, lock check passed; failed: slack, hold at FF -1.9 ps on 2 SRAM
-address endpoints (`runs/release.rst`, sections 5 and 6):
-
-- `pass10`: the router stopped on a pin without access (`DRT-1231`) under a
-  wire split on an edge of its third pass's windows, and the retry's
-  incremental global route took the wires of nearly the whole block;
-- `pass11`: routing ended clean, but 3 new hold-buffer nets had no global
-  route, so the router left them unrouted and the stage stopped on
-  `design_is_routed`.
-
-Commit e4a7975 fixes the second cause (`runs/eco.rst`, sections 15 and
-16). Its `make eco`, run on a copy of `pass11`'s block (trial
-`eco-pass11`), routed clean, and `signoff run signoff/jsi.toml` on the
-result gave **SIGNOFF PASS, 29 passed** (lock check not applicable, since
-that folder was not beside the locked limits): setup +7.3 ps at func SS,
-hold +7.1, +6.5 and +2.8 ps at SS, TT and FF, clock pin slew at TT
-44.1 ps, IR drop 2.05% and 1.72%, DRC clean in the sign-off draw and in
-seeds 1 to 4, and `make views` and `make check-views` passed 14 of 14 on
-it (`runs/release.rst`, section 7; `runs/drc.rst`, section 12;
-`runs/views.rst`, section 8).
-That is a trial, not a release: release 1.3 needs one `make signoff` of
-the current commit from a clean clone, and `--record`, `--release`, the
-DRC seeds and the views on its block. Release 1.2 stays the current
-release.
+Two attempts before it, `pass10` (commit fdd7fd8) and `pass11` (commit
+53fbeb7), built the same block up to the routed ECO, and in both the ECO
+wrote nothing, each for a different cause, so their sign-off ended
+SIGNOFF FAIL on hold at FF (-1.9 ps, `runs/release.rst`, sections 5 and
+6). Commit 53fbeb7 fixed the first cause (a pin without access under a
+wire split on an edge of the router's third pass's windows) and commit
+e4a7975 the second (3 new hold-buffer nets without a global route, since
+the incremental global route starts after repair; `runs/eco.rst`,
+sections 15 to 17). The trial `eco-pass11` checked the second fix on a
+copy of `pass11`'s block; the final DEF of `pass12` equals that trial's.
+Release 1.2 (commit b2ebf7c, run `pass8`), 1.1 (commit 6a9b208, run
+`pass5`) and 1.0 (commit 380f3b9, run `pass3`) are superseded.
 
 Since release 1.1 the flow changed as follows, each for a cause in its
 record: input port capture registers whose port paths are short of slack
@@ -94,16 +74,19 @@ most 8 registers within 10 um (`runs/clock_tree.rst`); the routed ECO puts
 back any such group that sign-off parasitics show more than 40 ps after the
 register mean, since the port register skew limit is 45.5 ps; slew repair
 at global route aims 30% under the limit; supply via arrays narrower than
-their cuts are taken out of the power grid (`runs/drc.rst`, section 9); and
-the ECO reroutes a net of up to 12 pins on `DRT-1231` and ends repair
-rounds that gain nothing (`runs/eco.rst`). Up to placement `pass8`
-repeated `pass5` cell for cell.
+their cuts are taken out of the power grid (`runs/drc.rst`, section 9);
+gate copies are placed by their own registers; and the ECO reroutes a net
+of up to 12 pins on `DRT-1231`, extends wires split on the window edges of
+all three incremental router passes, gives nets without a global route
+guides of their own, and ends repair rounds that gain nothing
+(`runs/eco.rst`).
 
 The records are `runs/release.rst`, `runs/signoff.rst`, `runs/clock_tree.rst`,
 `runs/scan.rst`, `runs/eco.rst`, `runs/drc.rst`, `runs/power_grid.rst`,
 `runs/rc_fit.rst`, `runs/hold.rst`, `runs/sizing.rst` and `runs/checks.rst`.
-The figures of the table below are those of `pass8` (the figures that
-`runs/signoff.csv` holds), with `pass5` (commit 6a9b208) in parentheses.
+The figures of the table below are those of `pass12` (the figures that
+`runs/signoff.csv` holds), with `pass8` (commit 632da11, release 1.2) in
+parentheses.
 
 The RTL was frozen at commit c4ea246 and changed once after freeze, in the
 depth stack's enable, by a form proven equivalent (specification,
@@ -115,22 +98,22 @@ rest on the typical-only SRAM models and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS +4.4 ps at SS, TNS 0 (-5.3 ps); +133.7 ps at TT, +183.2 ps at FF; shift +5.28 ns | `pass8` sign-off |
-| Hold | 8 ps uncertainty, every corner | +13.3 ps at SS, +9.6 ps at TT, +3.6 ps at FF, both modes (+12.8, +9.3, +4.1 ps) | `pass8` sign-off |
-| Port register skew | 5% of the period (45.5 ps) from the mean | 38.7 ps at SS, 36.7 ps at TT, 35.5 ps at FF (22.7 ps at SS) | `pass8` sign-off |
-| Clock pin slew | at most 60 ps at TT | 67.7 ps on 6 pins behind one gate copy, not met, listed (57.5 ps) | `pass8` sign-off |
-| Clock skew (`clk`, all registers) | at most 60 ps at SS | 79.8 ps at SS (382.2 to 462.0 ps, mean 419.5 ps), 60.2 ps at TT (mean 314.1 ps), 55.1 ps at FF (mean 256.8 ps); not met at SS (95.2 ps at SS) | `pass8`, clock table on sign-off parasitics |
-| Macro clock lead | about 20 ps ahead of the register mean | 8.1 ps at SS, 9.6 ps at TT, 10.6 ps at FF (9.5 ps at SS) | `pass8`, clock table on sign-off parasitics |
+| Clock | 1.1 GHz (909 ps), 27 ps setup uncertainty, 5% OCV, SS | setup WNS +7.3 ps at SS, TNS 0 (+4.4 ps); +135.3 ps at TT, +186.6 ps at FF; shift +5.28 ns | `pass12` sign-off |
+| Hold | 8 ps uncertainty, every corner | +7.1 ps at SS, +6.5 ps at TT, +2.8 ps at FF, both modes (+13.3, +9.6, +3.6 ps) | `pass12` sign-off |
+| Port register skew | 5% of the period (45.5 ps) from the mean | 28.2 ps at SS, 25.3 ps at TT, 23.8 ps at FF (38.7 ps at SS) | `pass12` sign-off |
+| Clock pin slew | at most 60 ps at TT | 44.1 ps, 0 of 11,309 pins over (67.7 ps on 6 pins) | `pass12` sign-off |
+| Clock skew (`clk`, all registers) | at most 60 ps at SS | 83.8 ps at SS (385.1 to 468.9 ps, mean 421.7 ps), 57.4 ps at TT (mean 315.1 ps), 46.5 ps at FF (mean 257.4 ps); not met at SS (79.8 ps at SS) | `pass12`, clock table on sign-off parasitics |
+| Macro clock lead | about 20 ps ahead of the register mean | 6.1 ps at SS, 7.6 ps at TT, 8.6 ps at FF (8.1 ps at SS) | `pass12`, clock table on sign-off parasitics |
 | Accepted words per cycle | 100% under the throughput condition | `accept_rate_pct` 100 | bench `workload` |
 | Latency, acceptance to tape | at most 20 cycles | `latency_cycles` 18 | bench `workload` |
-| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 76,644 standard cells (8,131 hold buffers: 1,605 on scan paths, 1,066 at macro inputs, 5,460 functional), plus 5,691 taps (76,397) | `pass8` routed |
-| Starting utilization | 53% | 52.99% at the floorplan, 59.8% routed | `pass8` |
-| SLVT share | at most 35% of cells | 11.4% of standard cells (11.8%) | `pass8` routed |
-| Static IR drop | within 3% per rail | VDD 1.65%, VSS 1.60% (1.66%, 1.60%); macro power is an estimate | `pass8` sign-off |
-| Slew | at most 320 ps | 281 ps worst, no pin over (332 ps on 4 pins) | `pass8` sign-off |
-| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw (72 of 357 windows) and in the draw of seed 3, which found 14 V7.AUX.1 markers on the block of release 1.1; other seeds not drawn on this block (`runs/drc.rst`, section 11) | `pass8` sign-off |
-| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 48.1% within 10%, median ratio 1.013 (47.8%), not met | `pass8`, `runs/checks/rc_correlation.txt` |
-| Post-CTS and global-route WNS against sign-off | within 25 ps | 16.4 ps and 2.3 ps (-12.0 and +2.1 ps against +4.4 ps), met | `pass8` |
+| Placed cells | about 66,000, corrected from the estimate of about 50,000 (specification, section 6.5) | 77,064 standard cells (8,371 hold buffers: 1,657 on scan paths, 1,229 at macro inputs, 5,485 functional), plus 5,691 taps (76,644) | `pass12` routed |
+| Starting utilization | 53% | 52.99% at the floorplan, 60.1% routed | `pass12` |
+| SLVT share | at most 35% of cells | 11.7% of standard cells (11.4%) | `pass12` routed |
+| Static IR drop | within 3% per rail | VDD 2.05%, VSS 1.72% (1.65%, 1.60%); macro power is an estimate | `pass12` sign-off |
+| Slew | at most 320 ps | 277 ps worst, no pin over (281 ps) | `pass12` sign-off |
+| DRC | no class of error beyond a stock block's | 0 router violations, 0 judged markers in the sign-off draw and in seeds 1 to 4 (72 of 357 windows each; `runs/drc.rst`, section 13) | `pass12` sign-off and seeds |
+| Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.2% within 10%, median ratio 1.017 (48.1%), not met | `pass12`, `runs/checks/rc_correlation.txt` |
+| Post-CTS and global-route WNS against sign-off | within 25 ps | 19.4 ps and 6.0 ps (-12.1 and +13.3 ps against +7.3 ps), met | `pass12` |
 
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
@@ -145,49 +128,43 @@ What is closed:
   runs pass, with mutants (29 of 30; the survivor proven unobservable by
   `make check-mutant-equiv`), coverage (lines and branches 100%) and the
   planted throughput fault passing;
-- on the routed block of `pass8`: setup and hold in both modes at every
-  corner, electrical (slew and capacitance), port register skew,
-  gate-level simulation, equivalence and RTL comparison, structure,
-  crossings, placement, macros, grid, routing, corners, parasitics, power,
-  IR drop, DRC in its draw, LVS (traced, the kit has no deck), SDC,
-  constraints and exceptions;
-- the routed ECO in `make signoff`, which completed on `pass8` with clean
-  routing;
+- the sign-off of the routed block of `pass12`, SIGNOFF PASS in
+  `make signoff`, `--record` and `--release`: setup and hold in both modes
+  at every corner, clocks (clock pin slew, port register skew), electrical
+  (slew and capacitance), gate-level simulation, equivalence and RTL
+  comparison, structure, crossings, placement, macros, grid, routing,
+  corners, parasitics, power, IR drop, DRC in its draw, LVS (traced, the
+  kit has no deck), SDC, constraints, exceptions and the lock;
+- DRC in four further seeds on the release block;
+- the routed ECO in `make signoff`, which completed on `pass12` with clean
+  routing after 1 attempt;
 - sixteen scan chains holding every scan flop, flushed by the project's
-  scan shift simulation of the final netlist of `pass8` (`make check-scan`);
+  scan shift simulation of the final netlist of `pass12` (`make check-scan`);
 - the four-state reset simulation, the SLVT share and the WNS correlation
-  on `pass8` (`make check-own`);
+  on `pass12` (`make check-own`);
+- the hand-off views of the release block (`make views`, 14 of 14 checks
+  in `make check-views`, and `make check-views-bad`);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on clean clones of commit 632da11 (13.8 min,
-  beside the release run), of commit fdd7fd8 (15.0 min), of commit
-  53fbeb7 (13.9 min, beside run `pass11`) and of commit e4a7975
-  (12.0 min); the commits after e4a7975 change records only.
+- CI (`make ci`), passed on clean clones of commit 53fbeb7 (13.9 min,
+  beside run `pass11`), of commit e4a7975 (12.0 min) and of commit
+  dffbd25 (13.8 min, the release commit).
 
 What is open, with the cause found for each:
-- clock pin slew at TT, 67.7 ps against 60 ps on 6 pins of release 1.2:
-  the flow since commit fdd7fd8 places each gate copy by its registers,
-  and its blocks read 44.1 ps with no pin over (`pass10`, `pass11`,
-  `eco-pass11`); no release has been made from that flow yet;
-- the all-register skew, 79.8 ps at SS and 60.2 ps at TT against 60 ps,
-  and the macro lead of 8.1 ps against the planned 20 ps
-  (`runs/clock_tree.rst`);
-- DRC outside the drawn windows: on this block the deck ran the draws of
-  seeds 0 and 3 only (both clean; seed 3 found the V7.AUX.1 class on the
-  block of release 1.1, which the supply via fix removes);
-- the capacitance correlation (48.1%), limited by the spread of the
-  per-micron capacitance of single nets (`runs/rc_fit.rst`);
-- the placed cell count, 76,644 against the corrected plan of about
-  66,000, with 8,131 hold buffers (`runs/hold.rst`);
-- the routed ECO in `make signoff`: it wrote nothing in `pass10` and
-  `pass11`; the fixes of commits 53fbeb7 and e4a7975 routed clean on the
-  trial `eco-pass11`, but no `make signoff` has run with them; the
-  branches for a pin without access and for a cell that must move have
-  not run since their change, and why the global router gave 3 new nets
-  no route was not found (`runs/eco.rst`, sections 15 and 16);
-- release 1.3 (one `make signoff` of the current flow from a clean clone
-  beside the locked limits, `--record`, `--release`, four further DRC
-  seeds and the views) is still to run.
+- the all-register skew, 83.8 ps at SS against 60 ps (57.4 ps at TT),
+  and the macro lead of 6.1 ps against the planned 20 ps
+  (`runs/clock_tree.rst`); neither is a bar of the sign-off command;
+- DRC outside the drawn windows: five draws of 72 of the 357 windows each
+  ran on the release block, all clean; how much of the die they cover
+  together was not counted;
+- the capacitance correlation (47.2%), limited by the spread of the
+  per-micron capacitance of single nets (`runs/rc_fit.rst`), listed;
+- the placed cell count, 77,064 against the corrected plan of about
+  66,000, with 8,371 hold buffers (`runs/hold.rst`), listed;
+- the routed ECO's branches for a pin without access (`DRT-1231`) and for
+  a cell that must move have not run since their last change; why 2 of
+  the 5 new nets of the ECO got a global route while 3 did not was not
+  found (`runs/eco.rst`, section 17).
 
 ## Building
 
@@ -212,6 +189,7 @@ flow. The flow writes everything under `build/`.
 | `make ir-picture IR_RUN=name` | the static IR drop map of the last sign-off run, in `runs/ir_name.png` |
 | `make tree-picture TREE_RUN=name` | the clock tree with each sink's arrival at SS, in `runs/clock_tree_name.png` |
 | `make eco` | the routed ECO on the last sign-off run's parasitics (or `ECO_SPEF_DIR`), then fill, reports and GDS again (`ECO_REROUTE_NETS` names nets to route again) |
+| `make probe-grt-incremental` | a probe, not a check: guides that the incremental global route gives to nets made before and after it starts, on the routed database (`runs/eco.rst`, section 17) |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views from the routed block, their read-back checks, and the checks on bad inputs (`runs/views.rst`) |
 | `make check-tech`, `make check-tech-bad` | the technology set-up run without design input and compared byte for byte, and on two bad copies |
 
