@@ -147,8 +147,10 @@ What is closed:
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on clean clones of commit 53fbeb7 (13.9 min,
-  beside run `pass11`), of commit e4a7975 (12.0 min) and of commit
-  dffbd25 (13.8 min, the release commit).
+  beside run `pass11`), of commit e4a7975 (12.0 min), of commit dffbd25
+  (13.8 min, the release commit) and of commit a66ce74 (11.3 min, with the
+  global-route probe's make target); the commits after a66ce74 change
+  records only.
 
 What is open, with the cause found for each:
 - the all-register skew, 83.8 ps at SS against 60 ps (57.4 ps at TT),
