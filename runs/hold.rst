@@ -236,3 +236,196 @@ pins now lie 9.4 ps ahead of the register mean at SS (``pass3``: 1.2 ps),
 and the registers that feed them sit closer in the tree. The placed cell
 count fell from 78,195 to 76,397, still over the corrected plan of about
 66,000. The 20 ps global-route hold margin was not yet in ``pass4``.
+
+8 Hold buffers of pass12 by cause
+=================================
+
+8.1 Method
+----------
+
+The 8,371 hold buffers of release 1.3 (run ``pass12``, commit dffbd25)
+were classed by the cause of the worst hold path through each one, at FF
+on the sign-off command's own extraction (``FF.spef``), with the FF
+Liberty files and the flow's constraints with the test pins free, as
+repair saw them (5% early and late derates, 10% on the macros, 8 ps of
+hold uncertainty). ``checks/hold_causes.tcl`` takes that path through the
+buffer's output and splits what it requires into three terms:
+
+==============  =============================================================
+Term            Definition
+==============  =============================================================
+Skew            Capture clock arrival less launch clock arrival, both taken
+                without derates as the midpoint of early and late, as in
+                the clock table
+Pessimism       The timed skew (late capture less early launch, less the
+                common path pessimism removed) less the skew above, which
+                is what the two clock paths pay below their common point
+Hold            Library hold time of the endpoint, with the macro derate,
+                plus the 8 ps of uncertainty
+Bypassed slack  The slack less the delay from the first hold buffer's input
+                to the pin after the last one, on that path
+==============  =============================================================
+
+Each buffer then takes the first cause below whose rule its path meets.
+
+===========================  ================================================
+Cause                        Rule
+===========================  ================================================
+Port budget                  The path starts at an input port, whose minimum
+                             input delay of 0 ps counts from the register
+                             at the mean clock arrival
+Macro input hold             The endpoint is a macro pin and hold is at
+                             least skew and pessimism
+Scan chain order             The endpoint is a scan input, skew is positive
+                             and at least the pessimism
+Capture later than launch    Any other endpoint, skew positive and at least
+                             the pessimism
+Unshared tree depth          Every other path, in which the pessimism is
+                             larger than the skew
+===========================  ================================================
+
+The common point of a path is the last cell that the two clock chains
+share, found by walking both from their clock pins to the port in the
+database. Its stage counts cells from the port, and 0 means that the
+chains share only the port. A register is gated when a gate copy lies on
+its chain, and the gate is named by the copy.
+
+8.2 Counts
+----------
+
+The counts at FF are listed below, with the endpoint class of each path,
+the buffers whose launch and capture lie behind different gates, or one
+behind a gate and one on the free tree (crossing), the buffers whose
+bypassed slack is negative (needed), and the medians of the terms in ps.
+
+=========================  =======  =========  =====  =====  ==========  ==========  ========  ======  =====  =========  ====  ========
+Cause                      Buffers  Endpoints  Scan   Macro  Functional  Port start  Crossing  Needed  Skew   Pessimism  Hold  Bypassed
+=========================  =======  =========  =====  =====  ==========  ==========  ========  ======  =====  =========  ====  ========
+Unshared tree depth        4,933    3,195      1,586  0      3,347       0           4,256     2,846   1.2    26.7       12.2  -2.9
+Port budget                2,091    591        0      0      0           2,091       0         2,088   33.4   0.0        12.9  -27.9
+Macro input hold           1,229    819        0      1,229  0           0           481       661     -11.2  24.0       58.0  -1.0
+Capture later than launch  84       29         0      0      84          0           77        79      20.8   20.0       12.6  -18.6
+Scan chain order           34       26         34     0      0           0           5         15      11.2   2.0        14.2  4.5
+Total                      8,371    4,660      1,620  1,229  3,431       2,091       4,819     5,689
+=========================  =======  =========  =====  =====  ==========  ==========  ========  ======  =====  =========  ====  ========
+
+No buffer lacked a timed hold path. For port paths the timer gives no
+launch register, so their skew column is the timed capture arrival less
+the port's timed arrival, pessimism included. The endpoint classes differ
+from those of section 1, which classes a buffer by its fan-out cone.
+
+- Unshared tree depth holds 59% of the buffers. Their launch and capture
+  clocks are nearly equal (median 1.2 ps), but the two chains share only
+  one or two cells from the port in 2,790 of the 4,933 paths, so each
+  pays the derates on nearly its whole tree. Of the 2,846 buffers that
+  their path needs at FF, 2,810 would not be needed without the
+  pessimism. The largest share ends in the escape unit (2,083).
+- The port budget class is one group with one cause: 2,057 of its 2,091
+  buffers sit on the stream inputs (``s_axis_tdata``, ``s_axis_tkeep``,
+  ``s_axis_tlast``) into ``u_input_stage`` and 37 on ``scan_in``, 3.5 for
+  each endpoint on average. The minimum input delay of 0 ps counts from the
+  register at the mean arrival, and the input stage's capture clock lies a
+  median 33.4 ps after the port's timed arrival, so each short port path
+  is padded by that much plus the hold.
+- Macro input hold needs 58 ps (the 50 ps hold with its 10% derate, plus
+  the uncertainty). The macros are clocked about 11 ps ahead of the
+  registers that feed them, which helps, but the pessimism (24 ps) and
+  the hold exceed it. 515 of the 661 needed would not be needed without
+  the pessimism.
+- Capture later than launch is small: 77 of its 84 buffers end in the
+  compactor, between registers behind different gates, with a median
+  skew of 20.8 ps.
+- Scan chain order is nearly gone: 34 buffers, 15 of them needed, since
+  the chains run from later to earlier leaves.
+
+Of the 8,371 buffers, 2,682 have a bypassed slack of zero or more at FF.
+Why was not traced. They may have been added against the repair margins
+or at SS, or the bypass estimate, which keeps the driver's load as it is,
+may miss them.
+
+8.3 Worst functional paths
+--------------------------
+
+The worst ten functional hold paths of the block at FF, hold buffers or
+not, are listed below. None has a hold buffer, so the bypassed slack
+equals the slack. Arrivals are without derates, in ps.
+
+===  =====  =================================  ===================================  ======  =======  ====  =========  =====================  =====
+No.  Slack  Launch register                    Capture register                     Launch  Capture  Skew  Pessimism  Common point           Stage
+===  =====  =================================  ===================================  ======  =======  ====  =========  =====================  =====
+1    5.4    ``u_compactor.skid_code[184]``     ``u_compactor.c1_code[184]``         256.3   261.2    4.9   26.4       ``clkbuf_1_0_0_clk``   2
+2    5.5    ``u_compactor.skid_offset[18]``    ``u_compactor.c1_offset[18]``        254.3   261.1    6.7   25.8       ``clkbuf_1_0_0_clk``   2
+3    5.5    ``u_compactor.skid_offset[17]``    ``u_compactor.c1_offset[17]``        254.3   261.1    6.8   25.8       ``clkbuf_1_0_0_clk``   2
+4    5.8    ``u_compactor.skid_code[185]``     ``u_compactor.c1_code[185]``         256.3   261.2    5.0   26.4       ``clkbuf_1_0_0_clk``   2
+5    5.9    ``u_compactor.skid_offset[13]``    ``u_compactor.c1_offset[13]``        253.5   260.2    6.7   25.7       ``clkbuf_1_0_0_clk``   2
+6    6.0    ``u_input_buffer.tail_data[150]``  ``u_input_buffer.buffer_data[150]``  250.3   260.9    10.6  19.8       ``clkbuf_leaf_0_clk``  4
+7    6.4    ``u_compactor.skid_offset[19]``    ``u_compactor.c1_offset[19]``        254.3   260.9    6.7   25.7       ``clkbuf_1_0_0_clk``   2
+8    6.6    ``u_input_buffer.tail_data[135]``  ``u_input_buffer.buffer_data[135]``  254.2   263.7    9.5   20.8       ``clkbuf_leaf_0_clk``  4
+9    6.6    ``u_compactor.skid_offset[7]``     ``u_compactor.c1_offset[7]``         253.8   258.7    4.9   25.5       ``clkbuf_1_0_0_clk``   2
+10   6.7    ``u_compactor.skid_code[130]``     ``u_compactor.c1_code[130]``         256.2   260.6    4.5   26.3       ``clkbuf_1_0_0_clk``   2
+===  =====  =================================  ===================================  ======  =======  ====  =========  =====================  =====
+
+The launch registers of paths 1 to 5, 7, 9 and 10 are behind the
+compactor's skid gate and their capture registers behind its stage 1
+gate, and those of paths 6 and 8 behind the input buffer's tail and head
+gates. Each pair shares only two to four cells from the port, so the
+pessimism (20 to 26 ps) is two to six times the skew.
+
+The worst ten functional paths that run through hold buffers, one per
+endpoint, are listed below with their slack as if their buffers were
+bypassed.
+
+===  =====  ========  =======  ==================================  ==================================  ======  =======  ====  =========  =====================  =====
+No.  Slack  Bypassed  Buffers  Launch register                     Capture register                    Launch  Capture  Skew  Pessimism  Common point           Stage
+===  =====  ========  =======  ==================================  ==================================  ======  =======  ====  =========  =====================  =====
+1    9.9    -3.7      1        ``u_compactor.c1_rank[94]``         ``u_compactor.c2_rank[94]``         256.1   262.9    6.8   18.3       ``clkbuf_leaf_2_clk``  7
+2    10.0   -3.7      1        ``u_compactor.c1_rank[90]``         ``u_compactor.c2_rank[90]``         256.0   262.8    6.8   18.2       ``clkbuf_leaf_2_clk``  7
+3    10.6   -3.6      1        ``u_compactor.c1_rank[160]``        ``u_compactor.c2_rank[160]``        255.7   263.3    7.6   18.2       ``clkbuf_leaf_2_clk``  7
+4    10.6   -6.1      1        ``u_validator.word_error_code[3]``  ``u_compactor.skid_error_code[3]``  242.8   254.3    11.6  23.6       ``clkbuf_1_0_0_clk``   2
+5    10.7   -3.4      1        ``u_compactor.c1_rank[92]``         ``u_compactor.c2_rank[92]``         256.1   262.9    6.8   18.3       ``clkbuf_leaf_2_clk``  7
+6    10.8   -3.1      1        ``u_compactor.c1_rank[91]``         ``u_compactor.c2_rank[91]``         256.1   262.7    6.7   18.2       ``clkbuf_leaf_2_clk``  7
+7    10.8   -6.9      1        ``u_classifier.class_data[54]``     ``u_escape.run_data[54]``           253.7   261.5    7.8   28.0       ``clkbuf_0_clk``       1
+8    11.2   -3.2      1        ``u_compactor.c1_rank[157]``        ``u_compactor.c2_rank[157]``        255.5   263.3    7.8   18.2       ``clkbuf_leaf_2_clk``  7
+9    11.2   -2.8      1        ``u_compactor.c1_rank[93]``         ``u_compactor.c2_rank[93]``         256.1   262.7    6.6   18.2       ``clkbuf_leaf_2_clk``  7
+10   11.3   -2.8      1        ``u_compactor.c1_code[166]``        ``u_compactor.c2_code[166]``        255.3   262.6    7.2   18.1       ``clkbuf_leaf_2_clk``  7
+===  =====  ========  =======  ==================================  ==================================  ======  =======  ====  =========  =====================  =====
+
+All twenty paths have the unshared tree depth as their cause. Over all
+the paths through hold buffers the worst slack is 2.8 ps, on a scan
+input, which equals the sign-off hold figure of ``pass12`` at FF.
+
+8.4 Commands
+------------
+
+The figures come from one session on the release 1.3 build, with ``B``
+for ``build/flow/results/asap7/jsi/base``. It took 21 min 44 s on 2
+threads.
+
+::
+
+  FLOW_HOME=/opt/orfs/flow JSI_CHECK_INPUT=$B/6_final.odb JSI_CHECK_SDC=flow/constraints/func.sdc \
+    JSI_CHECK_SPEF=build/signoff/jsi/parasitics/FF.spef JSI_CAUSES_OUT=causes_FF.txt \
+    JSI_CAUSES_ROWS=causes_FF.tsv \
+    openroad -no_init -no_splash -exit -threads 2 checks/hold_causes.tcl
+
+The script stops on a missing input, no hold buffer, a path that ends on
+a hold buffer pin, a clock pin without an arrival, a register that
+launches a path without a clock pin, fewer than ten functional paths, or
+counts that do not add up. Run once on the placed database
+(``3_place.odb``), which has no hold buffer, it stopped with exit status 1
+and this line:
+
+::
+
+  hold_causes: no hold buffer (hold<n>) in .../base/3_place.odb
+
+8.5 Not measured
+----------------
+
+Only FF was classed, and only the worst path through each buffer, so a
+buffer that serves several endpoints is counted once under the cause of
+its worst one. The shift mode's own constraints were not used. The test
+pins are free as in repair, so the scan paths are timed in the functional
+constraints. The bypassed slack ignores the change of load on the driver
+and of slew after it, and no buffer was removed to check it. For port
+paths the skew and the pessimism were not separated.
