@@ -340,3 +340,152 @@ trial ``eco-pass11`` seed for seed (section 12): the two blocks' final
 DEF files (cells, places and wires) compared equal, apart from lines
 starting with ``#`` or naming a date or version. How many of the 357 windows the five draws cover together
 was not counted, so DRC outside the drawn windows is still not judged.
+
+14 Window coverage of the release 1.3 draws
+===========================================
+
+The deck runs in windows of a grid over the die, 21 columns by 17 rows of
+9.568 x 9.895 um on this block (357 windows), and each draw checks 72 of
+them. ``checks/drc_windows.py`` reads the output folders of sign-off runs
+and finds the windows that each one drew. The command writes every drawn
+window as ``drc/windowN.gds``, with each shape that touches the window or
+a narrow margin around it, whole, and the nearest tap cell. The script
+reads the die outline from these files and places each file on the one
+grid square within 1 um of which at least 95% of its small shapes (both
+sides under 1 um) have their centre. It stops with an error when no square
+or more than one fits, when a folder, ``report.json`` or
+``drc/violations.txt`` is missing, when a line of ``violations.txt`` does
+not parse, when the number of window files differs from the report's note,
+when the stock markers in ``violations.txt`` differ from the report's
+figure, or when the folders judged different GDS files. Judged markers are
+those of the rules that the report fails (``rule/NAME``).
+
+The script ran on the five draws of section 13, in the order of the seeds:
+
+::
+
+  klayout -b -r checks/drc_windows.py -rd folders=OUT0,OUT1,OUT2,OUT3,OUT4
+
+Here ``OUT0`` is ``build/signoff/jsi`` of the release clone (seed 0, the
+draw of ``make signoff``) and ``OUT1`` to ``OUT4`` are the folders of seeds
+1 to 4. The run took 2 min 53 s. A window is named
+column.row from the south-west corner, so window c.r spans x from 9.568c
+to 9.568(c + 1) um and y from 9.895r to 9.895(r + 1) um. The counts are
+listed below, where new windows are those that no earlier seed drew.
+
+====  =======  ===  =====  ==============  =============
+Seed  Windows  New  Union  Judged markers  Stock markers
+====  =======  ===  =====  ==============  =============
+0     72       72   72     0               36,590
+1     72       45   117    0               38,483
+2     72       39   156    0               38,714
+3     72       25   181    0               37,122
+4     72       16   197    0               38,217
+====  =======  ===  =====  ==============  =============
+
+The windows of each draw, as the script printed them:
+
+::
+
+  seed 0  0.8 0.10 0.11 0.12 0.14 1.15 2.4 2.16 3.2 3.15 4.2 5.8 5.9 5.14
+          6.2 6.4 6.5 6.6 6.7 6.8 6.12 6.15 7.2 7.3 7.6 7.14 8.0 8.14 8.15
+          9.14 11.15 12.1 12.5 12.6 12.8 12.11 12.12 12.15 13.1 13.2 13.3
+          13.7 13.11 13.12 13.13 14.2 14.10 14.11 14.12 14.14 15.8 16.2
+          16.6 16.8 16.9 17.4 17.5 17.6 17.9 17.11 17.13 18.8 18.10 19.1
+          19.3 19.4 19.5 19.6 19.10 20.0 20.5 20.14
+  seed 1  0.10 1.8 1.9 1.15 3.1 3.15 4.2 4.14 4.15 5.2 5.4 5.6 5.9 5.14
+          5.15 6.1 6.3 6.6 6.9 7.5 7.6 7.9 7.12 7.15 8.0 8.2 8.15 9.2 9.14
+          10.8 11.6 11.13 11.14 11.15 12.0 12.3 12.5 12.6 12.7 12.12 12.14
+          12.15 13.3 13.5 13.8 13.9 13.11 13.12 13.13 13.14 14.7 14.8 14.9
+          14.10 15.3 16.1 16.2 16.3 16.4 16.6 16.11 16.13 16.15 17.5 17.10
+          17.12 17.14 19.6 19.10 19.12 20.5 20.7
+  seed 2  0.5 0.6 0.9 0.11 1.10 3.14 4.2 4.7 4.8 4.14 5.0 5.2 5.10 5.16
+          6.6 6.8 6.10 6.13 6.14 6.15 7.2 7.4 7.7 7.10 7.13 7.14 8.3 9.1
+          9.6 10.15 11.0 11.1 11.2 12.1 12.3 12.6 12.8 12.9 12.10 12.12
+          12.13 12.14 12.15 12.16 13.1 13.3 13.5 13.7 13.10 13.12 13.13
+          13.14 14.1 14.3 14.8 14.14 15.2 16.1 16.3 16.4 16.5 16.8 16.12
+          17.4 17.11 18.3 18.5 19.3 19.9 19.10 20.4 20.9
+  seed 3  0.12 0.13 0.14 1.6 1.8 1.11 1.12 1.13 1.14 2.15 3.1 3.2 3.14
+          3.16 4.2 4.14 4.15 6.3 6.6 6.7 6.9 6.10 6.11 7.0 7.1 7.2 7.7 7.9
+          7.10 7.12 7.16 8.2 8.6 8.15 9.0 9.2 9.14 9.16 11.9 11.14 12.6
+          12.7 12.11 12.12 12.13 12.15 13.2 13.3 13.8 13.11 13.13 13.14
+          13.15 14.3 14.10 14.14 14.15 16.4 16.5 16.7 16.8 17.0 17.2 17.3
+          17.4 17.8 17.13 18.7 19.4 19.6 19.9 19.13
+  seed 4  0.0 0.4 0.5 0.8 0.11 0.12 0.13 1.7 1.8 1.14 2.14 3.2 4.2 4.8 5.0
+          5.2 5.5 6.1 6.2 6.6 6.8 6.9 6.12 6.15 7.2 7.3 7.4 7.8 7.10 7.13
+          7.15 8.0 8.1 8.2 8.3 9.2 9.9 10.1 12.1 12.2 12.3 12.7 12.9 12.12
+          12.13 12.14 12.16 13.2 13.7 13.8 13.12 14.1 14.4 14.7 14.13
+          15.15 16.3 16.5 16.7 16.8 16.10 17.0 17.2 17.5 17.6 17.10 17.13
+          19.4 19.6 19.8 20.9 20.13
+
+The five draws together covered 197 of the 357 windows, and 160 were never
+drawn. The map below is the script's own (``#`` drawn, ``.`` never drawn,
+north at the top, column 0 at the left):
+
+::
+
+     16   ..##.#.#.#..#........
+     15   .########.#######....
+     14   ##########.####..#..#
+     13   ##....##...####.##.##
+     12   ##....##....###.##.#.
+     11   ##....#.....###.##...
+     10   ##...###....###.####.
+      9   ##...###.#.####.##.##
+      8   ##..####..#.########.
+      7   .#..#.##....###.#.#.#
+      6   ##...#####.##...##.#.
+      5   #....###....##..#####
+      4   #.#..###......#.##.##
+      3   ......###...########.
+      2   ...#######.#######...
+      1   ...#..#########.#..#.
+      0   #....#.###.##....#..#
+
+The windows never drawn are listed by row below. The script prints the box
+of each.
+
+===  ===================  ==============================================
+Row  y (um)               Columns never drawn
+===  ===================  ==============================================
+0    0.000 to 9.895       1, 2, 3, 4, 6, 10, 13, 14, 15, 16, 18, 19
+1    9.895 to 19.789      0, 1, 2, 4, 5, 15, 17, 18, 20
+2    19.789 to 29.684     0, 1, 2, 10, 18, 19, 20
+3    29.684 to 39.579     0, 1, 2, 3, 4, 5, 9, 10, 11, 20
+4    39.579 to 49.474     1, 3, 4, 8, 9, 10, 11, 12, 13, 15, 18
+5    49.474 to 59.368     1, 2, 3, 4, 8, 9, 10, 11, 14, 15
+6    59.368 to 69.263     2, 3, 4, 10, 13, 14, 15, 18, 20
+7    69.263 to 79.158     0, 2, 3, 5, 8, 9, 10, 11, 15, 17, 19
+8    79.158 to 89.052     2, 3, 8, 9, 11, 20
+9    89.052 to 98.947     2, 3, 4, 8, 10, 15, 18
+10   98.947 to 108.842    2, 3, 4, 8, 9, 10, 11, 15, 20
+11   108.842 to 118.736   2, 3, 4, 5, 7, 8, 9, 10, 11, 15, 18, 19, 20
+12   118.736 to 128.631   2, 3, 4, 5, 8, 9, 10, 11, 15, 18, 20
+13   128.631 to 138.526   2, 3, 4, 5, 8, 9, 10, 15, 18
+14   138.526 to 148.421   10, 15, 16, 18, 19
+15   148.421 to 158.315   0, 9, 17, 18, 19, 20
+16   158.315 to 168.210   0, 1, 4, 6, 8, 10, 11, 13, 14, 15, 16, 17, 18, 19, 20
+===  ===================  ==============================================
+
+Compared with the macro boxes of the release build (``macros.tsv`` of its
+flow folder), 74 of the 160 lie at least half over a macro, out of 94 such
+windows on the die, and 62 hold no part of a macro. Columns 2 to 4 and 8 to
+11 of rows 3 to 13 lie over the four input buffer macros, and 66 of their
+77 windows were never drawn.
+
+Run on a copy of the seed 1 folder (``BAD`` below) with one line added to
+its ``violations.txt``, the script stopped with exit status 1:
+
+::
+
+  drc_windows: ERROR BAD/drc/violations.txt line 38484 not parsed: 'M2.S.1 12.0 13.0 nan'
+
+It also stopped on a folder that does not exist and on the same copy with
+three window files removed (``69 window files, the report says 72
+windows``). The window found for eight files (windows 0, 17, 40 and 71 of
+seeds 0 and 2) was compared by hand with the extent of their V1 shapes, and
+agreed. The script does not reproduce the command's draw, so it tells which
+windows were drawn, not which a further seed would draw. The 160 windows
+never drawn have not been checked by the deck on this block, so DRC there
+is not judged. To count the coverage of a new block, the same command is
+given the output folders of its draws.
