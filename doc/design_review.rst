@@ -186,3 +186,78 @@ covered, not the result of the run.
        and loads no snapshot until the acknowledge has been seen high and
        then low.
      - core_reset
+
+3 Clocking plan of release 1.4
+==============================
+
+The changed clocking plan of the specification, section 8.1 (one tree for
+every register, gate copies for groups of registers, balance on a trial
+global route, macro taps chosen on it and hold repaired once with the
+kit's delay cell), was reviewed from the specification and the change
+alone by one reviewer who had no part in it. The reviewer worked hold at
+FF and SS across the new tree, scan shift, the macro inputs, the port
+registers and the enable paths of the gate copies, and checked the table's
+arithmetic. Four faults were shown, and the table below gives each with
+its fix and the test or run that covers it. The other cases were worked
+without a fault, and the table of section 8.1 adds up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.1
+     - A gate copy hangs below a leaf buffer, so a gated register is
+       clocked one copy stage (about 25 ps at SS) after a free register on
+       the same leaf, and leaf balancing does not remove that offset. A
+       short path from such a free register to such a gated register needs
+       about 34 ps of hold on the clock side, against 9 to 11 ps between
+       two free registers, while section 6.5 allows hold buffers for a tree
+       that balances gated and free registers.
+     - Medium
+     - None in the plan. Copies fed from the level above the leaf, as the
+       review proposes, were tried (trial ``t5``) and spread the register
+       arrivals over 186 ps at the global-route estimate, because the
+       copies stood far from their feed. The offset is left to hold
+       repair, which on trial ``t13`` needed 909 delay cells in all,
+       within the allowance of section 6.5.
+     - global-route hold of trials ``t13`` and later; hold at sign-off of
+       the release 1.4 run
+   * - 3.2
+     - The scan order of section 11 keeps the flops of one leaf net
+       together and steps between leaves by 10 ps, so with gated flops
+       25 ps below their leaf a hop from a free flop onto a gated flop of
+       the next leaf is 15 ps late instead of 10 ps early, a clock-side
+       hold need of 26 to 51 ps in shift.
+     - Medium
+     - Section 11 now states what the scan order step does: it groups the
+       flops by the net on their clock pin, so the output net of each gate
+       copy is a leaf of its own at its own arrival, and it orders the
+       groups by their own mean arrival. On trial ``t13`` it left 1 of
+       11,289 hops more than 20 ps apart, at the placement estimate
+       before the balance on the trial global route.
+     - shift-mode hold at sign-off of the release 1.4 run;
+       ``make check-scan``
+   * - 3.3
+     - Section 8.1 puts the macro clock pins 20 ps ahead of the register
+       mean, section 12.4 20 ps ahead of the register leaves. With gated
+       registers one stage below their leaves the two differ by up to
+       25 ps, more than the lead itself, and at 0 ps of lead the hold need
+       of a macro input is 20 ps larger on up to 2,208 inputs.
+     - Medium
+     - Section 12.4 now names the register mean, as section 8.1 and the
+       flow do (``flow/scripts/clock_route.tcl``).
+     - macro lead in the clock table on sign-off parasitics; macro input
+       hold at sign-off
+   * - 3.4
+     - Section 8.1 cited "the clock tree record, section 11" for its stage
+       delays, which reads as the specification's own section 11 (scan and
+       clock gating), where no such figure is.
+     - Low
+     - The citation names the run record of the clock tree among the run
+       records.
+     - none needed

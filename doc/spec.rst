@@ -545,34 +545,53 @@ inside ``jsi_clock_gate``, with its test enable driven by ``scan_en``.
 
 The ``clk`` tree reaches about 11,100 register clock pins and 20 macro
 clock pins on a core of 197 x 164 um, from the port in the middle of the
-south edge. Its insertion delay at SS follows from the sink count and the
-delay of one stage, as the table below derives it for the SLVT cells that
-the tree is built from. Stage delays are those of the kit's Liberty at SS
-with a 30 ps input slew.
+south edge. It is one tree for every register, free-running and gated
+alike: the clock gates are taken off the clock net before the tree is
+built and copied after it. Its insertion delay at SS follows from the
+sink count and the delay of one stage, as the table below derives it for
+the SLVT cells that the tree is built from. Stage delays are those
+measured at SS on the routed block of run ``pass12``, about 25 ps for a
+buffer stage (the run record of the clock tree among the run records,
+section 11).
 
-==========================================  =========  ==============
-Part                                        Stages     Delay (ps)
-==========================================  =========  ==============
-Port, driven by ``BUFx2``, into the root    1          75 to 90
-Root to the centre of the load (80 um)      1 to 2     35 to 70
-Levels of fanout 6 to 8 to 1,000 leaves     4          130 to 160
-Leaf buffer, 10 to 20 registers             1          30 to 40
-Gate copy ``ICGx8DC``, 20 fF                1          25
-Wires                                                  20 to 40
-Sum                                         8 to 9     315 to 425
-==========================================  =========  ==============
+==============================================  =========  ==============
+Part                                            Stages     Delay (ps)
+==============================================  =========  ==============
+Port, driven by ``BUFx2``, into the root        1          60 to 90
+Root and levels of fanout 8 to 12               6          150 to 180
+Leaf buffer, 5 to 15 registers or gate copies   1          25 to 35
+Gate copy ``ICGx8DC``, gated registers only     0 to 1     0 to 25
+Balancing buffers on early leaves               0 to 2     0 to 40
+Wires                                                      20 to 40
+Sum                                             8 to 11    255 to 410
+==============================================  =========  ==============
 
 One SLVT buffer stage (``BUFx12``) takes 32 ps at 20 fF and 40 ps at
-40 fF, and the LVT one about 20% more. With the 5% early and late derates
-of section 14, a pair of registers pays 5% of the delay of each branch
-below the point that the two share, on setup and on hold alike. For a
-pair that shares only the root, at 400 ps of insertion this is about
-0.05 x 2 x 320 = 32 ps, and at the 513 ps of run ``pass3`` about 43 ps.
-Registers on one leaf share all but the last stage and pay about 3 ps.
-Each clock gate is copied after the leaf buffers of its subtree, so that
-its enable loses one stage of insertion delay rather than the subtree.
-The macros join the free-running tree about 20 ps ahead of the register
-mean (section 12.4).
+40 fF in the kit's Liberty with a 30 ps input slew, and the LVT one about
+20% more. With the 5% early and late derates of section 14, a pair of
+registers pays 5% of the delay of each branch below the point that the
+two share, on setup and on hold alike. For a pair that shares only the
+root, at 350 ps of insertion this is about 0.05 x 2 x 280 = 28 ps, and at
+the 513 ps of run ``pass3`` about 43 ps. Registers on one leaf share all
+but the last stage and pay about 3 ps.
+
+The registers of each clock gate are grouped by place, at most 16 within
+25 um (half perimeter), and each group gets a copy of the gate at its
+centre, fed from the leaf net that clocks most of the group. A gated
+register therefore lies one stage below a free one, and its gate's enable
+loses one stage of insertion delay. Leaf buffers left without a register
+and the tree builder's dummy loads are removed.
+
+The tree is balanced on the estimate of a global route of the whole block,
+made at the end of the tree stage, because the placement estimate placed
+the register arrivals of run ``pass12`` up to 54 ps away from sign-off.
+Tree buffers on nets that span more than 30 um take the strongest clock
+buffer, and every leaf more than 35 ps below the arrival under which 99%
+of the registers lie is raised by buffers. The macros join the
+free-running tree about 20 ps ahead of the register mean (section 12.4),
+at taps chosen on the same estimate. Hold is repaired once, at global
+routing, with the kit's delay cell ``HB4xp67``, which gives about 2.6
+times the delay of a ``BUFx2`` at FF.
 
 9 Resets
 ========
@@ -794,9 +813,10 @@ The flop swap and the chain stitching are done in the layout flow, and until
 the chains are stitched the RTL ties ``scan_out`` low. The chains are
 stitched in placement order before clock tree synthesis and cut again after
 it, so that each chain runs along flops of nearly equal clock arrival. Flops
-on one clock leaf net stay together, and the chain passes from leaves of
-later arrival to leaves of earlier arrival in steps of 10 ps. A hop onto an
-earlier clock only adds hold slack. Each ``scan_out`` port is driven by a
+on one clock leaf net stay together, where the output net of each clock gate
+copy counts as a leaf net at its own arrival, and the chain passes from
+leaves of later arrival to leaves of earlier arrival in steps of 10 ps. A hop
+onto an earlier clock only adds hold slack. Each ``scan_out`` port is driven by a
 buffer of its own placed beside the pin.
 
 The first stage of every crossing synchronizer is followed in its chain by
@@ -910,7 +930,7 @@ straps that also pick up the macros' M4 supply pins, and a mesh on M8 and M9.
 The block's supply pins are on M9. The grid below M8 is cut out at the
 keep-out. The macros' clock pins are left off the tree during clock tree
 synthesis and joined to the register tree afterwards, about 20 ps ahead of
-the register leaves, because the hold time of the 2,208 macro inputs
+the register mean (section 8.1), because the hold time of the 2,208 macro inputs
 (section 7) would otherwise cost thousands of delay cells.
 
 13 Technology set-up

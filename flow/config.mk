@@ -131,6 +131,21 @@ export PRE_CTS_TCL            = $(JSI_SCRIPTS)/cts_prepare.tcl
 # from 41 to 59 ps). Every cell that the flow adds to the tree is SLVT,
 # as the tree builder's buffers are.
 export JSI_GATE_CLONE_CELL    = ICGx8DC_ASAP7_75t_SL
+
+# With the flat scheme the gated registers join the clk net before the
+# tree is built, so that one tree reaches every register, and each gate is
+# copied on every leaf net that clocks its registers. The subtree scheme
+# keeps the tree builder's subtree below each gate.
+export JSI_GATE_SCHEME        = flat
+
+# In the flat scheme, each gate's registers are halved by position until a
+# part spans at most JSI_GATE_COPY_SPAN um and holds at most
+# JSI_GATE_COPY_FANOUT registers, and each part gets a copy at the leaf
+# level (JSI_GATE_COPY_GROUPS = 1). Otherwise every leaf net that clocks
+# registers of a gate gets a copy after it.
+export JSI_GATE_COPY_GROUPS   = 1
+export JSI_GATE_COPY_FANOUT   = 16
+export JSI_GATE_LEAF_CLEANUP  = 1
 export JSI_GATE_BUFFER_CELL   = BUFx4_ASAP7_75t_SL
 
 # The registers of each copy decide where its last clock stage stands:
@@ -151,13 +166,20 @@ export JSI_GATE_COPY_FAR      = 10
 export JSI_GATE_PART_CELL     = BUFx4_ASAP7_75t_SL
 export JSI_MACRO_CLOCK_CELL   = BUFx8_ASAP7_75t_SL
 
-# Leaf balancing after the tree. One SLVT buffer ahead of a tree cell
-# adds about 20 ps at SS, and every leaf is raised to the arrival below
-# which 99% of the registers lie.
+# Leaf balancing. One SLVT buffer ahead of a tree cell adds about 20 ps
+# at SS. Leaves are raised toward the arrival below which
+# JSI_BALANCE_QUANTILE of the registers lie, less a window on the trial
+# global route (below).
 export JSI_BALANCE_CLOCKS     = clk pclk
 export JSI_BALANCE_CELL       = BUFx2_ASAP7_75t_SL
+export JSI_BALANCE_SPLIT_CELL = BUFx4_ASAP7_75t_SL
 export JSI_BALANCE_STEP       = 20
 export JSI_BALANCE_QUANTILE   = 0.99
+
+# The placement estimate misplaced the register arrivals of pass12 by up
+# to 54 ps against sign-off, so the tree is balanced on the trial global
+# route alone (JSI_BALANCE_CTS = 0)
+export JSI_BALANCE_CTS        = 0
 export POST_CTS_TCL           = $(JSI_SCRIPTS)/post_cts.tcl
 
 # Registers whose input port paths have under 40 ps of setup slack after
@@ -187,6 +209,22 @@ export JSI_PORT_SKEW_SPAN     = 10
 # 1.39 times the global-route estimate (0.72 of it on one net), and one
 # net passed repair at a 10% margin and reached 332 ps against 320 ps.
 export JSI_SLEW_MARGIN_GRT   = 30
+
+# At the end of the tree stage the clock is balanced again on the
+# estimate of a trial global route, and the macro clock buffers choose
+# their taps again (flow/scripts/clock_route.tcl). The early leaves are
+# raised to within JSI_BALANCE_WINDOW_GRT ps below the arrival under which
+# JSI_BALANCE_QUANTILE of the registers lie. The
+# post-tree hook repairs setup alone, and hold is repaired at global
+# route with JSI_HOLD_CELL (flow/scripts/grt_repair.tcl).
+export JSI_GRT_CLOCK          = 1
+export JSI_BALANCE_WINDOW_GRT = 35
+
+# Before that balance, tree buffers on nets that span more than
+# JSI_CLOCK_LONG_NET um take JSI_CLOCK_STRONG_CELL
+export JSI_CLOCK_LONG_NET     = 30
+export JSI_CLOCK_STRONG_CELL  = BUFx12_ASAP7_75t_SL
+export JSI_HOLD_CELL          = HB4xp67_ASAP7_75t_R
 
 export PRE_GLOBAL_ROUTE_TCL  = $(JSI_SCRIPTS)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(JSI_SCRIPTS)/grt_report.tcl

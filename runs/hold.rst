@@ -429,3 +429,65 @@ pins are free as in repair, so the scan paths are timed in the functional
 constraints. The bypassed slack ignores the change of load on the driver
 and of slew after it, and no buffer was removed to check it. For port
 paths the skew and the pessimism were not separated.
+
+9 Hold margins from the estimate gap
+====================================
+
+Hold is repaired on an estimate and judged on the sign-off parasitics, so
+a stage's hold margin has to cover the amount by which its estimate reads
+hold better than sign-off. On the databases of ``pass12`` the hold slack
+of every endpoint under 60 ps was timed at FF with the flow's
+constraints (test pins free, propagated clocks) three times: on the
+post-CTS database with the placement estimate, on the global-route
+database with the global-route estimate, and on the routed database with
+the sign-off command's FF extraction. The table gives the estimate less
+sign-off over the endpoints that both list under 40 ps.
+
+=====================  ===============  =================
+Figure                 Post-CTS (ps)    Global route (ps)
+=====================  ===============  =================
+Endpoints              18,679           18,508
+Median                 0.2              0.6
+90th percentile        2.4              3.0
+99th percentile        10.9             7.0
+99.9th percentile      19.2             10.9
+Largest                30.4             18.5
+=====================  ===============  =================
+
+Both estimates follow sign-off closely in the bulk. The global-route
+estimate is tighter in the tail, because the clock arrivals that it
+times already follow the routed tree (``runs/clock_tree.rst``, section
+13). Repair at 15 ps after the tree and 10 ps at global route left
+9,828 endpoints between 15 and 20 ps at the post-CTS estimate (532
+under 15 ps), so the margin, not the estimate's error, set most of the
+buffer count. From
+release 1.4 hold is repaired once, at global route, with a margin of 7 ps,
+the 99th percentile above (``flow/technology.rst``, section 5). The
+routed ECO repairs the remaining tail on the sign-off parasitics with its
+own 3 ps margin.
+
+The commands were these, with ``B`` for the result folder of ``pass12``
+and ``S`` for its sign-off folder, each run on 2 threads in 3 to 4
+minutes:
+
+::
+
+  FLOW_HOME=/opt/orfs/flow JSI_CHECK_INPUT=$B/4_cts.odb JSI_CHECK_SDC=flow/constraints/func.sdc \
+    JSI_CHECK_PARASITICS=placement JSI_CHECK_LAYER_RC=build/flow/tech/layer_rc.tcl JSI_GAP_OUT=cts.tsv \
+    openroad -no_init -no_splash -exit -threads 2 checks/hold_gap.tcl
+  (the same on $B/5_1_grt.odb with JSI_CHECK_PARASITICS=global_routing, grt.tsv,
+   and on $B/6_final.odb with JSI_CHECK_PARASITICS=$S/parasitics/FF.spef, final.tsv)
+  python3 checks/hold_gap.py cts.tsv final.tsv
+  python3 checks/hold_gap.py grt.tsv final.tsv
+
+Both scripts stop on a missing input, and ``hold_gap.py`` on an unparsed
+line or an empty comparison. Run with a SPEF that does not exist, the
+Tcl script stopped with exit status 1 and the line
+``hold_gap: cannot read .../base/missing.spef``; given a file with three
+fields on a line, the Python script stopped with exit status 1 and
+``hold_gap: unparsed line 1 in /tmp/bad_gap.tsv``.
+
+Only FF was compared, and only endpoints under 40 ps in both files. The
+post-CTS and routed databases of ``pass12`` differ by the 269 hold buffers
+of the global-route repair and the ECO, whose endpoints are in the
+comparison with their new slack.

@@ -10,6 +10,21 @@
 set balance_cell   [[ord::get_db] findMaster $::env(JSI_BALANCE_CELL)]
 set balance_step   $::env(JSI_BALANCE_STEP)
 
+# Registers split off a net drive from a stronger cell, since a BUFx2
+# under a whole leaf of registers overshot the step by about 20 ps on the
+# global-route estimate (trial t4)
+set ::jsi_balance_split_cell [[ord::get_db] findMaster $::env(JSI_BALANCE_SPLIT_CELL)]
+
+# The tree stage balances again on a trial global route, under names of
+# its own and with its own timing update (flow/scripts/clock_route.tcl)
+if {![info exists ::jsi_balance_prefix]} {
+  set ::jsi_balance_prefix clkbal_
+  set ::jsi_balance_net_prefix clkbalnet_
+}
+if {[info commands jsi_balance_refresh] eq ""} {
+  proc jsi_balance_refresh {} { estimate_parasitics -placement }
+}
+
 proc jsi_balance_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -62,14 +77,15 @@ proc jsi_balance_walk {port} {
   return $tree
 }
 
-# Latest leaf mean below each net
+# Latest register below each net. Taken as the leaf means, a leaf with
+# spread registers went over the target by up to a step (trial t7).
 proc jsi_balance_latest {tree name} {
   upvar latest latest
   set node [dict get $tree $name]
   set arrivals [dict get $node arrivals]
   set value -1e9
   if {[llength $arrivals]} {
-    set value [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set value [tcl::mathfunc::max {*}$arrivals]
   }
   foreach child [dict get $node children] {
     set value [expr {max($value, [jsi_balance_latest $tree [$child getName]])}]
@@ -121,8 +137,8 @@ proc jsi_balance_insert {driver master x y} {
   set block [ord::get_db_block]
   set input [jsi_balance_input $driver]
   set upstream [$input getNet]
-  set buffer [odb::dbInst_create $block $master clkbal_$balance_count]
-  set net [odb::dbNet_create $block clkbalnet_$balance_count]
+  set buffer [odb::dbInst_create $block $master $::jsi_balance_prefix$balance_count]
+  set net [odb::dbNet_create $block $::jsi_balance_net_prefix$balance_count]
   $net setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $upstream
@@ -138,8 +154,8 @@ proc jsi_balance_insert {driver master x y} {
 proc jsi_balance_split {net registers master} {
   global balance_count
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master clkbal_$balance_count]
-  set output [odb::dbNet_create $block clkbalnet_$balance_count]
+  set buffer [odb::dbInst_create $block $master $::jsi_balance_prefix$balance_count]
+  set output [odb::dbNet_create $block $::jsi_balance_net_prefix$balance_count]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -186,10 +202,10 @@ proc jsi_balance_pass {port target step cell first} {
       if {!$first && [llength [dict get $node children]]} {
         set arrivals [dict get $node arrivals]
         if {[llength $arrivals]} {
-          set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-          set need [expr {int(floor(($target - $added - $mean) / $step + 0.5))}]
+          set latest_register [tcl::mathfunc::max {*}$arrivals]
+          set need [expr {int(floor(($target - $added - $latest_register) / $step + 0.5))}]
           if {$need > 0} {
-            set buffer [jsi_balance_split $net [dict get $node registers] $cell]
+            set buffer [jsi_balance_split $net [dict get $node registers] $::jsi_balance_split_cell]
             lassign [$buffer getLocation] x y
             for {set k 1} {$k < $need} {incr k} {
               jsi_balance_insert $buffer $cell $x $y
@@ -217,17 +233,29 @@ proc jsi_balance_pass {port target step cell first} {
     }
     set frontier $next
   }
-  estimate_parasitics -placement
+  jsi_balance_refresh
   return $inserted
 }
 
+# The tree stage balances on the placement estimate only where asked
 set block [ord::get_db_block]
 set ::balance_count 0
-foreach port $::env(JSI_BALANCE_CLOCKS) {
+set balance_ports $::env(JSI_BALANCE_CLOCKS)
+if {![info exists ::jsi_balance_window] && !$::env(JSI_BALANCE_CTS)} { set balance_ports {} }
+foreach port $balance_ports {
   lassign [jsi_balance_spread $port] early late registers
   utl::info FLW 1100 [format "%s before balancing: %d registers from %.1f to %.1f ps" $port $registers $early $late]
 
-  set target [jsi_balance_quantile [jsi_balance_leaves [jsi_balance_walk $port]] $::env(JSI_BALANCE_QUANTILE)]
+  set leaves [jsi_balance_leaves [jsi_balance_walk $port]]
+  set target [jsi_balance_quantile $leaves $::env(JSI_BALANCE_QUANTILE)]
+
+  # A window below the latest leaves, where one is set, replaces the
+  # quantile. The latest leaves are taken at the quantile too, since on
+  # trial t11 the single latest register lay 20 ps above the 99.9th
+  # percentile and set the target for every other.
+  if {[info exists ::jsi_balance_window]} {
+    set target [expr {$target - $::jsi_balance_window}]
+  }
   for {set pass 0} {$pass < 3} {incr pass} {
     set inserted [jsi_balance_pass $port $target $balance_step $balance_cell [expr {$pass == 0}]]
     lassign [jsi_balance_spread $port] early late registers

@@ -50,82 +50,6 @@ proc jsi_clone_leaves {net} {
   return [list $buffers $leaves]
 }
 
-set block [ord::get_db_block]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-
-set cloned 0
-set copies 0
-set ::jsi_gate_copies {}
-foreach gate $gates {
-  set name [$gate getName]
-  set gated [[$gate findITerm GCLK] getNet]
-  lassign [jsi_clone_leaves $gated] buffers leaves
-  if {!$buffers} continue
-
-  set clock  [[$gate findITerm CLK] getNet]
-  set enable [[$gate findITerm ENA] getNet]
-  set test   [[$gate findITerm SE] getNet]
-  lassign [$gate getLocation] x y
-
-  # The gate's place in the tree is taken by a buffer
-  set buffer [odb::dbInst_create $block $gate_buffer "${name}_tree"]
-  foreach pin {CLK ENA SE GCLK} { [$gate findITerm $pin] disconnect }
-  [$buffer findITerm A] connect $clock
-  [$buffer findITerm Y] connect $gated
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  odb::dbInst_destroy $gate
-
-  # A copy after every leaf, driving that leaf's registers
-  set index 0
-  foreach leaf $leaves {
-    lassign $leaf net registers
-    set copy [odb::dbInst_create $block $clone_master "${name}_leaf$index"]
-    set output [odb::dbNet_create $block "[regsub -all {[\[\]\\]} $name _]_leafnet$index"]
-    $output setSigType CLOCK
-    foreach iterm $registers {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$copy findITerm CLK] connect $net
-    [$copy findITerm ENA] connect $enable
-    [$copy findITerm SE] connect $test
-    [$copy findITerm GCLK] connect $output
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] copy_x copy_y }
-    }
-    $copy setLocation $copy_x $copy_y
-    $copy setPlacementStatus PLACED
-    lappend ::jsi_gate_copies [list $copy $net $output]
-    incr index
-    incr copies
-  }
-  incr cloned
-}
-utl::info FLW 1121 "$cloned clock gates moved to $copies leaf copies"
-
-# ------------------------------------------------------------------
-# Registers reached from their own centre
-# ------------------------------------------------------------------
-
-# The tree builder clusters a gate's registers into leaves and places
-# each leaf buffer for its cluster as a whole, sometimes well away from
-# the registers (up to 38 um on the placement of pass5), so a copy at the
-# leaf buffer drove that whole distance and broke the clock pin slew at
-# TT. Here the registers of a copy decide where the last clock stage
-# stands: they are cut in two along the longer side of their box until
-# each part spans at most JSI_GATE_COPY_SPAN um (half perimeter), and
-# each part is driven from its own centre. A copy whose registers fit and
-# whose centre lies within JSI_GATE_COPY_FAR um keeps them as they are.
-# With JSI_GATE_COPY_MODE = copies, the copy itself moves to the first
-# part's centre and each further part gets a copy of its own, fed from
-# the same leaf net. With buffers, the copy stays beside its leaf buffer,
-# so that its enable path is unchanged, and each part gets a clock buffer
-# (JSI_GATE_PART_CELL) at its centre behind the copy.
-
 proc jsi_copy_box {registers} {
   set xs {}
   set ys {}
@@ -158,6 +82,180 @@ proc jsi_copy_parts {registers span} {
   return [concat [jsi_copy_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
                  [jsi_copy_parts [lrange $sorted $half end] $span]]
 }
+
+
+# Halves along the longer side until each part fits the span and fanout
+proc jsi_copy_groups {registers span fanout} {
+  lassign [jsi_copy_box $registers] extent cx cy wide
+  if {($extent <= $span && [llength $registers] <= $fanout) || [llength $registers] < 2} {
+    return [list $registers]
+  }
+  set keyed {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list [expr {$wide ? $x : $y}] [[$iterm getInst] getName] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] { lappend sorted [lindex $item 2] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [jsi_copy_groups [lrange $sorted 0 [expr {$half - 1}]] $span $fanout] \
+                 [jsi_copy_groups [lrange $sorted $half end] $span $fanout]]
+}
+
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+
+set cloned 0
+set copies 0
+set ::jsi_gate_copies {}
+
+# A copy on a leaf net drives the registers of its gate on that leaf
+proc jsi_clone_copy {name index leaf registers enable test x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(JSI_GATE_CLONE_CELL)]
+  set copy [odb::dbInst_create $block $master "${name}_leaf$index"]
+  set output [odb::dbNet_create $block "[regsub -all {[\[\]\\]} $name _]_leafnet$index"]
+  $output setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$copy findITerm CLK] connect $leaf
+  [$copy findITerm ENA] connect $enable
+  [$copy findITerm SE] connect $test
+  [$copy findITerm GCLK] connect $output
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lappend ::jsi_gate_copies [list $copy $leaf $output]
+}
+
+if {[dict size $::jsi_flat_gates] && $::env(JSI_GATE_COPY_GROUPS)} {
+
+  # Gates whose registers joined the tree: the registers of each gate are
+  # halved by position until a part spans at most JSI_GATE_COPY_SPAN um and
+  # holds at most JSI_GATE_COPY_FANOUT registers. Each part gets a copy at
+  # its centre, fed from the leaf net that clocks most of the part. Fed
+  # from the net above that leaf instead (trial t5), the copies sat far
+  # from their feed and the register arrivals spread over 186 ps at the
+  # global-route estimate.
+  dict for {name register_names} $::jsi_flat_gates {
+    set gate [$block findInst $name]
+    set enable [[$gate findITerm ENA] getNet]
+    set test   [[$gate findITerm SE] getNet]
+    set registers {}
+    foreach register $register_names {
+      lappend registers [[$block findInst $register] findITerm CLK]
+    }
+    set index 0
+    foreach part [jsi_copy_groups $registers $::env(JSI_GATE_COPY_SPAN) $::env(JSI_GATE_COPY_FANOUT)] {
+      set counts [dict create]
+      foreach iterm $part { dict incr counts [[$iterm getNet] getName] }
+      set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $counts]] 0]
+      lassign [jsi_copy_box $part] extent cx cy wide
+      jsi_clone_copy $name $index [$block findNet $leaf_name] $part $enable $test $cx $cy
+      incr index
+      incr copies
+    }
+    foreach pin {ENA SE} { [$gate findITerm $pin] disconnect }
+    odb::dbInst_destroy $gate
+    incr cloned
+  }
+
+  # Leaf buffers left without a register, and the tree builder's dummy
+  # loads, are removed by the resizer's own dead-logic removal. Removed in
+  # the database or with delete_instance, they left stale pins that
+  # repair_design read (trials t8 and t10).
+  set before [llength [$block getInsts]]
+  if {$::env(JSI_GATE_LEAF_CLEANUP)} {
+    eliminate_dead_logic
+  }
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  utl::info FLW 1126 "$removed cells without a load removed"
+
+} elseif {[dict size $::jsi_flat_gates]} {
+
+  # Gates whose registers joined the tree: one copy per leaf net, at the
+  # centre of its registers
+  dict for {name register_names} $::jsi_flat_gates {
+    set gate [$block findInst $name]
+    set enable [[$gate findITerm ENA] getNet]
+    set test   [[$gate findITerm SE] getNet]
+    set by_leaf [dict create]
+    foreach register $register_names {
+      set iterm [[$block findInst $register] findITerm CLK]
+      dict lappend by_leaf [[$iterm getNet] getName] $iterm
+    }
+    set index 0
+    foreach leaf_name [lsort [dict keys $by_leaf]] {
+      set registers [dict get $by_leaf $leaf_name]
+      lassign [jsi_copy_box $registers] extent cx cy wide
+      jsi_clone_copy $name $index [$block findNet $leaf_name] $registers $enable $test $cx $cy
+      incr index
+      incr copies
+    }
+    foreach pin {ENA SE} { [$gate findITerm $pin] disconnect }
+    odb::dbInst_destroy $gate
+    incr cloned
+  }
+} else {
+  foreach gate $gates {
+    set name [$gate getName]
+    set gated [[$gate findITerm GCLK] getNet]
+    lassign [jsi_clone_leaves $gated] buffers leaves
+    if {!$buffers} continue
+
+    set clock  [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test   [[$gate findITerm SE] getNet]
+    lassign [$gate getLocation] x y
+
+    # The gate's place in the tree is taken by a buffer
+    set buffer [odb::dbInst_create $block $gate_buffer "${name}_tree"]
+    foreach pin {CLK ENA SE GCLK} { [$gate findITerm $pin] disconnect }
+    [$buffer findITerm A] connect $clock
+    [$buffer findITerm Y] connect $gated
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    odb::dbInst_destroy $gate
+
+    # A copy after every leaf, driving that leaf's registers, beside the
+    # leaf buffer
+    set index 0
+    foreach leaf $leaves {
+      lassign $leaf net registers
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] copy_x copy_y }
+      }
+      jsi_clone_copy $name $index $net $registers $enable $test $copy_x $copy_y
+      incr index
+      incr copies
+    }
+    incr cloned
+  }
+}
+utl::info FLW 1121 "$cloned clock gates moved to $copies leaf copies"
+
+# ------------------------------------------------------------------
+# Registers reached from their own centre
+# ------------------------------------------------------------------
+
+# The tree builder clusters a gate's registers into leaves and places
+# each leaf buffer for its cluster as a whole, sometimes well away from
+# the registers (up to 38 um on the placement of pass5), so a copy at the
+# leaf buffer drove that whole distance and broke the clock pin slew at
+# TT. Here the registers of a copy decide where the last clock stage
+# stands: they are cut in two along the longer side of their box until
+# each part spans at most JSI_GATE_COPY_SPAN um (half perimeter), and
+# each part is driven from its own centre. A copy whose registers fit and
+# whose centre lies within JSI_GATE_COPY_FAR um keeps them as they are.
+# With JSI_GATE_COPY_MODE = copies, the copy itself moves to the first
+# part's centre and each further part gets a copy of its own, fed from
+# the same leaf net. With buffers, the copy stays beside its leaf buffer,
+# so that its enable path is unchanged, and each part gets a clock buffer
+# (JSI_GATE_PART_CELL) at its centre behind the copy.
 
 set copy_mode $::env(JSI_GATE_COPY_MODE)
 set copy_span $::env(JSI_GATE_COPY_SPAN)

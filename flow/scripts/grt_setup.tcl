@@ -8,3 +8,9 @@ set ::env(HOLD_SLACK_MARGIN) $::env(JSI_HOLD_MARGIN_GRT)
 # The estimate at global route reads slew up to 28% under sign-off
 # (flow/config.mk), so repair aims further under the limit here
 set ::env(SLEW_MARGIN) $::env(JSI_SLEW_MARGIN_GRT)
+
+# Repair runs in the report hook instead, with hold apart from setup
+# (flow/scripts/grt_repair.tcl)
+if {$::env(JSI_GRT_CLOCK)} {
+  set ::env(SKIP_INCREMENTAL_REPAIR) 1
+}

@@ -34,6 +34,12 @@
 #
 # Input: register_mean (post_cts.tcl), jsi_balance_split (clock_balance.tcl)
 
+# The tree stage runs this step again after its balance on a trial global
+# route, with its own timing update (flow/scripts/clock_route.tcl)
+if {[info commands jsi_skew_refresh] eq ""} {
+  proc jsi_skew_refresh {} { estimate_parasitics -placement }
+}
+
 set skew_cell   [[ord::get_db] findMaster $::env(JSI_BALANCE_CELL)]
 set skew_step   $::env(JSI_BALANCE_STEP)
 set skew_limit  $::env(JSI_PORT_SKEW_SLACK)
@@ -142,7 +148,7 @@ foreach group $skew_groups {
   odb::dbIntProperty_create $buffer jsi_port_skew 1
   lappend skew_inserted [list $buffer $leaf_net $iterms]
 }
-estimate_parasitics -placement
+jsi_skew_refresh
 
 # Each group timed with its buffer in place; a late group is undone
 set skew_buffers 0
@@ -176,4 +182,4 @@ utl::info FLW 1110 [format "port paths under %.0f ps: %d registers, %d with %.0f
   [dict get $skew_counts late] [dict get $skew_counts chosen] [llength $skew_groups]]
 utl::info FLW 1111 [format "port paths: %d registers delayed behind %d buffers, latest %.1f ps after the register mean; %d groups later than %.0f ps after it undone" \
   $skew_kept_registers $skew_buffers [expr {$skew_buffers ? $skew_worst - $skew_mean : 0.0}] $skew_undone $::env(JSI_PORT_SKEW_LATE)]
-estimate_parasitics -placement
+jsi_skew_refresh

@@ -37,60 +37,6 @@ source $::env(JSI_SCRIPTS)/clock_balance.tcl
 source $::env(JSI_SCRIPTS)/scan_order.tcl
 
 # ------------------------------------------------------------------
-# Register arrivals
-# ------------------------------------------------------------------
-
-proc jsi_tree_cell {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc jsi_output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return "NULL"
-}
-
-proc jsi_arrival {inst pin} {
-  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
-# Walks the clk tree from the port, through clock gates too. Only a
-# buffer ahead of every clock gate is a place where a macro may join,
-# since the macros take the free-running clock.
-set taps {}
-set arrivals {}
-set frontier [list [list [[$block findBTerm clk] getNet] 0]]
-while {[llength $frontier]} {
-  set next {}
-  foreach item $frontier {
-    lassign $item net gated
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[jsi_tree_cell $inst] || [string match ICG* $master]} {
-        set output [jsi_output_iterm $inst]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
-        set behind_gate [expr {$gated || [string match ICG* $master]}]
-        lappend next [list [$output getNet] $behind_gate]
-        if {!$behind_gate && ![string match clkbal_* [$inst getName]]} {
-          set arrival [jsi_arrival $inst [[$output getMTerm] getName]]
-          lappend taps [list $inst [$output getNet] $arrival]
-        }
-      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
-        lappend arrivals [jsi_arrival $inst CLK]
-      }
-    }
-  }
-  set frontier $next
-}
-if {![llength $taps] || ![llength $arrivals]} {
-  utl::error FLW 963 "no clock tree found below clk"
-}
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-# ------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------
 
@@ -100,8 +46,9 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 # ahead of the registers' mean at the macro, and near it. That eases the
 # macro's input hold, which is the largest in the block, at little cost
 # to its reads. A tap feeds at most one macro buffer.
+source $::env(JSI_SCRIPTS)/macro_clock.tcl
+lassign [jsi_macro_taps] taps register_mean
 set lead 20.0
-set wire_cost 0.5
 set goal [expr {$register_mean - $lead}]
 set buffer_master [[ord::get_db] findMaster $::env(JSI_MACRO_CLOCK_CELL)]
 
@@ -109,24 +56,6 @@ set macro_pins [dict create]
 foreach entry $::jsi_macro_clock_pins {
   lassign $entry inst_name pin
   dict lappend macro_pins $inst_name $pin
-}
-
-proc jsi_pick_tap {taps used x y target wire_cost} {
-  set best ""
-  set best_cost 0
-  foreach tap $taps {
-    lassign $tap driver net arrival
-    if {[$net getName] in $used} { continue }
-    lassign [$driver getLocation] tap_x tap_y
-    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    set cost [expr {abs($arrival - $target) + $wire_cost * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} { utl::error FLW 967 "no free clock tap left" }
-  return $best
 }
 
 # Buffers first, at the pins, legalized into the rows
@@ -149,29 +78,11 @@ dict for {inst_name pins} $macro_pins {
 }
 detailed_placement
 
-# Three rounds of tap choice, each correcting a macro's target by the
-# error of the round before, since the buffer and its wire add a delay
-# that depends on the distance
-for {set round 0} {$round < 3} {incr round} {
-  set used {}
-  dict for {inst_name buffer} $buffers {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    lassign [$buffer getLocation] x y
-    set tap [jsi_pick_tap $taps $used $x $y [dict get $targets $inst_name] $wire_cost]
-    $input connect $tap
-    lappend used [$tap getName]
-  }
-  estimate_parasitics -placement
-  dict for {inst_name pins} $macro_pins {
-    set error [expr {[jsi_arrival [$block findInst $inst_name] [lindex $pins 0]] - $goal}]
-    dict set targets $inst_name [expr {[dict get $targets $inst_name] - $error}]
-  }
-}
+jsi_macro_rounds $buffers $macro_pins $targets $taps $goal 3 {estimate_parasitics -placement}
 
 foreach entry $::jsi_macro_clock_pins {
   lassign $entry inst_name pin
-  set arrival [jsi_arrival [$block findInst $inst_name] $pin]
+  set arrival [jsi_macro_arrival [$block findInst $inst_name] $pin]
   set source [[[[dict get $buffers $inst_name] findITerm A] getNet] getName]
   utl::info FLW 964 [format "%s/%s from %s at %.1f ps, registers' mean %.1f ps" \
     $inst_name $pin $source $arrival $register_mean]
@@ -214,7 +125,15 @@ set tree_cells [lsort -unique $tree_cells]
 utl::info FLW 1104 "[llength $tree_cells] tree cells held during repair"
 set_dont_touch [get_cells $tree_cells]
 repair_design_helper
-repair_timing_helper
+
+# Hold repair waits for global routing, after the clock has been balanced
+# again on a trial global route (flow/scripts/clock_route.tcl), so that no
+# buffer pads a skew that the new balance removes
+if {$::env(JSI_GRT_CLOCK)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 unset_dont_touch [get_cells $tree_cells]
 
 detailed_placement
@@ -224,3 +143,11 @@ estimate_parasitics -placement
 utl::info FLW 965 "post-CTS setup WNS [format %.1f [sta::worst_slack -max]] ps"
 utl::info FLW 966 "post-CTS hold WNS [format %.1f [sta::worst_slack -min]] ps"
 report_tns
+
+# ------------------------------------------------------------------
+# Balance on a trial global route
+# ------------------------------------------------------------------
+
+if {$::env(JSI_GRT_CLOCK)} {
+  source $::env(JSI_SCRIPTS)/clock_route.tcl
+}

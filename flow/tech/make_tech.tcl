@@ -275,7 +275,7 @@ set margins {
   FLOORPLAN  60  0
   PLACE      40  0
   CTS        25 15
-  GRT        15 10
+  GRT        15  7
   ROUTE       0  8
 }
 
