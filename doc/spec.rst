@@ -585,7 +585,9 @@ and the tree builder's dummy loads are removed.
 The tree is balanced on the estimate of a global route of the whole block,
 made at the end of the tree stage, because the placement estimate placed
 the register arrivals of run ``pass12`` up to 54 ps away from sign-off.
-Every leaf more than 35 ps below the latest one is raised by buffers. The macros join the
+Tree buffers on nets that span more than 30 um take the strongest clock
+buffer, and every leaf more than 35 ps below the arrival under which 99%
+of the registers lie is raised by buffers. The macros join the
 free-running tree about 20 ps ahead of the register mean (section 12.4),
 at taps chosen on the same estimate. Hold is repaired once, at global
 routing, with the kit's delay cell ``HB4xp67``, which gives about 2.6

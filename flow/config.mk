@@ -167,10 +167,9 @@ export JSI_GATE_PART_CELL     = BUFx4_ASAP7_75t_SL
 export JSI_MACRO_CLOCK_CELL   = BUFx8_ASAP7_75t_SL
 
 # Leaf balancing. One SLVT buffer ahead of a tree cell adds about 20 ps
-# at SS. Where the tree is balanced on the placement estimate, leaves are
-# raised to the arrival below which JSI_BALANCE_QUANTILE of the registers
-# lie. On the trial global route they are raised to a window below the
-# latest leaf (below).
+# at SS. Leaves are raised toward the arrival below which
+# JSI_BALANCE_QUANTILE of the registers lie, less a window on the trial
+# global route (below).
 export JSI_BALANCE_CLOCKS     = clk pclk
 export JSI_BALANCE_CELL       = BUFx2_ASAP7_75t_SL
 export JSI_BALANCE_SPLIT_CELL = BUFx4_ASAP7_75t_SL
@@ -214,12 +213,17 @@ export JSI_SLEW_MARGIN_GRT   = 30
 # At the end of the tree stage the clock is balanced again on the
 # estimate of a trial global route, and the macro clock buffers choose
 # their taps again (flow/scripts/clock_route.tcl). The early leaves are
-# raised to within JSI_BALANCE_WINDOW_GRT ps of the latest one. The
+# raised to within JSI_BALANCE_WINDOW_GRT ps below the arrival under which
+# JSI_BALANCE_QUANTILE of the registers lie. The
 # post-tree hook repairs setup alone, and hold is repaired at global
 # route with JSI_HOLD_CELL (flow/scripts/grt_repair.tcl).
 export JSI_GRT_CLOCK          = 1
 export JSI_BALANCE_WINDOW_GRT = 35
 
+# Before that balance, tree buffers on nets that span more than
+# JSI_CLOCK_LONG_NET um take JSI_CLOCK_STRONG_CELL
+export JSI_CLOCK_LONG_NET     = 30
+export JSI_CLOCK_STRONG_CELL  = BUFx12_ASAP7_75t_SL
 export JSI_HOLD_CELL          = HB4xp67_ASAP7_75t_R
 
 export PRE_GLOBAL_ROUTE_TCL  = $(JSI_SCRIPTS)/grt_setup.tcl

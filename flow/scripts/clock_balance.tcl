@@ -249,12 +249,12 @@ foreach port $balance_ports {
   set leaves [jsi_balance_leaves [jsi_balance_walk $port]]
   set target [jsi_balance_quantile $leaves $::env(JSI_BALANCE_QUANTILE)]
 
-  # A window below the latest leaf, where one is set, replaces the
-  # quantile. Taken below the 99% arrival instead (trial t14), it left
-  # more registers early and widened the spread from 46.5 to 71.4 ps on
-  # the estimate.
+  # A window below the latest leaves, where one is set, replaces the
+  # quantile. The latest leaves are taken at the quantile too, since on
+  # trial t11 the single latest register lay 20 ps above the 99.9th
+  # percentile and set the target for every other.
   if {[info exists ::jsi_balance_window]} {
-    set target [expr {[lindex $leaves end 0] - $::jsi_balance_window}]
+    set target [expr {$target - $::jsi_balance_window}]
   }
   for {set pass 0} {$pass < 3} {incr pass} {
     set inserted [jsi_balance_pass $port $target $balance_step $balance_cell [expr {$pass == 0}]]

@@ -20,6 +20,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------
+# Long clock nets
+# ------------------------------------------------------------------
+
+# On trial t11 the tape packer's latest registers sat below a BUFx8 that
+# drove a 41 um net around the tape buffer's macros, a stage of 75 ps on
+# the global-route estimate. Tree buffers whose net spans more than
+# JSI_CLOCK_LONG_NET um (half perimeter) take the strongest clock buffer.
+set strong_master [[ord::get_db] findMaster $::env(JSI_CLOCK_STRONG_CELL)]
+set strengthened 0
+global_route -start_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} continue
+  if {[[$driver getMaster] getName] eq [$strong_master getName]} continue
+  set box [$net getTermBBox]
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= $::env(JSI_CLOCK_LONG_NET)} continue
+  $driver swapMaster $strong_master
+  incr strengthened
+}
+jsi_grt_update
+utl::info FLW 994 "$strengthened clock buffers on nets over $::env(JSI_CLOCK_LONG_NET) um made $::env(JSI_CLOCK_STRONG_CELL)"
+
+# ------------------------------------------------------------------
 # Leaf balance
 # ------------------------------------------------------------------
 
@@ -27,7 +54,7 @@ estimate_parasitics -global_routing
 # register's arrival lay 45.1 ps above sign-off with a spread of 3.8 ps,
 # where the placement estimate that the tree was balanced on was off by
 # up to 54 ps (runs/clock_tree.rst). The early leaves are raised to a
-# window below the latest one.
+# window below the latest ones.
 proc jsi_balance_refresh {} {
   jsi_grt_update
   global_route -start_incremental
