@@ -18,13 +18,13 @@ if {$block eq "NULL"} {
 # Hold buffers
 # ------------------------------------------------------------------
 
-# repair_timing names every hold buffer hold<n>, and the flow gives it
-# one buffer master, so both must hold
+# repair_timing names every hold buffer hold<n>, and the flow gives it a
+# buffer or the kit's delay cell (HB), so both must hold
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     set master [[$inst getMaster] getName]
-    if {![regexp {^BUF} $master]} {
+    if {![regexp {^(BUF|HB)} $master]} {
       error "[$inst getName] is a $master, not a buffer"
     }
     lappend hold_buffers $inst

@@ -43,6 +43,11 @@ side by side on the same block (`runs/release.rst`, section 8):
   capacitance correlation, 47.2% against 95%, which is listed as pending
   together with the placed cell count.
 
+Release 1.3 stays the current release until release 1.4 signs off, and
+commit dffbd25 builds it. The flow on `main` has changed since then for
+release 1.4 and has not been through a release run yet (see "Release 1.4
+in progress" below).
+
 Setup and hold are met in both modes at every corner: func SS setup
 +7.3 ps and hold +7.1 ps, TT +135.3 and +6.5 ps, FF +186.6 and +2.8 ps.
 Clock pin slew at TT, the miss of release 1.2, reads 44.1 ps with no pin
@@ -115,6 +120,44 @@ rest on the typical-only SRAM models and are estimates.
 | Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.2% within 10%, median ratio 1.017 (48.1%), not met | `pass12`, `runs/checks/rc_correlation.txt` |
 | Post-CTS and global-route WNS against sign-off | within 25 ps | 19.4 ps and 6.0 ps (-12.1 and +13.3 ps against +7.3 ps), met | `pass12` |
 
+### Release 1.4 in progress
+
+The flow on `main` builds a new clock tree to recover area and power
+(`runs/clock_tree.rst`, section 13; `runs/hold.rst`, sections 8 and 9):
+one tree for every register, with each clock gate copied for groups of at
+most 16 of its registers within 25 um, fed from their main leaf; the tree
+builder's dummy loads and emptied leaves removed; the tree balanced and
+the macro clock taps chosen on a trial global route at the end of the tree
+stage, because the placement estimate placed the register arrivals of
+`pass12` up to 54 ps away from sign-off; the input port capture registers
+chosen again after that balance; and hold repaired once, at global route,
+with the kit's delay cell `HB4xp67` at a margin of 7 ps, the 99th
+percentile of the measured estimate-to-sign-off gap. The changed
+clocking plan (specification, section 8.1) was reviewed before any
+release run, and its four findings are in `doc/design_review.rst`,
+section 3.
+
+On the placement of `pass12`, trial `t16` (the flow of commit 3a66b71)
+and the routed trial `t13` (an earlier form, routed without the ECO)
+compare with release 1.3 as below. These are trial figures, not a
+release: the release run of 1.4 has not started.
+
+| Figure | Release 1.3, `pass12` | Trial `t16`, global-route estimate | Trial `t13`, routed, sign-off parasitics, no ECO |
+|---|---|---|---|
+| `clk` mean insertion at SS | 421.7 ps (global-route estimate 466.8 ps) | 345.3 ps | 319.1 ps |
+| `clk` spread at SS, target 60 ps | 83.8 ps (estimate 72.1 ps) | 48.2 ps | 52.1 ps |
+| Macro lead at SS, target 15 to 25 ps | 6.1 ps (estimate 7.2 ps) | 18.9 ps | 17.1 ps |
+| Hold cells, target at most 4,000 | 8,371 | 1,057 at global route | 909 at global route, ECO not run |
+| Setup and hold at global route | +13.3 ps, +9.6 ps | +13.6 ps, -0.5 ps | -24.8 ps, -1.3 ps |
+| Setup SS, hold FF at sign-off | +7.3 ps, +2.8 ps | not routed | -8.8 ps, -17.7 ps before the ECO |
+| Power | 160.55 mW | estimate 175.64 mW against 190.18 mW for `pass12` (input activity 0.1) | 148.73 mW on the sign-off workload |
+| Worst TT clock pin slew | 44.1 ps (estimate 47.5 ps) | 57.3 ps, 1 pin over 55 ps | clocks check passed |
+
+Open for release 1.4: the routed ECO must clear the hold misses that the
+routed trial shows (200 endpoints at FF, 181 behind the `s_axis` input
+ports), one clock pin of `t16` lies over the 55 ps goal at global route,
+and the release run itself, to start at the beginning of a session.
+
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
 synthesizes to 61,711 cells, so the planned size is corrected to the
@@ -154,19 +197,25 @@ What is closed:
 
 What is open, with the cause found for each:
 - the all-register skew, 83.8 ps at SS against 60 ps (57.4 ps at TT),
-  and the macro lead of 6.1 ps against the planned 20 ps
-  (`runs/clock_tree.rst`); neither is a bar of the sign-off command;
-- DRC outside the drawn windows: five draws of 72 of the 357 windows each
-  ran on the release block, all clean; how much of the die they cover
-  together was not counted;
+  and the macro lead of 6.1 ps against the planned 20 ps in release 1.3;
+  the release 1.4 flow meets both on the routed trial `t13` (52.1 ps and
+  17.1 ps), which a release run has still to confirm; neither is a bar of
+  the sign-off command;
+- DRC outside the drawn windows: the five draws on the release block
+  covered 197 of the 357 windows together, all clean, and 160 windows,
+  66 of the 77 over the input buffer macros among them, were never drawn
+  (`checks/drc_windows.py`; `runs/drc.rst`, section 14);
 - the capacitance correlation (47.2%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`), listed;
 - the placed cell count, 77,064 against the corrected plan of about
   66,000, with 8,371 hold buffers (`runs/hold.rst`), listed;
 - the routed ECO's branches for a pin without access (`DRT-1231`) and for
-  a cell that must move have not run since their last change; why 2 of
-  the 5 new nets of the ECO got a global route while 3 did not was not
-  found (`runs/eco.rst`, section 17).
+  a cell that must move both worked on a planted copy of the release
+  block, clean after 4 attempts, but moving a cell did not cure a stop
+  caused by a wire end on the pin's own net, and only the first reported
+  pin is handled per attempt (`runs/eco.rst`, section 18); why 2 of the 5
+  new nets of the ECO got a global route while 3 did not was not found
+  (section 17).
 
 ## Building
 
