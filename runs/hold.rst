@@ -491,3 +491,27 @@ Only FF was compared, and only endpoints under 40 ps in both files. The
 post-CTS and routed databases of ``pass12`` differ by the 269 hold buffers
 of the global-route repair and the ECO, whose endpoints are in the
 comparison with their new slack.
+
+10 Hold cells of trial t16 by class
+===================================
+
+Trial ``t16`` (``runs/clock_tree.rst``, section 13) repaired hold once, at
+global route, with the delay cell ``HB4xp67_ASAP7_75t_R``. The command of
+section 1, run on its ``5_1_grt.odb`` with the flow's layer RC (2 threads,
+about 6 minutes), classes its delay cells against the hold buffers of
+release 1.3 (``pass12``, routed) as below.
+
+==========  ==================  =================  =====================
+Class       ``pass12``, routed  ``t16``, global    ``t16`` endpoint pins
+                                route
+==========  ==================  =================  =====================
+scan        1,657               185                185
+macro       1,229               186                322
+functional  5,485               686                695
+port        0                   0                  0
+Total       8,371               1,057              1,202
+==========  ==================  =================  =====================
+
+The counts of ``t16`` are before detailed routing and the routed ECO,
+which adds ``BUFx2_ASAP7_75t_R`` cells where sign-off still misses. The
+classes were not split by cause (section 8) on the trial.
