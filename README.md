@@ -138,25 +138,30 @@ release run, and its four findings are in `doc/design_review.rst`,
 section 3.
 
 On the placement of `pass12`, trial `t16` (the flow of commit 3a66b71)
-and the routed trial `t13` (an earlier form, routed without the ECO)
-compare with release 1.3 as below. These are trial figures, not a
+was routed and checked by the sign-off command's parasitics, slack,
+clocks, electrical, power and routing checks, without the routed ECO
+(`runs/clock_tree.rst`, section 13.4). These are trial figures, not a
 release: the release run of 1.4 has not started.
 
-| Figure | Release 1.3, `pass12` | Trial `t16`, global-route estimate | Trial `t13`, routed, sign-off parasitics, no ECO |
+| Figure | Target | Release 1.3, `pass12` | Trial `t16`, routed, no ECO |
 |---|---|---|---|
-| `clk` mean insertion at SS | 421.7 ps (global-route estimate 466.8 ps) | 345.3 ps | 319.1 ps |
-| `clk` spread at SS, target 60 ps | 83.8 ps (estimate 72.1 ps) | 48.2 ps | 52.1 ps |
-| Macro lead at SS, target 15 to 25 ps | 6.1 ps (estimate 7.2 ps) | 18.9 ps | 17.1 ps |
-| Hold cells, target at most 4,000 | 8,371 | 1,057 at global route | 909 at global route, ECO not run |
-| Setup and hold at global route | +13.3 ps, +9.6 ps | +13.6 ps, -0.5 ps | -24.8 ps, -1.3 ps |
-| Setup SS, hold FF at sign-off | +7.3 ps, +2.8 ps | not routed | -8.8 ps, -17.7 ps before the ECO |
-| Power | 160.55 mW | estimate 175.64 mW against 190.18 mW for `pass12` (input activity 0.1) | 148.73 mW on the sign-off workload |
-| Worst TT clock pin slew | 44.1 ps (estimate 47.5 ps) | 57.3 ps, 1 pin over 55 ps | clocks check passed |
+| `clk` mean insertion, SS / TT / FF | | 421.7 / 315.1 / 257.4 ps | 293.4 / 220.9 / 181.6 ps |
+| `clk` spread, SS / TT / FF | at most 60 ps at SS | 83.8 / 57.4 / 46.5 ps | 47.5 / 43.4 / 42.4 ps |
+| Macro lead, SS / TT / FF | 15 to 25 ps at SS | 6.1 / 7.6 / 8.6 ps | 17.4 / 15.4 / 14.5 ps |
+| Hold cells | at most 4,000 | 8,371 | 1,057 (scan 185, macro 186, functional 686), before the ECO |
+| Power | below 160.55 mW | 160.55 mW | 147.78 mW (clock network 19.26 mW against 30.55 mW) |
+| Setup func SS | no worse than +7.3 ps | +7.3 ps | +2.6 ps before the ECO |
+| Hold func FF | no worse than +2.8 ps | +2.8 ps | -9.5 ps, 14 endpoints, before the ECO |
+| Placed standard cells | about 66,000 | 77,064 | 67,229 |
+| Worst TT clock pin slew | at most 60 ps | 44.1 ps | 57.2 ps |
+| Port register skew at SS | at most 45.5 ps | 28.2 ps | 30.7 ps |
 
-Open for release 1.4: the routed ECO must clear the hold misses that the
-routed trial shows (200 endpoints at FF, 181 behind the `s_axis` input
-ports), one clock pin of `t16` lies over the 55 ps goal at global route,
-and the release run itself, to start at the beginning of a session.
+Open for release 1.4: the routed ECO has not run on a block of the new
+flow, and must clear the 14 hold misses at FF and raise setup at SS by
+4.7 ps to be no worse than release 1.3; the worst clock pin reads 57.2 ps
+at TT, under the 60 ps limit but over the 55 ps goal that release 1.3 met
+at global route; no DRC was drawn on a block of the new flow; and the
+release run itself is still to start, at the beginning of a session.
 
 The statement of work's figure of about 50,000 placed cells was an
 estimate. At `TAPE_LANES` 12, its lowest legal value, the function
@@ -191,9 +196,9 @@ What is closed:
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on clean clones of commit 53fbeb7 (13.9 min,
   beside run `pass11`), of commit e4a7975 (12.0 min), of commit dffbd25
-  (13.8 min, the release commit) and of commit a66ce74 (11.3 min, with the
-  global-route probe's make target); the commits after a66ce74 change
-  records only.
+  (13.8 min, the release commit), of commit a66ce74 (11.3 min) and of
+  commit 568fc28 (14.7 min, with the release 1.4 candidate flow); the
+  commits after 568fc28 change records only.
 
 What is open, with the cause found for each:
 - the all-register skew, 83.8 ps at SS against 60 ps (57.4 ps at TT),
