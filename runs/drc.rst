@@ -489,3 +489,20 @@ windows were drawn, not which a further seed would draw. The 160 windows
 never drawn have not been checked by the deck on this block, so DRC there
 is not judged. To count the coverage of a new block, the same command is
 given the output folders of its draws.
+
+15 Seed 0 on the routed trial t16
+=================================
+
+The routed trial ``t16`` of the release 1.4 flow (``runs/clock_tree.rst``,
+section 13.4), whose hold cells are the kit's delay cell ``HB4xp67``, was
+drawn once before any ECO, with the sign-off draw's seed:
+
+::
+
+  signoff run signoff/jsi.toml --only drc --seed 0 -j 4 --out OUT
+
+The check passed, 3 of 3 items, in 562 s. The deck ran on 72 of the 357
+windows and judged no marker; 36,656 markers lay in 16 rules that stock
+blocks break too (release 1.3's seed 0: 36,590 in 18 rules). This is a
+trial block, not the release block, so its windows are not counted in the
+coverage of section 14.

@@ -160,7 +160,8 @@ Open for release 1.4: the routed ECO has not run on a block of the new
 flow, and must clear the 14 hold misses at FF and raise setup at SS by
 4.7 ps to be no worse than release 1.3; the worst clock pin reads 57.2 ps
 at TT, under the 60 ps limit but over the 55 ps goal that release 1.3 met
-at global route; no DRC was drawn on a block of the new flow; and the
+at global route; DRC was drawn once on `t16` (seed 0, 72 windows, no
+judged marker; `runs/drc.rst`, section 15), not on a release block; and the
 release run itself is still to start, at the beginning of a session.
 
 The statement of work's figure of about 50,000 placed cells was an
