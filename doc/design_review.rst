@@ -194,7 +194,7 @@ The changed clocking plan of the specification, section 8.1 (one tree for
 every register, gate copies for groups of registers, balance on a trial
 global route, macro taps chosen on it and hold repaired once with the
 kit's delay cell), was reviewed from the specification and the change
-alone by one reviewer who had no part in it. The reviewer worked hold at
+alone, apart from the work that made the change. The review worked hold at
 FF and SS across the new tree, scan shift, the macro inputs, the port
 registers and the enable paths of the gate copies, and checked the table's
 arithmetic. Four faults were shown, and the table below gives each with
