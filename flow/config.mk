@@ -241,9 +241,13 @@ export POST_DETAIL_ROUTE_TCL = $(JSI_SCRIPTS)/route_rules_clear.tcl
 # ------------------------------------------------------------------
 
 # The ECO stage repairs the routed block on the sign-off run's own
-# parasitics, with small margins since those are the final wires
-export JSI_SETUP_MARGIN_ECO = 5
-export JSI_HOLD_MARGIN_ECO  = 3
+# parasitics. Release 1.4 must be no worse than release 1.3 (setup +7.3 ps
+# at SS, hold +2.8 ps at FF); the routed trial t16 came to the ECO at
+# +2.6 and -9.5 ps. The margins lie 2 to 3 ps above release 1.3's
+# figures: on pass12 the ECO read +7.1 and +3.1 ps where sign-off then
+# read +7.3 and +2.8 ps (5_4_eco.log, FLW-0991).
+export JSI_SETUP_MARGIN_ECO = 10
+export JSI_HOLD_MARGIN_ECO  = 5
 
 # Rounds of repair, each judged on the sign-off parasitics of every net
 # whose pins did not change (flow/scripts/eco.tcl)
