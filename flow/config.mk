@@ -243,11 +243,15 @@ export POST_DETAIL_ROUTE_TCL = $(JSI_SCRIPTS)/route_rules_clear.tcl
 # The ECO stage repairs the routed block on the sign-off run's own
 # parasitics. Release 1.4 must be no worse than release 1.3 (setup +7.3 ps
 # at SS, hold +2.8 ps at FF); the routed trial t16 came to the ECO at
-# +2.6 and -9.5 ps. The margins lie 2 to 3 ps above release 1.3's
-# figures: on pass12 the ECO read +7.1 and +3.1 ps where sign-off then
-# read +7.3 and +2.8 ps (5_4_eco.log, FLW-0991).
+# +2.6 and -9.5 ps. The setup margin lies 2.7 ps above release 1.3's
+# figure. The hold margin covers the gap that the trial eco-t16 showed
+# between the ECO's own view (changed nets estimated from placement) and
+# sign-off: at a margin of 5 ps the ECO read +5.0 ps and sign-off +1.8 ps
+# on one macro input behind a new hold buffer, 3.2 ps apart, and +4.75 ps
+# and more on every other endpoint (runs/eco.rst, section 19). 8 ps is the
+# target of +2.8 ps plus that gap plus 2 ps.
 export JSI_SETUP_MARGIN_ECO = 10
-export JSI_HOLD_MARGIN_ECO  = 5
+export JSI_HOLD_MARGIN_ECO  = 8
 
 # Rounds of repair, each judged on the sign-off parasitics of every net
 # whose pins did not change (flow/scripts/eco.tcl)
