@@ -72,6 +72,16 @@ check-figures:
 	python3 -B checks/figures.py --odb $(FINAL_ODB) --sdc $(FUNC_SDC) --spef $(FINAL_SPEF) \
 	  --work $(OWN_WORK)/figures --record $(OWN_RECORDS)/figures.txt
 
+# Placed cells of the final database by class (judges nothing; the
+# figures of the README's cell rows)
+cell-classes:
+	mkdir -p $(OWN_WORK)
+	JSI_CHECK_INPUT=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 1 checks/cell_classes.tcl \
+	  > $(OWN_WORK)/cell_classes.txt
+	grep -E '^(CLASS|PLACED)' $(OWN_WORK)/cell_classes.txt
+
+.PHONY: cell-classes
+
 # ------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------
