@@ -7,8 +7,8 @@ Release runs
 ==============
 
 Sections 1 to 4 are the run of release 1.2, sections 5 to 7 the attempts
-and the trial that led to release 1.3, and section 8 the run of release
-1.3, the current release.
+and the trial that led to release 1.3, section 8 the run of release 1.3,
+and section 9 the run of release 1.4, the current release.
 
 1 Run
 =====
@@ -375,3 +375,136 @@ rc_correlation          47.2% of nets within 10% (target 95%), listed
 
 Figures that rest on the typical-only SRAM models (macro timing, macro
 power) are estimates.
+
+9 Release 1.4, run pass13
+=========================
+
+Release 1.4 is commit ff6e494 and rests on run ``pass13``. A clean clone
+of commit ff6e494 was made in a folder beside the locked limits, so that
+the lock check can run, with an empty build folder, and ``make signoff``
+ran there at the default of 8 threads. It started at 21:00 UTC, 48
+minutes into a session, on a machine with 15 cores and 47 GB. A first
+start of the same clone from commit a5aa013 at 20:14 UTC was stopped in
+detailed routing, 44 minutes in, when the ECO trial ``eco-t16`` showed
+that its hold margin of 5 ps would leave hold at FF under release 1.3's
+figure (``runs/eco.rst``, section 19); commit ff6e494 raised the margin
+to 8 ps, and the release run started again from an empty build folder.
+The pending list of commit ff6e494 names one row, ``rc_correlation``.
+
+``--record`` and then ``--release`` ran in the same clone on the block that
+``make signoff`` built, without building it again, each with an output
+folder of its own. In release 1.3 they ran side by side; here
+``--release`` waited for ``--record``, because the ``record`` check compares
+a run's figures with ``runs/signoff.csv``, which held release 1.3's
+figures until ``--record`` wrote the new ones (see below).
+
+====  ===============================================  ===========  ==========================================
+Step  Command                                          Wall time    Result
+====  ===============================================  ===========  ==========================================
+1     ``make signoff`` (commit ff6e494)                1 h 58 min   GDS built; ECO completed (routing clean after 1 attempt); SIGNOFF FAIL (29 passed, lock passed; failed: record); check-scan passed; check-own failed on check-rc-correlation only (listed), exit status 2
+2     ``signoff run signoff/jsi.toml --record``        13 min 49 s  **SIGNOFF PASS** (29 passed)
+3     ``signoff run signoff/jsi.toml --release``       17 min 36 s  **SIGNOFF PASS** (30 passed, record among them)
+====  ===============================================  ===========  ==========================================
+
+``make signoff`` took 1 h 58 min 8 s (2 h 56 min in release 1.3); the
+stage times of the two runs were not compared. Machine load during
+step 1, sampled every 5 minutes (1-minute load average): median 7.1, at
+most 14.2, memory in use at most 32 GB. The ECO trial ``eco-t16b``
+(``runs/eco.rst``, section 19) and the CI run of commit ff6e494 ran beside
+it. The largest process took 33.5 GB (maximum resident set).
+
+**The record check.** Step 1's own sign-off run failed one check,
+``record``, which compares a run's main figures with ``runs/signoff.csv``
+within 2%. That file held the figures of release 1.3, and the new tree
+lowered three of them by more than 2%: power 147.85 mW against 160.55 mW,
+cell area 9,841 um2 against 10,732 um2 and wire length 557,580 um against
+581,110 um. Trial ``t16`` had shown the power figure before the release
+run (147.78 mW, ``runs/clock_tree.rst``, section 13.4), so the release
+commit's pending list should have named ``record``; it did not, and
+step 1's verdict is SIGNOFF FAIL for that reason alone. ``--record``
+judges no record and writes the file; ``--release`` then compared the
+block with the file that ``--record`` wrote, and its record check passed
+(17 of 17 items).
+
+The verdict lines::
+
+  make signoff:  SIGNOFF FAIL jsi (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+  --record:      SIGNOFF PASS jsi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  --release:     SIGNOFF PASS jsi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check passed (3 of 3 items, the locked bench and reference model
+among the files) in all three. The recorded run wrote ``runs/signoff.csv``
+with the figures of ``pass13``. DRC seeds 1 and 2 ran beside step 2, and
+the views and further seeds beside step 3.
+
+Step 1 in detail:
+
+- Up to global route, ``pass13`` repeated trial ``t16``: the same
+  placement (equal database checksums of ``3_place.odb``), post-CTS
+  setup -0.8 ps and hold -49.1 ps, global route setup +13.6 ps and hold
+  -0.5 ps, no overflow. Detailed routing went from 24,151 violations at
+  the first iteration to 0 (2,091 s at 8 threads, 28.5 GB peak).
+- The ECO (``runs/eco.rst``, section 19) read the sign-off command's
+  extraction: setup +2.6 ps and hold -9.5 ps before it, as on ``t16``.
+  It sized up 2 cells for setup and added 255 hold buffers at a margin of
+  8 ps on 241 endpoints (0 removed, 0 VT swaps, 257 pins moved), to setup
+  +11.7 ps and hold +8.0 ps in its own view; legalization moved 256 of
+  257 new and resized cells, at most 17.08 um; 69,149 nets kept their
+  wires and 514 were routed again, 115 of them with guides of their own
+  (``FLW-1335``). The router's violations by iteration were 444, 72, 69
+  and 0, clean after 1 attempt (1,135 s of routing). Its figures equal
+  those of trial ``eco-t16b``, whose router ran at 6 threads.
+
+=====  ======  ===================  ==================  =================
+Mode   Corner  Setup WNS            Setup TNS           Hold WNS
+=====  ======  ===================  ==================  =================
+func   SS      +11.7 ps (+7.3)      0                   +27.7 ps (+7.1)
+func   TT      +127.6 ps (+135.3)   0                   +15.1 ps (+6.5)
+func   FF      +178.2 ps (+186.6)   0                   +6.4 ps (+2.8)
+shift  SS      +5.27 ns (+5.28)     0                   +27.7 ps (+7.1)
+shift  TT      +5.51 ns (+5.51)     0                   +15.1 ps (+6.5)
+shift  FF      +5.64 ns (+5.64)     0                   +6.4 ps (+2.8)
+=====  ======  ===================  ==================  =================
+
+Release 1.3's figures are in parentheses. Setup at func SS ends at
+``u_tape_output.keep[9]`` from the tape packer's head; at TT and FF it
+ends at the read enable of a tape buffer register file from the input
+port ``m_axis_tready``, 7.7 and 8.4 ps below release 1.3, because the macro
+clock pins now lead the registers by about 15 ps where they led by 8 ps
+(``runs/eco.rst``, section 19.2). Hold at FF ends at ``wd_in[234]`` of
+the input buffer's ``u_ram_even_low``. TNS is 0 wherever setup WNS is
+positive.
+
+- Clocks: clock pin slew at TT 57.2 ps worst
+  (``u_tape_packer.g_row[1].g_entry[7].entry_value[1]``), 0 of 11,309
+  pins over 60 ps; port register skew 31.5 ps at SS, 25.4 ps at TT and
+  22.1 ps at FF against 45.5 ps.
+- ``clk`` by the clock table on the sign-off parasitics (11,082
+  registers, 20 macro clock pins), release 1.3 in parentheses:
+
+  ======  ==============  ==============  ===============  ==============
+  Corner  Mean insertion  Range           Spread           Macro lead
+  ======  ==============  ==============  ===============  ==============
+  SS      292.2 (421.7)   276.4-325.0     48.6 ps (83.8)   16.9 ps (6.1)
+  TT      219.8 (315.1)   207.4-251.4     44.0 ps (57.4)   14.9 ps (7.6)
+  FF      180.6 (257.4)   169.0-211.9     42.9 ps (46.5)   14.0 ps (8.6)
+  ======  ==============  ==============  ===============  ==============
+
+  ``pclk`` at SS: mean 107.9 ps, spread 9.6 ps over 227 registers.
+- Slew 281 ps worst at SS against 320 ps; IR drop VDD 1.50% (10.5 mV),
+  VSS 1.60% (11.2 mV) against 3%; power 147.85 mW.
+- DRC: 0 router violations; 0 judged markers in the sign-off draw (72 of
+  357 windows, 36,668 stock markers); further seeds in ``runs/drc.rst``,
+  section 16.
+- Placed cells (``make cell-classes``): 67,484 standard cells, of which
+  logic 36,828, buffers and inverters 14,720, registers 11,309, hold
+  buffers 1,312, clock tree 1,861, clock gates 910 and ties 544; besides
+  them 5,691 taps, 12 macros and 91,203 fill cells. Hold buffers by class
+  (``checks/hold_classes.tcl``): scan 237, macro 319, functional 756.
+  SLVT share 9.7% of standard cells.
+- Project's own scripts (``make check-own`` and ``make check-scan`` in
+  step 1): four-state reset, SLVT share, WNS correlation (post-CTS
+  12.5 ps and global route 1.9 ps from sign-off, limit 25 ps) and the
+  figures passed; scan shift flushed 16 chains with 11,305 flops; the
+  capacitance correlation failed, 47.0% of 8,375 nets within 10% (median
+  1.022) against 95%, and is listed.

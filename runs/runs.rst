@@ -93,6 +93,14 @@ pass12     tree         -12.1     not read   +7.9       not run  n/a   not read 
 pass12     global route +13.3     not read   +9.6       0        n/a   not read        release
 pass12     ECO repair   +7.1      0          +3.1       n/a      0     not read        eco
 pass12     routed       +7.3      0          +2.8       0        0     not read        release
+eco-t16    ECO repair   +11.7     0          +5.0       n/a      0     not read        eco
+eco-t16    routed       +11.7     0          +1.8       0        0     not read        eco
+eco-t16b   ECO repair   +11.7     0          +8.0       n/a      0     not read        eco
+eco-t16b   routed       +11.7     0          +6.4       0        0     not read        eco
+pass13     tree         -0.8      not read   -49.1      not run  n/a   not read        release
+pass13     global route +13.6     not read   -0.5       0        n/a   not read        release
+pass13     ECO repair   +11.7     0          +8.0       n/a      0     not read        eco
+pass13     routed       +11.7     0          +6.4       0        0     not read        release
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -180,3 +188,13 @@ Every stage up to the ECO repeated ``pass11``, and the ECO repeated the
 second run of ``eco-pass11``, routing clean after 1 attempt; its routed
 figures are those of its sign-off run, which passed with the lock check
 passed.
+
+``eco-t16`` and ``eco-t16b`` are the routed ECO of commits a5aa013 (hold
+margin 5 ps) and ff6e494 (8 ps) on copies of the routed trial ``t16``
+(``runs/clock_tree.rst``, section 13.4; ``runs/eco.rst``, section 19);
+their routed figures are the sign-off command's on their extraction.
+``pass13`` is the release run of release 1.4, one ``make signoff`` from a
+clean clone of commit ff6e494 (``runs/release.rst``, section 9). Its tree
+stage repairs setup alone, so its hold at the tree is before any repair;
+hold is repaired at global route and in the ECO. Up to global route it
+repeated ``t16`` (equal placement checksums, the same figures).
