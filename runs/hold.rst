@@ -515,3 +515,28 @@ Total       8,371               1,057              1,202
 The counts of ``t16`` are before detailed routing and the routed ECO,
 which adds ``BUFx2_ASAP7_75t_R`` cells where sign-off still misses. The
 classes were not split by cause (section 8) on the trial.
+
+11 Hold cells of release 1.4 by class
+=====================================
+
+On the routed block of release 1.4 (run ``pass13``,
+``runs/release.rst``, section 9), the command of section 1 on
+``6_final.odb`` with the flow's extraction (2 threads) gives the classes
+below: the 1,057 delay cells of the global-route repair, which equal
+those of ``t16``, and the 255 ``BUFx2`` buffers of the routed ECO.
+
+==========  ==================  ==================  =====================
+Class       ``pass12``, routed  ``pass13``, routed  ``pass13`` endpoint
+                                                    pins
+==========  ==================  ==================  =====================
+scan        1,657               237                 237
+macro       1,229               319                 529
+functional  5,485               756                 765
+port        0                   0                   0
+Total       8,371               1,312               1,531
+==========  ==================  ==================  =====================
+
+Release 1.4 places 1,312 hold cells, under the target of 4,000 and 15.7%
+of release 1.3's 8,371. 74 cells reach endpoints of more than one class
+and were classed by the endpoint of their worst hold path, 70 of them
+macro. The classes were not split by cause (section 8) on this block.

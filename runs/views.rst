@@ -522,3 +522,35 @@ faults), the GDS with its top cell renamed and an M1 shape in the
 keep-out (2 faults), the FF model of func against the block's port slacks at SS (1,840
 faults) and the timing read-back with ideal clocks (setup -12.3 ps and
 hold +33.0 ps beyond 2 ps at func SS).
+
+10 Release 1.4 block, run pass13
+================================
+
+In the release clone, after ``--record`` of run ``pass13``
+(``runs/release.rst``, section 9), ``make views`` (13 min 11 s),
+``make check-views`` (5 min 57 s) and ``make check-views-bad`` (35 s) ran
+one after the other at 2 threads a tool, beside ``--release`` and DRC
+seeds, on the release block with the report of ``make signoff``'s own
+sign-off run. All 19 files were built and all 14 checks passed (LEF, GDS,
+six models within +1 and -25 ps, six timing read-backs). Each model and
+each timing read-back was written and read in a session of its own, one
+mode and corner at a time. Each timing check read the sign-off WNS to
+within 0.1 ps:
+
+=====  ======  ============  ===========
+Mode   Corner  Setup (ps)    Hold (ps)
+=====  ======  ============  ===========
+func   SS      +11.7         +27.7
+func   TT      +127.6        +15.1
+func   FF      +178.2        +6.4
+shift  SS      +5,268.4      +27.7
+shift  TT      +5,505.3      +15.1
+shift  FF      +5,636.8      +6.4
+=====  ======  ============  ===========
+
+``make check-views-bad`` ended with every case failing as expected: the
+writer's own abstract with obstructions over the keep-out (LEF, 7
+faults), the GDS with its top cell renamed and an M1 shape in the
+keep-out (2 faults), the FF model of func against the block's port slacks
+at SS (1,803 faults) and the timing read-back with ideal clocks (setup
+-11.6 ps and hold +12.5 ps beyond 2 ps at func SS).
