@@ -15,6 +15,8 @@ import pya
 WINDOW_UM = 10.0
 SMALL_UM = 1.0
 NEAR_SHARE = 0.95
+PLURALITY = 2.0
+by_plurality = []
 MARKER = re.compile(r"^(\S+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$")
 WINDOWS_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
@@ -105,10 +107,21 @@ def window_of(path, outline, grid):
             near = pya.DBox(*square_box((column, row), outline, grid)).enlarged(SMALL_UM, SMALL_UM)
             if sum(1 for centre in centres if near.contains(centre)) >= NEAR_SHARE * len(centres):
                 fitting.append((column, row))
-    if len(fitting) != 1:
-        stop(f"{path}: {len(fitting)} grid squares hold {NEAR_SHARE:.0%} of its {len(centres)} small shapes "
-             f"within {SMALL_UM:g} um, so the window is not known")
-    return fitting[0]
+    if len(fitting) == 1:
+        return fitting[0]
+    # Beside the macros, a window file can hold many small shapes of its
+    # neighbours (macro pins and their vias), so that no square, or two,
+    # hold NEAR_SHARE of them within SMALL_UM. The square that holds at
+    # least PLURALITY times as many small-shape centres as any other is then
+    # taken (if two fit, it must be one of them), and counted apart.
+    ranked = sorted(counts.values(), reverse=True)
+    runner_up = ranked[1] if len(ranked) > 1 else 0
+    if (len(fitting) == 0 or best in fitting) and counts[best] >= PLURALITY * runner_up:
+        by_plurality.append((path, best, counts[best], runner_up, len(centres)))
+        return best
+    stop(f"{path}: {len(fitting)} grid squares hold {NEAR_SHARE:.0%} of its {len(centres)} small shapes "
+         f"within {SMALL_UM:g} um, and the fullest square holds {counts[best]} against {runner_up}, "
+         f"under {PLURALITY:g} times, so the window is not known")
 
 
 def square_box(square, outline, grid):
@@ -185,6 +198,11 @@ for run in runs:
         column = min(int(((x0 + x1) / 2 - outline[0]) / width), columns - 1)
         row = min(int(((y0 + y1) / 2 - outline[1]) / height), rows - 1)
         print(f"  judged {rule} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) in window {column}.{row}")
+print()
+print(f"placed by plurality: {len(by_plurality)} window files (the fullest square at least "
+      f"{PLURALITY:g} times the next)")
+for path, square, count, runner_up, small in by_plurality:
+    print(f"  {path}: window {square[0]}.{square[1]}, {count} of {small} small shapes, next square {runner_up}")
 print()
 print(f"union     {len(union)} of {total} windows drawn, {total - len(union)} never drawn")
 print()
