@@ -88,3 +88,24 @@ and passed in 12 minutes 26 seconds:
 The two bad copies of the set-up check failed as expected in the same run
 (``tech_setup: FAIL`` on a copy that reads the design and on one whose
 output differs).
+
+CI runs of release 1.4
+======================
+
+``.ci/run`` passed on clean clones of the release commit ff6e494 (767 s,
+beside the release run ``pass13`` and an ECO trial) and of commit 5879c42
+(989 s, beside DRC seeds). One earlier run on commit 5879c42, also beside
+DRC seeds, failed after 50 s in the sign-off command's ``mutants`` check,
+which could not start its bench:
+
+::
+
+  ERROR mutants      0 of 1 items passed, 48 s
+          error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=max_length.sh: Text file busy
+
+The script is one that the sign-off command writes and then executes;
+``ETXTBSY`` is what the kernel returns when a file is executed while it is
+open for writing. Why it was open was not traced. Nothing in the project
+writes the file. The same commit passed the check on the
+next run, 2 of 2 items. The failure is listed as an intermittent fault of
+the sign-off command under load; it was seen once and not reproduced.

@@ -506,3 +506,100 @@ windows and judged no marker; 36,656 markers lay in 16 rules that stock
 blocks break too (release 1.3's seed 0: 36,590 in 18 rules). This is a
 trial block, not the release block, so its windows are not counted in the
 coverage of section 14.
+
+16 Release 1.4: seeds and window coverage
+=========================================
+
+On the release block of release 1.4 (run ``pass13``, ``runs/release.rst``,
+section 9), the sign-off draw of ``make signoff`` (seed 0), the draws of
+``--record`` and ``--release`` (the same 72 windows) and 34 further seeds
+ran, each with its own output folder, two or three at a time beside the
+release runs, the views and the clock figures, from 23:00 to 01:09 UTC:
+
+::
+
+  signoff run signoff/jsi.toml --only drc --seed N --out OUT_N -j 4
+  (N = 1 to 24 and 101 to 110; 539 to 846 s each)
+
+Every draw passed, 3 of 3 items, with no judged marker; the stock
+markers of each draw lay between 35,462 and 40,810. The coverage was
+counted over all 37 folders in one run of ``checks/drc_windows.py``
+(20 min 11 s):
+
+::
+
+  klayout -b -r checks/drc_windows.py -rd folders=OUT0,OUT_record,OUT_release,OUT_1,...,OUT_110
+
+=========  ===  =====  =========  ===  =====
+Seed       New  Union  Seed       New  Union
+=========  ===  =====  =========  ===  =====
+0          72   72     16         1    278
+1          47   119    17         2    280
+2          34   153    18         5    285
+3          24   177    19         0    285
+4          16   193    20         0    285
+5          15   208    21         1    286
+6          13   221    22         4    290
+7          10   231    23         4    294
+8          10   241    24         3    297
+9          5    246    101 to     9    306
+                       110
+10         6    252
+11         3    255
+12         8    263
+13         4    267
+14         6    273
+15         4    277
+=========  ===  =====  =========  ===  =====
+
+The draws covered **306 of the 357 windows**; 51 were never drawn, and
+time ran out before every window had been drawn. The new windows per
+seed fell from 47 to about 1, so the draw favours some windows: 29 of the
+51 lie over or beside the four input buffer macros (columns 2 to 4 and 8
+to 11, rows 3 to 12). The map, as the script printed it (``#`` drawn,
+``.`` never drawn, north at the top, column 0 at the left):
+
+::
+
+     16   ######.###.###...#...
+     15   #################....
+     14   ###############.#####
+     13   #####################
+     12   ##...###...##########
+     11   ##..######.##########
+     10   ###..####..####.#####
+      9   ###..#####.##########
+      8   ##..#################
+      7   ###.####....#########
+      6   ####.#####.##########
+      5   #########..##########
+      4   #.#..################
+      3   #.###################
+      2   #.################.##
+      1   #.################.##
+      0   #..##################
+
+Windows never drawn (column.row): 1.0 2.0 1.1 18.1 1.2 18.2 1.3 1.4 3.4
+4.4 9.5 10.5 4.6 10.6 3.7 8.7 9.7 10.7 11.7 2.8 3.8 3.9 4.9 10.9 3.10
+4.10 9.10 10.10 15.10 2.11 3.11 10.11 2.12 3.12 4.12 8.12 9.12 10.12
+15.14 17.15 18.15 19.15 20.15 6.16 10.16 14.16 15.16 16.16 18.16 19.16
+20.16. DRC there is not judged on this block.
+
+Eight window files, all beside the input buffer macros, had not exactly
+one grid square holding 95% of their small shapes within 1 um (none, or
+two). The script now takes the fullest square when it holds
+at least twice as many small-shape centres as the next, and lists each
+such file (commit 634811a): windows 10.4 (twice), 3.5, 7.12, 2.10
+(twice), 3.6 and 4.5, with 195 of 296 to 4,245 of 5,115 shapes in the
+chosen square. Run again on release 1.3's five draws, the changed script
+gave the same 197 windows with no file placed this way. On a copy of one
+file with 160 small shapes planted in the next square (205 against 195)
+it stopped with exit status 1:
+
+::
+
+  drc_windows: ERROR .../bad_plurality/drc/window70.gds: 0 grid squares hold 95% of its 456 small
+    shapes within 1 um, and the fullest square holds 205 against 195, under 2 times, so the window
+    is not known
+
+The eight placements were not compared by hand with the windows' shapes.

@@ -83,7 +83,7 @@ clock figures come from the clock table on the sign-off parasitics
 | Static IR drop, VDD / VSS | within 3% per rail | 2.05% / 1.72% | 1.50% / 1.60% |
 | Slew | at most 320 ps | 277 ps | 281 ps |
 | SLVT share | at most 35% of cells | 11.7% | 9.7% |
-| DRC | no class of error beyond a stock block's | 0 judged markers in 5 draws, 197 of 357 windows | DRC_SUMMARY |
+| DRC | no class of error beyond a stock block's | 0 judged markers in 5 draws, 197 of 357 windows | 0 judged markers in 37 draws (seed 0 three times, seeds 1 to 24 and 101 to 110), 306 of 357 windows (`runs/drc.rst`, section 16) |
 | Global-route capacitance against OpenRCX | within 10% for 95% of nets over 20 um | 47.2%, not met, listed | 47.0%, not met, listed |
 | Post-CTS and global-route WNS against sign-off | within 25 ps | 19.4 and 6.0 ps | 12.5 and 1.9 ps |
 | Accepted words per cycle | 100% under the throughput condition | 100 | 100 (bench `workload`) |
@@ -172,7 +172,7 @@ What is closed:
   proven unobservable by `make check-mutant-equiv`), coverage (lines and
   branches 100%) and the planted throughput fault passing;
 - the sign-off of the routed block of `pass13`: SIGNOFF PASS in `--record` and `--release` (lock passed): setup and hold in both modes at every corner, clocks (clock pin slew, port register skew), electrical (slew and capacitance), gate-level simulation, equivalence and RTL comparison, structure, crossings, placement, macros, grid, routing, corners, parasitics, power, IR drop, DRC in its draw, LVS (traced, the kit has no deck), SDC, constraints, exceptions, record and the lock;
-- DRC on the release block: DRC_CLOSED;
+- DRC on the release block: 0 router violations, and no judged marker in the sign-off draw or in 34 further seeds;
 - the routed ECO in `make signoff`, which completed on `pass13` with clean
   routing after 1 attempt;
 - sixteen scan chains holding every scan flop, flushed by the project's
@@ -191,7 +191,13 @@ What is closed:
 What is open, with the cause found for each:
 - the capacitance correlation (47.0%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`), listed;
-- DRC outside the drawn windows: DRC_OPEN;
+- DRC outside the drawn windows: the 37 draws on the release block
+  covered 306 of the 357 windows, all clean; 51 were never drawn, 29 of
+  them over or beside the input buffer macros, and time ran out before
+  they were (`checks/drc_windows.py`; `runs/drc.rst`, section 16);
+- the sign-off command's `mutants` check failed once in CI with "Text
+  file busy" while starting a script it writes itself, and passed on the
+  next run of the same commit (`runs/ci.rst`);
 - the two comparisons with release 1.3 above (setup at TT and FF, the
   worst clock pin at TT against the 55 ps goal);
 - the release commit's pending list did not name `record`, so the sign-off
