@@ -183,10 +183,9 @@ What is closed:
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on a clean clone of the release commit ff6e494
-  (12.8 min, beside run `pass13`), and before it on clean clones of commits
+  (12.8 min, beside run `pass13`) and of commit 5879c42 (16.5 min), and before it on clean clones of commits
   53fbeb7, e4a7975, dffbd25 (release 1.3), a66ce74 and 568fc28; the
-  commits after ff6e494 change records and add `make cell-classes`, which
-  CI does not run.
+  commits after 5879c42 change records only.
 
 What is open, with the cause found for each:
 - the capacitance correlation (47.0%), limited by the spread of the
