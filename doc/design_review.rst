@@ -262,3 +262,152 @@ rule of the plan changed.
      - The citation names the run record of the clock tree among the run
        records.
      - none needed
+
+4 Spare-cell plan of release 1.5
+================================
+
+The spare-cell plan of the specification, section 12.5, with its row in
+section 6.5, was reviewed from the specification alone, apart from the work
+that wrote it. The review worked four late changes through the plan (a
+one-bit enable on an interrupt cause in the ``pclk`` domain, the priority
+of two error codes in the ``clk`` domain, a 4-bit field readable over APB
+and an inverted control bit at the tape output) and checked the arithmetic
+and the agreement with the other sections. Fifteen faults were shown, and
+the table below gives each with its fix and the test or run that covers
+it. The enable, the field and the inverted bit fitted in the spares within
+reach, and the counts, the lattice and the cluster area added up. The
+review changed two rules of the plan: the APB band's clusters hold four
+registers, two of each domain, and the error-path column reaches 24 um
+above the core's mid-height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4.1
+     - The plan claimed error-priority changes, but the order of the checks
+       within a byte acts in each of the 64 lanes, about 32 spares of a
+       kind lie within reach of the middle region, and the error-path zone
+       stopped at mid-height.
+     - High
+     - Section 12.5 states where priority is resolved once per word or
+       document (first-lane select, end-of-document order, first error of
+       the status block) and that changes inside the lanes lie beyond the
+       spares. The error-path column reaches 24 um above mid-height, over
+       the validator's word error select.
+     - cluster table of trial ``s2``; ``make check-spares``
+   * - 4.2
+     - No timing provision for changes in the ``clk`` domain: the spares
+       are RVT, a change may span several clusters, a metal change cannot
+       add a faster cell, and no hold method was given.
+     - Medium
+     - Section 12.5 gives the slack that a change needs per gate and per
+       30 um of wire at SS, names spare buffers as the hold delay (about
+       10 ps at FF) and has every change timed again at sign-off.
+     - sign-off of the rehearsed change (``runs/eco.rst``, section 20)
+   * - 4.3
+     - A change that needs a crossing had no plan: an APB band cluster had
+       one ``clk`` register, and a synchronizer built from spares is in no
+       list, constraint or chain.
+     - Medium
+     - The APB band's clusters hold two registers of each domain. Section
+       12.5 states that a change adding a crossing adds its row to section
+       10.1 and its sign-off entry, and keeps a bit on an existing
+       handshake where it can.
+     - registers by domain in ``make check-spares``
+   * - 4.4
+     - The moment from which the spares are ``dont_touch`` read two ways,
+       and nothing stated kept the scan swap or stitching from taking the
+       spare registers.
+     - Medium
+     - Section 12.5 gives the moment for each kind (gates, ties and tie
+       nets when placed, registers once the tree is built) and states that
+       the spares are placed after the scan swap. Section 11 names them
+       among the flops outside the chains.
+     - ``make check-scan``; ``make check-spares``
+   * - 4.5
+     - The reset of a spare register came from the root reset nets, its
+       polarity was not given, and the port reset was not offered.
+     - Medium
+     - Section 12.5 states the active-high reset, the gates that reset to
+       0 (``NOR2``) and to 1 (``OA21`` with one input high) cost, the
+       nearest buffered branch as the source, and the port reset as a
+       choice.
+     - none yet: no change that uses a spare register has been rehearsed
+   * - 4.6
+     - Sign-off of the base and of a change could not be checked from the
+       specification, and the mapping ignored the clock domain.
+     - Medium
+     - Section 12.5 names the spare check, the full sign-off set of a
+       change, the frozen cells, pins and outline, and maps a register onto
+       a spare of its own domain.
+     - ``signoff/jsi_metal.toml``; rehearsal in ``runs/eco.rst``, section
+       20
+   * - 4.7
+     - A register that must hold while its clock gate is off was not
+       covered.
+     - Medium
+     - Section 12.5 builds it on the free-running clock with a hold
+       multiplexer on the gate's enable, and states the added load.
+     - none yet
+   * - 4.8
+     - The D input of an unused spare register was not stated as tied.
+     - Low
+     - Section 12.5 ties it to the cluster's ``TIELO`` and gives the ties'
+       largest fanout (22).
+     - ``make check-spares``
+   * - 4.9
+     - The clock-pin cost mixed the two domains, counted pins as pins and
+       wires, gave a power figure that the capacitance did not support and
+       cited a spread that section 15 does not hold.
+     - Low
+     - Section 12.5 gives the sinks per domain, the pin capacitance alone,
+       the measured spare power group, and the spread of release 1.4.
+     - spare power group at sign-off of trial ``s2``
+   * - 4.10
+     - The reach had no metric and no check on the placed centres.
+     - Low
+     - Section 12.5 measures in a straight line; the spare check measures
+       every site of the core against the placed centres. Rows too narrow
+       for taps were removed by the floorplan already (section 12.2).
+     - ``make check-spares``
+   * - 4.11
+     - Gate-copy sites are not kept free of spares, and the copy's
+       displacement had no check.
+     - Low
+     - Section 12.5 states why no site can be reserved and where the
+       distance is reported. The distance after legalization is not
+       measured yet.
+     - ``FLW-1123`` of the tree stage; listed as open
+   * - 4.12
+     - The mix counted synthesis buffers, left out the error logic of the
+       validator and depth stack, and named the wrong netlist.
+     - Low
+     - Section 12.5 names the netlist of the current RTL and the buffers'
+       use in a change. The cones stay those of the control registers.
+     - ``flow/scripts/spare_mix.py``
+   * - 4.13
+     - The cell counts of sections 6.5 and 15 did not agree with the plan.
+     - Low
+     - Section 6.5 counts 1,251 spares and about 67,300 cells, and
+       section 15 names the corrected figure.
+     - placed cells by class at sign-off
+   * - 4.14
+     - The cluster count rested on an undefined trial, section 12.2 gave
+       stale sizes, and the tape zone's pins had no position.
+     - Low
+     - Section 12.5 names the trial and its record, gives the pin
+       positions, and section 12.2 gives 105 um and 29.5 um.
+     - none needed
+   * - 4.15
+     - Section 11 did not name the spare registers among the flops outside
+       the chains, and the scan cost was understated.
+     - Low
+     - Section 11 names them; section 12.5 states that a used spare is
+       neither shifted nor controlled in capture and toggles in shift.
+     - none needed

@@ -446,11 +446,13 @@ that a tape beat can carry (section 5.1).
 The figure of about 50,000 placed cells was an estimate made before the RTL
 existed. At 12 lanes the frozen RTL synthesizes to 61,711 standard cells
 (run ``pass1``), so the function alone lies above it, and the planned size is
-corrected to about 66,000 placed standard cells. Tap and fill cells are not
-counted. The block is neither padded nor cut in function to meet either
-figure. The corrected size is derived in the table below from the routed
-block of run ``pass1``, with the hold buffers taken at the count that the
-macro inputs and a balanced clock tree need.
+corrected to about 66,000 placed standard cells, and to about 67,300 with the
+spare cells of section 12.5. Tap and fill cells are not counted. The block
+is neither padded nor cut in function to meet either figure. The corrected
+size is derived in the table below from the routed block of run ``pass1``,
+with the hold buffers taken at the count that the macro inputs and a
+balanced clock tree need, and the spares at the count that their plan
+gives.
 
 =========================================================  ===========
 Cells                                                      Count
@@ -460,7 +462,8 @@ Repair buffers of placement and timing repair              4,497
 Tie cells                                                  544
 Clock tree cells                                           2,949
 Hold buffers, allowance                                    about 2,000
-Planned placed standard cells                              about 66,000
+Spare cells (section 12.5)                                 1,251
+Planned placed standard cells                              about 67,300
 =========================================================  ===========
 
 The allowance is an estimate. It covers the 468 hold buffers of the macro
@@ -807,7 +810,8 @@ domain and chain 15 the ``pclk`` domain, so no chain changes clock and no
 lock-up latch is needed. Every scan flop is in exactly one chain, the port
 reset and logic reset flops of both domains included, so no scan flop toggles
 outside a chain while shifting. The two flops of each reset synchronizer have
-an asynchronous clear, are not scan flops and stay out of the chains.
+an asynchronous clear, are not scan flops and stay out of the chains, as
+do the spare registers of section 12.5.
 
 The flop swap and the chain stitching are done in the layout flow, and until
 the chains are stitched the RTL ties ``scan_out`` low. The chains are
@@ -898,8 +902,8 @@ North-east corner   A keep-out of 20 x 20 um at the corner of the die for
 The sizes that follow from the macros bind the placement. The 2x2 block is
 2 x 33.25 + 25 = 91.5 um wide and 2 x 46.8 = 93.6 um high, so it takes about
 half the core width rather than a third, and the middle and east regions
-share the remaining 96 um. A column of four register files is 4 x 33.6 =
-134.4 um high, which leaves 21.6 um of the core height. The columns must
+share the remaining 105 um. A column of four register files is 4 x 33.6 =
+134.4 um high, which leaves 29.5 um of the core height. The columns must
 therefore stand west of the keep-out or end below it. Rows narrower than
 14 um beside a macro get no tap cells and are avoided.
 
@@ -932,6 +936,167 @@ keep-out. The macros' clock pins are left off the tree during clock tree
 synthesis and joined to the register tree afterwards, about 20 ps ahead of
 the register mean (section 8.1), because the hold time of the 2,208 macro inputs
 (section 7) would otherwise cost thousands of delay cells.
+
+12.5 Spare cells
+----------------
+
+The block carries spare cells in its base layers, so that a late
+functional change can be made in the metal layers alone. The plan serves
+changes of the control logic that act once for the block, such as a
+register field, an interrupt cause, a control bit, or the priority of error
+codes where it is resolved once per word or document (the first-lane select
+of the validator, the end-of-document order of section 2.3 and the first
+error of the status block). A change inside the 64 byte lanes, such as the
+order of the checks of section 2.2 within one byte, must be made 64 times
+and lies beyond the spares. The spares stand in clusters, every site of the
+core lies within 25 um of a cluster centre, measured in a straight line,
+and the clusters lie closer together where such changes are likeliest.
+
+The gate kinds are those of the block's own control logic. The table below
+counts the combinational cells in the fan-in cones of the 531 control
+registers of the register block, the status path and the tape output's
+handshake, by kind, in the synthesized netlist of the current RTL
+(section 1) as run ``pass13`` made it (``flow/scripts/spare_mix.py``).
+Eight kinds make up 90.3% of those cones, and each cluster holds two of
+each. The other kinds, none above 1.8%, can be built from these. Buffers in
+a synthesized netlist mostly drive fanout, but a change uses its spare
+buffers to drive a long wire or to add hold delay (about 10 ps for one
+``BUFx2`` at FF).
+
+==========  =====  ======  ==========
+Kind        Cells  Share   Input tie
+==========  =====  ======  ==========
+``NAND2``   856    14.8%   high
+``BUF``     684    11.8%   low
+``INV``     673    11.6%   low
+``OA21``    657    11.4%   high
+``OA211``   649    11.2%   high
+``AND2``    607    10.5%   high
+``NOR2``    550    9.5%    low
+``AO21``    550    9.5%    low
+==========  =====  ======  ==========
+
+The spare gates are the RVT cells of these kinds at the drive that
+synthesis chose most often, as most of the control logic is. Because a
+change in metal cannot swap a cell for a faster one, a path that a change
+lengthens must have the slack of its new gates and wires at SS, about
+20 ps for each gate and 10 ps for each 30 um of wire, and is timed again
+at sign-off of the change.
+
+Every flop of the synthesized netlist is a ``DFFHQNx1`` (LVT), and both
+domains reset their control flops synchronously from an active-high logic
+reset (section 9.1), so a spare register is the same ``DFFHQNx1``. Its
+reset is built from its cluster's gates. A register that resets to 0 takes
+its next state inverted through a ``NOR2`` with the reset, and one that
+resets to 1 takes an ``OA21`` whose third input is tied high, giving the
+OR of the next state and the reset. The reset is taken from the nearest
+buffered branch of the domain's logic or port reset, whichever the
+register's function needs. A register that must hold while its clock gate
+is off is built on the free-running clock with a hold multiplexer (an
+``AO21`` and a ``NOR2``, or an ``OA21``, on the gate's enable), which adds
+one load to the enable net.
+
+Each cluster holds the cells below. The clusters of the APB band hold four
+registers, two of each domain, so that a new crossing can be built with two
+registers of the receiving domain side by side.
+
+======================================  ============  ========
+Cell                                    Each cluster  APB band
+======================================  ============  ========
+Eight gate kinds, two each              16            16
+``DFFHQNx1_ASAP7_75t_L``                3             4
+``TIEHIx1`` and ``TIELOx1``             2             2
+Cluster                                 21            22
+======================================  ============  ========
+
+The clusters are laid on a lattice of about 30 um over the core, and of
+about 20 um in three dense zones, found from the pins and macros of the
+floorplan. The APB band is 24 um deep along the APB pins of the south edge
+(x = 58 to 145 um) and holds the register block and the status path. The
+error path is a column 20 um wide at the centre of the middle region,
+between the west macro block and the east register files, from that band up
+to 24 um above the core's mid-height, where the validator selects the first
+error of a word and passes it down to the status block. The tape output's
+control is a square of 48 um on the east edge, centred on the
+``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` pins (y = 75 um).
+The depth stack, where the bracket errors arise, and every other region are
+served by the lattice. A lattice point over a macro or the keep-out is
+dropped, and clusters are added where a sampled site would otherwise lie
+more than 23 um from a centre. The floorplan of section 12.1 then gives the
+clusters below, as the floorplan of trial ``s2`` placed them (run record of
+the spare cells among the run records).
+
+==============  ========  =====
+Zone            Clusters  Cells
+==============  ========  =====
+Lattice         34        714
+Added           2         42
+APB band        12        264
+Error path      5         105
+Tape output     6         126
+Sum             59        1,251
+==============  ========  =====
+
+The 1,251 spares are 944 gates, 189 registers and 118 ties, about 1.9% of
+the planned placed standard cells (section 6.5). The ``pclk`` domain has
+24 spare registers, all in the APB band, where the ``pclk`` logic lies, and
+the ``clk`` domain 165.
+
+The spares are placed by ``flow/scripts/spare_place.tcl`` at the end of the
+floorplan, after the flops have been swapped for scan flops, into free
+sites found by querying the rows, the cells already placed, the macros and
+the blockages. No spare stands within 3 um of a macro (its halo) or in the
+keep-out, and rows too narrow for tap cells have been removed (section
+12.2). The gate copies of the clock tree (section 8.1) have no reserved
+site, because their groups are formed only once the tree is built. A copy
+is placed at the centre of its registers after the spares are fixed, and a
+cluster covers about 2.5 x 2.4 um. The distance of each copy from its
+registers' centre is reported when the copies are made, before they are
+legalized. The spare gates, ties and
+tie nets are fixed and set ``dont_touch`` when they are placed, so
+placement, repair, sizing and buffering leave them alone. The spare
+registers are fixed when placed and set ``dont_touch`` once the tree is
+built, because the tree builder cannot join a ``dont_touch`` sink.
+
+Every input of a spare gate, and the D input of every spare register, is
+tied to its cluster's ``TIEHI`` or ``TIELO``, as the table above gives, so
+that each cluster offers both constants to a change. Each tie drives at
+most 22 inputs. The outputs are left open. The spare registers are not scan
+flops and stay out of the scan chains (section 11), so a change that uses
+one needs no new stitching. The register that it becomes is then neither
+shifted nor controlled in capture, and it toggles during shift.
+
+The spare registers' clock pins are on the clock tree, as sinks that the
+tree builder balances with the others, rather than tied. The 165 of the
+``clk`` domain add 1.5% to its sinks and the 24 of the ``pclk`` domain
+about 10% to that tree. Their clock pins add 93 fF (0.49 fF each at TT)
+before their wires, and the clock power of the spare registers and of
+their wires is measured as a power group of its own at sign-off. A tied
+clock costs no clock power, but a register that a change later hooks onto a
+nearby leaf net would arrive at that leaf's time plus its new wire,
+anywhere in the spread of the leaves (48.6 ps at SS in release 1.4), and
+a metal-only change has no new cell with which to repair the setup or hold
+of such a register's paths. A tied clock pin also leaves the register
+unclocked in the timing views. The balanced sink is therefore chosen.
+
+The spares have no function in the RTL. Their outputs are open, their
+inputs constant and their registers reachable from no port. Any entry that
+a check of the sign-off command needs for them is listed in the block's
+sign-off configuration with its reason, and the project's own spare check
+(``make check-spares``) measures the count, the mix, the reach, the
+placement rules and the connections on the final database.
+
+A metal-only change is made on the routed, signed-off database by the
+stage ``flow/scripts/eco_metal.tcl``. Each new gate of the change is mapped
+onto the nearest free spare of its kind, and each new register onto one of
+its own domain. The spare's inputs are taken off the ties, and only the
+changed nets are routed. No cell, fill cell or tap moves and no cell is
+added. The change is signed off with the full set of checks under the same
+limits, and the frozen check holds the cells and fill of every place, the
+pins and the outline to those of the release database, so that only the
+wiring layers change. A change that adds a crossing also adds its row to
+section 10.1 and its entry to the sign-off configuration, and keeps a bit
+on an existing handshake where it can (section 10).
 
 13 Technology set-up
 ====================
@@ -994,7 +1159,9 @@ Target                                   Limit
 =======================================  ====================================
 Setup at 1.1 GHz                         No negative slack
 Hold at SS and FF                        No negative slack
-Placed cells                             About 50,000, with 12 macros
+Placed cells                             About 50,000, with 12 macros,
+                                         corrected to about 67,300
+                                         (section 6.5)
 SLVT cells                               At most 35% of cells
 Static IR drop, each rail                At most 3%, taking 3 mW for each
                                          128x64 and 5 mW for each 64x256

@@ -97,6 +97,40 @@ export PDN_TCL              = $(JSI_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL         = $(JSI_SCRIPTS)/pdn_finish.tcl
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Clusters of spare cells for changes in metal alone (specification,
+# section 12.5), placed and fixed at the end of the floorplan by
+# flow/scripts/spare_place.tcl. Centres lie on a lattice of
+# JSI_SPARE_PITCH um over the core and of JSI_SPARE_ZONE_PITCH um in the
+# dense zones (APB and status, error path, tape output control, each
+# JSI_SPARE_ZONE_DEPTH um deep); centres over a macro or the keep-out are
+# dropped, and clusters are added until every site lies within
+# JSI_SPARE_REACH um of a cluster centre. No spare stands within
+# JSI_SPARE_MACRO_CLEAR um of a macro. Each cluster holds
+# JSI_SPARE_CELLS (master:count:constant on its inputs), JSI_SPARE_FLOPS
+# registers on the tree (JSI_SPARE_BAND_FLOPS in the APB band, half of
+# them on pclk), a TIEHI and a TIELO. The mix is that of the control
+# logic of the synthesized netlist (flow/scripts/spare_mix.py).
+export JSI_SPARE_PITCH       = 30
+export JSI_SPARE_ZONE_PITCH  = 20
+export JSI_SPARE_ZONE_DEPTH  = 24
+export JSI_SPARE_REACH       = 25
+export JSI_SPARE_MACRO_CLEAR = 3
+export JSI_SPARE_FLOPS       = 3
+export JSI_SPARE_BAND_FLOPS  = 4
+export JSI_SPARE_FLOP_CELL   = DFFHQNx1_ASAP7_75t_L
+export JSI_SPARE_CELLS       = NAND2x1_ASAP7_75t_R:2:hi \
+                               BUFx2_ASAP7_75t_R:2:lo \
+                               INVx1_ASAP7_75t_R:2:lo \
+                               OA21x2_ASAP7_75t_R:2:hi \
+                               OA211x2_ASAP7_75t_R:2:hi \
+                               AND2x2_ASAP7_75t_R:2:hi \
+                               NOR2x1_ASAP7_75t_R:2:lo \
+                               AO21x1_ASAP7_75t_R:2:lo
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 

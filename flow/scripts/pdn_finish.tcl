@@ -56,4 +56,12 @@ if {[llength $narrow]} {
   utl::error FLW 924 "[llength $narrow] supply via arrays still narrower than their cuts"
 }
 
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Placed and fixed on the finished floorplan, ahead of global placement
+# (flow/scripts/spare_place.tcl)
+source $::env(JSI_SCRIPTS)/spare_place.tcl
+
 jsi_check_supply
