@@ -326,7 +326,8 @@ above the core's mid-height.
        spare registers.
      - Medium
      - Section 12.5 gives the moment for each kind (gates, ties and tie
-       nets when placed, registers once the tree is built) and states that
+       nets when placed, registers at the start of global routing, once
+       the tree stage has moved its sinks for the last time) and states that
        the spares are placed after the scan swap. Section 11 names them
        among the flops outside the chains.
      - ``make check-scan``; ``make check-spares``

@@ -1055,8 +1055,9 @@ registers' centre is reported when the copies are made, before they are
 legalized. The spare gates, ties and
 tie nets are fixed and set ``dont_touch`` when they are placed, so
 placement, repair, sizing and buffering leave them alone. The spare
-registers are fixed when placed and set ``dont_touch`` once the tree is
-built, because the tree builder cannot join a ``dont_touch`` sink.
+registers are fixed when placed and set ``dont_touch`` at the start of
+global routing, because the tree builder cannot join a ``dont_touch`` sink
+and the balancing of the tree stage moves sinks between leaves.
 
 Every input of a spare gate, and the D input of every spare register, is
 tied to its cluster's ``TIEHI`` or ``TIELO``, as the table above gives, so

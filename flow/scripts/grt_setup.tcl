@@ -14,3 +14,14 @@ set ::env(SLEW_MARGIN) $::env(JSI_SLEW_MARGIN_GRT)
 if {$::env(JSI_GRT_CLOCK)} {
   set ::env(SKIP_INCREMENTAL_REPAIR) 1
 }
+
+# ------------------------------------------------------------------
+# Spare registers
+# ------------------------------------------------------------------
+
+# The tree stage has finished with them as sinks (its balance moves sinks
+# between leaves), so from here on nothing may touch them
+set ::jsi_spare_procs_only 1
+source $::env(JSI_SCRIPTS)/spare_place.tcl
+unset ::jsi_spare_procs_only
+jsi_spare_lock

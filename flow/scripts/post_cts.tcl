@@ -5,17 +5,6 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
-# Spare registers
-# ------------------------------------------------------------------
-
-# The tree builder has joined them to the tree as sinks; from here on
-# nothing may touch them (flow/scripts/spare_place.tcl)
-set ::jsi_spare_procs_only 1
-source $::env(JSI_SCRIPTS)/spare_place.tcl
-unset ::jsi_spare_procs_only
-jsi_spare_lock
-
-# ------------------------------------------------------------------
 # Constraints with the tree built
 # ------------------------------------------------------------------
 

@@ -14,8 +14,8 @@
 # here. The registers are fixed and clocked from their domain's clock
 # net, so that the tree builder balances them with the other sinks; they
 # become dont_touch once the tree is built (jsi_spare_lock, called by the
-# post-tree hook), since the tree builder cannot reconnect a dont_touch
-# sink (ODB-0370).
+# global-route hook), since the tree builder cannot reconnect a dont_touch
+# sink (ODB-0370) and its balance moves sinks between leaves.
 #
 # Writes $RESULTS_DIR/spare_clusters.tsv: cluster, zone, centre, cells.
 
@@ -27,7 +27,7 @@ proc jsi_um {value} { return [expr {double($value) / [[ord::get_db_block] getDbU
 proc jsi_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 # ------------------------------------------------------------------
-# Locking after the tree (called from post_cts.tcl)
+# Locking after the tree stage (called from grt_setup.tcl)
 # ------------------------------------------------------------------
 
 proc jsi_spare_lock {} {
@@ -38,7 +38,7 @@ proc jsi_spare_lock {} {
       incr count
     }
   }
-  utl::info FLW 1320 "$count spare registers set dont_touch after the tree"
+  utl::info FLW 1320 "$count spare registers set dont_touch after the tree stage"
 }
 
 if {[info exists ::jsi_spare_procs_only]} { return }
