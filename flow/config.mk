@@ -287,6 +287,13 @@ export POST_DETAIL_ROUTE_TCL = $(JSI_SCRIPTS)/route_rules_clear.tcl
 export JSI_SETUP_MARGIN_ECO = 10
 export JSI_HOLD_MARGIN_ECO  = 8
 
+# Wire model of the fast corner in the ECO (kohm/um, fF/um). Signal nets
+# under 20 um of the routed block of pass13 extract at a median of 0.170
+# and a first quartile of 0.140 fF per Steiner micron, against the 0.187
+# of the placement model, which is fitted on nets over 20 um. The first
+# quartile keeps hold at the fast corner from reading optimistic.
+export JSI_ECO_HOLD_WIRE_RC = -resistance 3.03776e-02 -capacitance 1.40e-01
+
 # Rounds of repair, each judged on the sign-off parasitics of every net
 # whose pins did not change (flow/scripts/eco.tcl)
 export JSI_ECO_ROUNDS       = 3

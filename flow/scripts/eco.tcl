@@ -207,6 +207,15 @@ foreach net [$block getNets] {
   dict set wires [$net getName] $wire
 }
 
+# The incremental global route starts here, before repair. The router
+# takes up a net made before the start only as it stood at the start, and
+# routes it again only if a pin then moves to another GCell, so a hold
+# buffer that legalization kept in its GCell had no route (115 of 514
+# nets on pass13), and its driver net kept guides that missed the buffer
+# (36 nets). Moves that repair undoes leave the pins where they were and
+# cost no route.
+global_route -start_incremental
+
 # ------------------------------------------------------------------
 # Sign-off parasitics
 # ------------------------------------------------------------------
@@ -249,6 +258,12 @@ foreach inst [$block getInsts] {
 # not change, are estimated again too: on pass3 hold repair read the open
 # hold hop as met after inserting buffers on other paths only.
 est::set_parasitics_src placement
+
+# Hold is judged at the fast corner, where the short nets of hold buffers
+# (M2 and M3, few neighbours) extract well under the placement model,
+# which is fitted on nets over 20 um. The fast corner takes a lower
+# capacitance per micron for the whole ECO, to avoid an optimistic hold.
+set_wire_rc -signal -corner fast {*}$::env(JSI_ECO_HOLD_WIRE_RC)
 
 # ------------------------------------------------------------------
 # Port register skew
@@ -477,7 +492,6 @@ if {$unlocked > 0} {
   utl::error FLW 970 "$unlocked unchanged cells are not locked before legalization"
 }
 
-global_route -start_incremental
 log_cmd detailed_placement
 
 set shifted   0
@@ -578,13 +592,11 @@ dict for {net_name wire} $wires {
 utl::info FLW 974 "$kept nets keep their wires, [dict size $unwired] are routed again,\
   by cause: [join $counts {, }]"
 
-# Guides of the nets to route. The incremental global route gave none
-# to 3 of the 5 new nets of pass11's ECO (net24967, net24968 and
-# net24970, each from a new hold buffer to one load, over 1 to 10 GCells),
-# and the router leaves a net without guides unrouted, so that routing
-# ended with 0 violations and design_is_routed failed. Such a net gets
-# guides here: M1 over each pin's GCell, and M2 and M3 over the GCells of
-# the pins' bounding box.
+# Guides of the nets to route. With the incremental global route started
+# before repair every changed net has them. A net that still has none
+# would be left unrouted by the router, with 0 violations and a failing
+# design_is_routed, so it gets guides here: M1 over each pin's GCell, and
+# M2 and M3 over the GCells of the pins' bounding box.
 proc jsi_eco_snap {coordinates value up} {
   set snapped [lindex $coordinates [expr {$up ? "end" : 0}]]
   foreach line $coordinates {
