@@ -173,10 +173,10 @@ export JSI_GATE_CLONE_CELL    = ICGx8DC_ASAP7_75t_SL
 export JSI_GATE_SCHEME        = flat
 
 # In the flat scheme, each gate's registers are halved by position until a
-# part spans at most JSI_GATE_COPY_SPAN um and holds at most
-# JSI_GATE_COPY_FANOUT registers, and each part gets a copy at the leaf
-# level (JSI_GATE_COPY_GROUPS = 1). Otherwise every leaf net that clocks
-# registers of a gate gets a copy after it.
+# part spans at most JSI_GATE_COPY_SPAN um, holds at most
+# JSI_GATE_COPY_FANOUT registers and overlaps no macro, and each part gets
+# a copy at the leaf level (JSI_GATE_COPY_GROUPS = 1). Otherwise every
+# leaf net that clocks registers of a gate gets a copy after it.
 export JSI_GATE_COPY_GROUPS   = 1
 export JSI_GATE_COPY_FANOUT   = 16
 export JSI_GATE_LEAF_CLEANUP  = 1

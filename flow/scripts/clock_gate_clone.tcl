@@ -84,10 +84,27 @@ proc jsi_copy_parts {registers span} {
 }
 
 
+# Whether the registers' box overlaps a macro
+proc jsi_copy_over_macro {registers} {
+  set boxes [lmap iterm $registers {[$iterm getInst] getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  foreach macro $::jsi_macro_boxes {
+    if {$x0 < [$macro xMax] && $x1 > [$macro xMin] && $y0 < [$macro yMax] && $y1 > [$macro yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Halves along the longer side until each part fits the span and fanout
+# and clears the macros
 proc jsi_copy_groups {registers span fanout} {
   lassign [jsi_copy_box $registers] extent cx cy wide
-  if {($extent <= $span && [llength $registers] <= $fanout) || [llength $registers] < 2} {
+  set fits [expr {$extent <= $span && [llength $registers] <= $fanout}]
+  if {($fits && ![jsi_copy_over_macro $registers]) || [llength $registers] < 2} {
     return [list $registers]
   }
   set keyed {}
@@ -103,6 +120,11 @@ proc jsi_copy_groups {registers span fanout} {
 }
 
 set block [ord::get_db_block]
+set ::jsi_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend ::jsi_macro_boxes [$inst getBBox] }
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -135,12 +157,16 @@ proc jsi_clone_copy {name index leaf registers enable test x y} {
 if {[dict size $::jsi_flat_gates] && $::env(JSI_GATE_COPY_GROUPS)} {
 
   # Gates whose registers joined the tree: the registers of each gate are
-  # halved by position until a part spans at most JSI_GATE_COPY_SPAN um and
-  # holds at most JSI_GATE_COPY_FANOUT registers. Each part gets a copy at
-  # its centre, fed from the leaf net that clocks most of the part. Fed
-  # from the net above that leaf instead (trial t5), the copies sat far
-  # from their feed and the register arrivals spread over 186 ps at the
-  # global-route estimate.
+  # halved by position until a part spans at most JSI_GATE_COPY_SPAN um,
+  # holds at most JSI_GATE_COPY_FANOUT registers and its box overlaps no
+  # macro. Each part gets a copy at its centre, fed from the leaf net that
+  # clocks most of the part. In release 1.4 a part with registers on both
+  # sides of a tape buffer macro had its copy legalized beside the macro,
+  # and global routing took the copy's net around the macro's end, 84 um
+  # of wire for a half perimeter of 21.6 um (57.2 ps at the far clock pin
+  # at TT). Fed from the net above that leaf instead (trial t5), the
+  # copies sat far from their feed and the register arrivals spread over
+  # 186 ps at the global-route estimate.
   dict for {name register_names} $::jsi_flat_gates {
     set gate [$block findInst $name]
     set enable [[$gate findITerm ENA] getNet]
