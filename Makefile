@@ -162,6 +162,16 @@ tree-picture:
 
 .PHONY: tree-picture
 
+# Spare clusters of the routed block, each with its reach, coloured by zone
+SPARE_RUN ?= routed
+
+spare-picture:
+	JSI_ODB=$(RESULTS)/6_final.odb JSI_OUT=$(WORK_DIR)/spares.tsv openroad -no_init -exit flow/scripts/spare_dump.tcl
+	klayout -zz -r flow/scripts/spare_picture.py -rd spares=$(WORK_DIR)/spares.tsv -rd clusters=$(RESULTS)/spare_clusters.tsv \
+	  -rd reach=25 -rd title="Spare clusters and their 25 um reach, run $(SPARE_RUN)" -rd out=runs/spares_$(SPARE_RUN).png
+
+.PHONY: spare-picture
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
