@@ -3,10 +3,12 @@
 # ------------------------------------------------------------------
 #
 # Classes, in the order they are tried:
+#   spares          every instance named spare_*, the cluster ties and
+#                   registers among them, used or not
 #   macro           masters that are blocks
 #   tap, fill       TAPCELL, FILLER and DECAP masters (not standard cells
 #                   of the function)
-#   tie             TIEHI and TIELO
+#   tie             TIEHI and TIELO outside the spare clusters
 #   clock_gate      ICG masters
 #   register        sequential masters other than clock gates
 #   clock_tree      buffers and inverters reached from a clock port
@@ -83,14 +85,16 @@ while {[llength $queue] > 0} {
 # ------------------------------------------------------------------
 
 set counts [dict create]
-foreach class {logic buffer_inverter register clock_tree clock_gate hold_buffer tie macro tap fill} {
+foreach class {logic buffer_inverter register clock_tree clock_gate hold_buffer tie spares macro tap fill} {
   dict set counts $class 0
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   set name [$inst getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* $name]} {
+    set class spares
+  } elseif {[$master isBlock]} {
     set class macro
   } elseif {[string match TAPCELL* $master_name]} {
     set class tap

@@ -29,9 +29,9 @@ MACRO_MODELS = macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv
 BAD          = $(OWN_WORK)/bad
 CASES        = tests/cases
 
-OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures
+OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures check-spares
 BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line \
-             bad-wns-no-timing good-wns-near bad-figures
+             bad-wns-no-timing good-wns-near bad-figures check-spares-bad
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
 
@@ -152,3 +152,70 @@ good-wns-near:
 bad-figures:
 	@$(call expect,2,python3 -B checks/figures.py --odb $(PLACED_ODB) --sdc $(FUNC_SDC) --layer-rc $(LAYER_RC) \
 	  --work $(BAD)/figures --record $(BAD)/figures.txt,no clock tree)
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Any database with spares can be given as SPARE_ODB. SPARES_USED names
+# the spares that a metal-only change has used, in its eco_metal.tsv or
+# one name a line.
+SPARE_ODB   ?= $(FINAL_ODB)
+SPARES_USED ?=
+
+check-spares:
+	mkdir -p $(OWN_RECORDS)
+	JSI_CHECK_INPUT=$(SPARE_ODB) JSI_SPARES_USED=$(SPARES_USED) JSI_SPARE_REPORT=$(OWN_RECORDS)/spares.txt \
+	  openroad -no_init -no_splash -exit -threads 1 checks/spares.tcl
+
+# Each case plants one fault in a copy of FINAL_ODB and checks it against
+# the tables of FINAL_ODB's results folder. The copy with a listed used
+# spare must pass. The spare registers must be dont_touch only once the
+# block is routed, so register_touch fails as expected on a routed
+# database alone.
+SPARE_BAD   = $(BAD)/spares
+SPARE_CASES = macro_halo keep_out overlap unfixed tie_net_touch register_touch input_off_tie output_used \
+              used_listed clock_off_tree scan_net cluster_short reach share missing
+
+spare_status_used_listed = 0
+spare_status_missing     = 2
+
+spare_expect_macro_halo     = within 3.0 um of macro
+spare_expect_keep_out       = inside the placement blockage
+spare_expect_overlap        = spare_00_nand2x1_0 overlaps spare_00_nand2x1_1
+spare_expect_unfixed        = is PLACED
+spare_expect_tie_net_touch  = tie net spare_00_hi is not dont_touch
+spare_expect_register_touch = spare_00_dffhqnx1_0 is not dont_touch
+spare_expect_input_off_tie  = spare_00_nand2x1_0 input A on
+spare_expect_output_used    = output Y drives spare_plant_output
+spare_expect_used_listed    = spare_00_nand2x1_0 (A on
+spare_expect_clock_off_tree = CLK does not trace to clk or pclk
+spare_expect_scan_net       = is on scan net
+spare_expect_cluster_short  = of the other clusters
+spare_expect_reach          = from the nearest cluster
+spare_expect_share          = is outside the limits
+spare_expect_missing        = cannot read the database
+
+spare_used_used_listed = $(CASES)/spares_used.txt
+
+bad-spares-%:
+	@mkdir -p $(SPARE_BAD)
+	@if [ $* != missing ]; then \
+	  JSI_CHECK_INPUT=$(FINAL_ODB) JSI_PLANT_CASE=$* JSI_PLANT_OUTPUT=$(SPARE_BAD)/$*.odb \
+	    openroad -no_init -no_splash -exit -threads 1 $(CASES)/spares_plant.tcl > $(SPARE_BAD)/$*.plant.log 2>&1 \
+	  || { tail -n 5 $(SPARE_BAD)/$*.plant.log; echo "$@: planting failed"; exit 1; }; \
+	fi
+	@$(call expect,$(or $(spare_status_$*),1),JSI_CHECK_INPUT=$(SPARE_BAD)/$*.odb \
+	  JSI_SPARE_CLUSTERS=$(dir $(FINAL_ODB))spare_clusters.tsv JSI_SCAN_CHAINS=$(dir $(FINAL_ODB))scan_chains.tsv \
+	  JSI_SPARES_USED=$(spare_used_$*) JSI_SPARE_REPORT=$(SPARE_BAD)/$*.txt \
+	  openroad -no_init -no_splash -exit -threads 1 checks/spares.tcl,$(spare_expect_$*))
+
+check-spares-bad:
+	@failed=""; \
+	for case in $(SPARE_CASES); do \
+	  $(MAKE) --no-print-directory bad-spares-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-spares-bad: not as expected:$$failed"; exit 1; fi; \
+	echo "check-spares-bad: every case ended as expected"
+
+.PHONY: check-spares check-spares-bad

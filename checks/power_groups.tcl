@@ -55,6 +55,7 @@ set block [ord::get_db_block]
 proc group_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} { return spares }
   if {[[$inst getMaster] isBlock]} { return macros }
   if {[regexp {^hold[0-9]+$} $name]} { return hold_buffers }
   if {[string match clkbuf_macro_* $name]} { return macro_clock_buffers }
@@ -77,7 +78,7 @@ proc group_of {inst} {
 
 set groups {tree_buffers tree_delay_buffers tree_dummy_loads pclk_tree_buffers gate_place_buffers
             clock_gates balancing_buffers port_skew_buffers macro_clock_buffers registers
-            combinational hold_buffers macros physical_cells}
+            combinational hold_buffers spares macros physical_cells}
 foreach group $groups {
   set count($group) 0
   foreach kind {internal switching leakage total} { set power($group,$kind) 0.0 }
