@@ -1,0 +1,113 @@
+.. ------------------------------------------------------------------
+.. spares.rst  Spare cells of release 1.5, placed and measured
+.. ------------------------------------------------------------------
+
+==========================
+Spare cells
+==========================
+
+1 Placement in the floorplan
+============================
+
+``flow/scripts/spare_place.tcl`` places the spare clusters of the
+specification, section 12.5, at the end of the floorplan. In trial ``s2``
+(commit ccc3881) it logged the figures below (``2_4_floorplan_pdn.log``):
+
+::
+
+  [INFO FLW-1306] cluster added at 75.3 83.8 um, farthest site was 25.0 um from a cluster
+  [INFO FLW-1306] cluster added at 17.1 83.8 um, farthest site was 24.1 um from a cluster
+  [INFO FLW-1310] 59 spare clusters (base 34, fill 2, apb 12, error 5, tape 6), 1251 cells
+  [INFO FLW-1312] farthest sampled site 22.4 um from a cluster centre, at 97.2 83.8 um (limit 25.0)
+
+The two added clusters stand in the channel between the two columns of
+input buffer macros and west of them, at the height of the gap between the
+macro rows, where the lattice points fell on macros. The project's own
+spare check (``make check-spares``, ``checks/spares.tcl``) on the same
+floorplan measured every one of the 1,424,474 sites of the 2,411 rows
+against the placed cluster centres:
+
+::
+
+  SPARES registers_per_cluster {3 in 47 clusters}, {4 in 12 clusters}
+  PASS   reach          farthest site 22.50 um from a cluster centre, at (97.335, 84.105) um in ROW_303_1,
+                        nearest spare_31 at (115.14, 97.86) um, 1424474 sites in 2411 rows, limit 25 um
+  PASS   keep_out       no spare inside any of 1 placement blockages
+  PASS   macro_halo     no spare within 3.0 um of any of 12 macros
+  PASS   clock          every spare register clocked from a port: clk 165 (0 stages), pclk 24 (0 stages)
+  SPARES zones          apb 12, base 34, error 5, fill 2, tape 6
+  spares: PASS, 14 checks
+
+The spares by cell are listed below.
+
+========================  =====
+Cell                      Count
+========================  =====
+``DFFHQNx1_ASAP7_75t_L``  189
+``NAND2x1_ASAP7_75t_R``   118
+``BUFx2_ASAP7_75t_R``     118
+``INVx1_ASAP7_75t_R``     118
+``OA21x2_ASAP7_75t_R``    118
+``OA211x2_ASAP7_75t_R``   118
+``AND2x2_ASAP7_75t_R``    118
+``NOR2x1_ASAP7_75t_R``    118
+``AO21x1_ASAP7_75t_R``    118
+``TIEHIx1_ASAP7_75t_L``   59
+``TIELOx1_ASAP7_75t_L``   59
+Sum                       1,251
+========================  =====
+
+The check's own failure cases (``make check-spares-bad``: a spare in a
+macro halo, in the keep-out, overlapping, unfixed, a tie net or register
+not ``dont_touch``, an input off its tie, a used output, a register off the
+tree or on a scan net, a short cluster, a site out of reach, a share out
+of bounds and a missing database, with one listed used spare that must
+pass) each ended as expected on a copy of trial ``s1``'s routed block,
+also after the cluster content rule was changed to allow the APB band's
+fourth register (2 min 0 s):
+
+::
+
+  make check-spares-bad FINAL_ODB=<copy of s1's 6_final.odb>
+  check-spares-bad: every case ended as expected
+
+2 Trial s1 and the lock of the spare registers
+==============================================
+
+Trial ``s1`` ran the first form of the plan (three registers in every
+cluster, the error-path column up to 10 um above mid-height: 59 clusters,
+1,239 cells). It set the spare registers ``dont_touch`` right after the
+tree was built, and the tree stage stopped:
+
+::
+
+  [INFO FLW-1320] 177 spare registers set dont_touch after the tree
+  [ERROR ODB-0370] Attempt to disconnect term CLK of dont_touch instance spare_47_dffhqnx1_0
+
+The balance of the tree stage moves sinks between leaves after the tree
+builder has run. The registers are now locked at the start of global
+routing (commit 8bf96ae), and ``s1`` ran on from the tree stage with that
+change.
+
+3 Sign-off checks on a block with spares
+========================================
+
+On ``s1``'s routed block before its routed ECO, the sign-off command's
+checks that could flag the spares as logic that the RTL lacks all passed
+with no entry for them in the configuration:
+
+::
+
+  signoff run signoff/jsi.toml --only design,structure,crossings,equiv,rtl,clocks,electrical,gatesim
+
+  PASS  design       14 of 14 items passed, 21 s
+  PASS  structure    7 of 7 items passed, 23 s
+  PASS  crossings    7 of 7 items passed, 68 s
+  PASS  equiv        6 of 6 items passed, 70 s
+  PASS  electrical   13 of 13 items passed, 155 s
+  PASS  gatesim      24 of 24 items passed, 182 s
+  PASS  rtl          7 of 7 items passed, 230 s
+  PASS  clocks       16 of 16 items passed, 623 s
+
+The open outputs, the tied inputs and the spare registers are therefore
+not listed in ``signoff/jsi.toml``, and no pending row is needed for them.
