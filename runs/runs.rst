@@ -101,6 +101,12 @@ pass13     tree         -0.8      not read   -49.1      not run  n/a   not read 
 pass13     global route +13.6     not read   -0.5       0        n/a   not read        release
 pass13     ECO repair   +11.7     0          +8.0       n/a      0     not read        eco
 pass13     routed       +11.7     0          +6.4       0        0     not read        release
+s1         global route +5.2      0          -3.9       0        n/a   not read        spares
+s1         routed       +2.0      0          -3.0       0        0     not read        spares
+s2         tree         +11.0     0          -49.8      not run  n/a   not read        spares
+s2         global route +12.8     0          +6.4       0        n/a   not read        spares
+s2         ECO repair   +14.2     0          +8.0       n/a      0     not read        eco
+s2         routed       +14.1     0          +7.3       0        0     10,042 cells    spares
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -198,3 +204,16 @@ clean clone of commit ff6e494 (``runs/release.rst``, section 9). Its tree
 stage repairs setup alone, so its hold at the tree is before any repair;
 hold is repaired at global route and in the ECO. Up to global route it
 repeated ``t16`` (equal placement checksums, the same figures).
+
+``s1`` and ``s2`` are the trials of release 1.5, with spare cells
+(``runs/spares.rst``). ``s1`` ran the first form of the spare plan on the
+flow of commit 26cf252, stopped in the tree stage on a ``dont_touch``
+spare register and ran on from the tree with commit 8bf96ae. Its routed
+ECO (the stage of commit 5c9f7c5) was killed by the kernel for want of
+memory while ``s2`` routed beside it, so its routed figures are the ECO's
+own reading before repair, on sign-off parasitics. ``s2`` is the steps of
+``make signoff`` at 8 threads on a clean clone of commit ccc3881, with
+detailed routing started only after ``s1``'s ECO had stopped; its routed
+figures are those of its sign-off run, which passed every check but
+``record``.
+

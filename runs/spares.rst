@@ -111,3 +111,71 @@ with no entry for them in the configuration:
 
 The open outputs, the tied inputs and the spare registers are therefore
 not listed in ``signoff/jsi.toml``, and no pending row is needed for them.
+
+4 Trial s2 at sign-off
+======================
+
+Trial ``s2`` ran the steps of ``make signoff`` at 8 threads on a clean
+clone of commit ccc3881, with the spare plan of the specification, section
+12.5, the gate copies kept clear of the macros (``runs/clock_tree.rst``,
+section 15) and the routed ECO of ``runs/eco.rst``, section 20. Its own
+sign-off run passed 29 checks and failed ``record`` alone, because
+``runs/signoff.csv`` holds release 1.4's figures and the cell area is 2.0%
+over them (10,042 against 9,841 um2). ``signoff run signoff/jsi.toml
+--record --out build/signoff-record`` then passed (13 min 41 s).
+
+The spare check ran on the routed block after the ECO:
+
+::
+
+  PASS   share          1.83% of 68534 standard cells (1251 spares), limits 1% to 2%
+  PASS   reach          farthest site 22.50 um from a cluster centre, at (97.335, 84.105) um in ROW_303_1
+  SPARES locked         189 of 189 spare registers dont_touch
+  spares: PASS, 14 checks
+
+The spare registers sit at the arrival of the other registers of their
+domain, as the sinks that the tree builder balanced. Their arrivals on the
+sign-off parasitics, matched by place from the clock table's sinks, are
+listed below.
+
+=======  ======  ===========================  ===========================
+Corner   Clock   Spare registers, mean        Other sinks, mean
+                 (range) ps                   (range) ps
+=======  ======  ===========================  ===========================
+SS       clk     287.2 (266.4 to 302.4), 165  288.2 (264.4 to 323.8)
+SS       pclk    115.4 (109.4 to 117.4), 24   113.7 (107.3 to 117.5)
+TT       clk     216.1 (199.9 to 231.9)       216.6 (197.7 to 248.4)
+FF       clk     177.4 (163.7 to 193.7)       177.8 (159.8 to 207.7)
+=======  ======  ===========================  ===========================
+
+The power by group at TT on the sign-off workload (``checks/power_groups.tcl``
+on the sign-off run's files) is listed below beside release 1.4.
+
+=======================================  ========  ========
+Group (mW)                               pass13    s2
+=======================================  ========  ========
+Clock network                            19.261    19.964
+... tree buffers (``clk`` and ``pclk``)  11.624    12.811
+... gate copies                          5.500     5.886
+... balancing buffers                    1.547     0.741
+... port skew and macro clock buffers    0.590     0.526
+Registers                                14.259    14.285
+Combinational logic                      9.123     9.152
+Hold buffers                             0.299     0.285
+Spare cells                              0         0.225
+Macros, Liberty                          60.905    60.905
+Macros, full-rate addition               44.000    44.000
+Total                                    147.847   148.815
+Total without the spare cells            147.847   148.590
+=======================================  ========  ========
+
+The spare cells draw 0.225 mW, all of it the internal power of the spare
+registers' clock pins. Without them the block draws 148.59 mW, 0.74 mW
+over release 1.4, and the clock network accounts for 0.70 mW of that. The
+tree has 1,121 ``BUFx8`` leaf buffers, 54 more than ``pass13``, 103 more
+gate copies (1,013, from the copies kept clear of the macros) and 189 more
+register sinks (the spares), and 352 fewer ``BUFx2`` balancing buffers.
+How much of the tree buffers' 1.19 mW rise the spare sinks cause, and how
+much the added copies, was not separated on the routed block; a rerun of
+the tree stage with the spare registers' clocks tied low is recorded in
+section 5.
