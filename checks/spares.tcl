@@ -537,7 +537,8 @@ set clock_faults {}
 set scan_faults {}
 set touch_faults {}
 set used {}
-set domains [dict create clk 0 pclk 0]
+set domains [dict create clk 0 pclk 0 tied 0]
+set tied_of [dict create]
 set stages [dict create]
 set pclk_of [dict create]
 set registers 0
@@ -610,6 +611,11 @@ foreach inst $spares {
           lappend tie_faults "$name/$pin is not on ${cluster}_$kind"
         }
       }
+      continue
+    }
+    if {$register && $pin eq "CLK" && $net ne "NULL" && [$net getName] eq "${cluster}_lo"} {
+      dict incr domains tied
+      dict incr tied_of $cluster
       continue
     }
     if {$register && $pin eq "CLK"} {
@@ -685,7 +691,8 @@ foreach port {clk pclk} {
   }
   lappend traced $text
 }
-verdict clock $clock_faults "every spare register clocked from a port: [join $traced {, }]"
+lappend traced "tied to the cluster's TIELO [dict get $domains tied]"
+verdict clock $clock_faults "every spare register clocked from a port or tied low: [join $traced {, }]"
 verdict scan $scan_faults "no spare register a scan flop, on a scan net or in a chain"
 
 line used [llength $used]
@@ -742,8 +749,9 @@ if {$clusters_table ne ""} {
     if {$cells != [llength [dict get $members $cluster]]} {
       lappend table_faults "$cluster holds [llength [dict get $members $cluster]] cells, the table $cells"
     }
+    # A tied register's domain is the table's alone
     set traced [expr {[dict exists $pclk_of $cluster] ? [dict get $pclk_of $cluster] : 0}]
-    if {$pclk != $traced} {
+    if {$pclk != $traced && ![dict exists $tied_of $cluster]} {
       lappend table_faults "$cluster has $traced registers on pclk, the table $pclk"
     }
   }

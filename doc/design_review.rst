@@ -278,7 +278,9 @@ it. The enable, the field and the inverted bit fitted in the spares within
 reach, and the counts, the lattice and the cluster area added up. The
 review changed two rules of the plan: the APB band's clusters hold four
 registers, two of each domain, and the error-path column reaches 24 um
-above the core's mid-height.
+above the core's mid-height. After the review, trial ``s2`` measured the
+cost of the spare registers on the clock tree, and their clock pins were
+tied instead (section 12.5), a change reviewed in its own right below.
 
 .. list-table::
    :header-rows: 1
@@ -412,3 +414,84 @@ above the core's mid-height.
      - Section 11 names them; section 12.5 states that a used spare is
        neither shifted nor controlled in capture and toggles in shift.
      - none needed
+
+The tie of the spare registers' clocks was then reviewed in the same way,
+from the specification alone, by working a new reset and readable control
+bit in the ``clk`` domain and a two-flop synchronizer built from spares.
+Eight faults were shown, listed below with their fixes. The synchronizer's
+own timing, the reset path, the counts and the frozen-cells rule were
+worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4.16
+     - "The nearest leaf net" allowed a gate copy's net, on which a new
+       register would miss writes and stay unreset while an unrelated gate
+       is off.
+     - High
+     - Section 12.5 allows a free-running leaf or the leaf of the one gate
+       that the function needs, never another gate's copy.
+     - none yet: the metal-only stage takes the leaf from the patch and
+       does not check what drives it
+   * - 4.17
+     - A leaf chosen by distance can put the register anywhere in the
+       leaves' spread, plus derate and uncertainty, and the hold that
+       follows can exceed the spare buffers within reach.
+     - Medium
+     - Section 12.5 chooses the leaf by arrival nearest the register's
+       partners within a wire limit, puts both registers of a synchronizer
+       on one leaf, and states that a change whose hold need exceeds the
+       spare buffers within reach cannot be made in metal alone.
+     - full sign-off of the change; the leaf choice is the patch's
+   * - 4.18
+     - The new pin and wire shift the registers already on the leaf, whose
+       paths were timed only before the change.
+     - Low
+     - Section 12.5 requires a leaf with fanout and slew to spare and times
+       every path of the block at sign-off of the change.
+     - full sign-off of the change
+   * - 4.19
+     - The claim that the constraint checks pass with unclocked spares had
+       no cited run, and a waiver could hide a functional register that
+       lost its clock.
+     - Medium
+     - Section 12.5 cites the early sign-off run on the tied placement,
+       which needed no entry, and the equivalence check, which compares
+       every register's clock.
+     - early sign-off on the tied placement (``runs/spares.rst``,
+       section 5); ``equiv`` at sign-off
+   * - 4.20
+     - A crossing built from spares would be timed as a synchronous path,
+       because the constraints name their crossings by instance.
+     - Medium
+     - Section 12.5 has such a change add its exceptions to the
+       constraints of section 14, by instance.
+     - none yet: no such change has been made
+   * - 4.21
+     - A used spare register is a non-scan flop, so the block no longer
+       has full scan.
+     - Low
+     - Section 12.5 states it, and the scan patterns treat the used spare
+       as a non-scan register.
+     - none yet
+   * - 4.22
+     - The spread was given for one corner and domain only, and the
+       ``pclk`` sink count nowhere.
+     - Low
+     - Section 12.5 gives the ``clk`` spread at SS and FF and the sink
+       counts of both domains. The 13 ps is a global-route estimate, as
+       stated.
+     - none needed
+   * - 4.23
+     - The level of the registers' D ties and the ``dont_touch`` moment of
+       each choice were not stated.
+     - Low
+     - Section 12.5 states both.
+     - ``make check-spares``

@@ -1056,29 +1056,51 @@ legalized. The spare gates, ties and
 tie nets are fixed and set ``dont_touch`` when they are placed, so
 placement, repair, sizing and buffering leave them alone. The spare
 registers are fixed when placed and set ``dont_touch`` at the start of
-global routing, because the tree builder cannot join a ``dont_touch`` sink
-and the balancing of the tree stage moves sinks between leaves.
+global routing. With the clock tied this could come earlier, but with the
+clock on the tree the tree builder cannot join a ``dont_touch`` sink and
+the balancing of the tree stage moves sinks between leaves, so the flow
+locks them at the same point for both choices.
 
-Every input of a spare gate, and the D input of every spare register, is
-tied to its cluster's ``TIEHI`` or ``TIELO``, as the table above gives, so
-that each cluster offers both constants to a change. Each tie drives at
-most 22 inputs. The outputs are left open. The spare registers are not scan
+Every input of a spare gate, and the D and clock inputs of every spare
+register, is tied to its cluster's ``TIEHI`` or ``TIELO``, as the table
+above gives, so that each cluster offers both constants to a change. Each
+tie drives at most 22 inputs. The outputs are left open. The spare registers are not scan
 flops and stay out of the scan chains (section 11), so a change that uses
 one needs no new stitching. The register that it becomes is then neither
 shifted nor controlled in capture, and it toggles during shift.
 
-The spare registers' clock pins are on the clock tree, as sinks that the
-tree builder balances with the others, rather than tied. The 165 of the
-``clk`` domain add 1.5% to its sinks and the 24 of the ``pclk`` domain
-about 10% to that tree. Their clock pins add 93 fF (0.49 fF each at TT)
-before their wires, and the clock power of the spare registers and of
-their wires is measured as a power group of its own at sign-off. A tied
-clock costs no clock power, but a register that a change later hooks onto a
-nearby leaf net would arrive at that leaf's time plus its new wire,
-anywhere in the spread of the leaves (48.6 ps at SS in release 1.4), and
-a metal-only change has no new cell with which to repair the setup or hold
-of such a register's paths. A tied clock pin also leaves the register
-unclocked in the timing views. The balanced sink is therefore chosen.
+The spare registers' clock pins are tied low to their cluster's
+``TIELO``, as their D inputs are, rather than joined to the clock tree.
+Trial ``s2`` had them on the tree as sinks that the tree builder balanced
+with the others, 165 in the ``clk`` domain (1.5% more than its 11,082
+registers) and 24 in the ``pclk`` domain (about 10% more than its 227),
+with 93 fF of clock pins (0.49 fF each at TT) before their wires. Its tree
+stage, run again with the same placement and the spare clocks tied, drew
+0.48 mW less clock network power and spread the ``clk`` register arrivals
+13 ps less at the global-route estimate (run record of the spare cells,
+section 5). The tie is chosen, because the tree's cost falls on every cycle
+of every part, while the cost of hooking a register on falls only on the
+change that needs one. The flow keeps both choices (``JSI_SPARE_CLOCK``).
+With the tie, an early sign-off run on that placement passed its
+constraint checks with no entry for the tied registers. The equivalence
+check of sign-off compares the clock of every register of the synthesized
+netlist, so a functional register whose clock were tied would fail it,
+and the project's spare check fails a spare register whose clock is
+neither on the tree nor on its own cluster's ``TIELO``.
+
+A change hooks a spare register onto a free-running leaf net of its
+domain's tree, or onto the leaf of the one clock gate that its function
+needs, never onto another gate's copy. Among those within its wire limit
+it takes the leaf whose arrival lies nearest the arrivals of the registers
+it exchanges data with, both registers of a synchronizer take one leaf,
+and the leaf must have fanout and slew to spare. The register then
+arrives at that leaf's time plus its new wire, within the spread of the
+leaves (48.6 ps at SS and 42.9 ps at FF for ``clk`` in release 1.4), and
+the pin and wire shift the registers already on the leaf. A metal-only
+change has no new cell with which to repair setup or hold, so it is timed
+at sign-off with every path of the block, and a spare buffer (about 10 ps
+at FF) can add hold delay. A change whose hold need exceeds the spare
+buffers within reach cannot be made in metal alone.
 
 The spares have no function in the RTL. Their outputs are open, their
 inputs constant and their registers reachable from no port. Any entry that
@@ -1096,8 +1118,12 @@ added. The change is signed off with the full set of checks under the same
 limits, and the frozen check holds the cells and fill of every place, the
 pins and the outline to those of the release database, so that only the
 wiring layers change. A change that adds a crossing also adds its row to
-section 10.1 and its entry to the sign-off configuration, and keeps a bit
-on an existing handshake where it can (section 10).
+section 10.1, its entry to the sign-off configuration and its exceptions
+to the constraints of section 14, by instance, and keeps a bit on an
+existing handshake where it can (section 10). A used spare register is
+not a scan flop, so after such a change the block no longer has full scan
+(section 11), and the scan patterns treat the used spare as a non-scan
+register.
 
 13 Technology set-up
 ====================

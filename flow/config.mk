@@ -120,6 +120,12 @@ export JSI_SPARE_REACH       = 25
 export JSI_SPARE_MACRO_CLEAR = 3
 export JSI_SPARE_FLOPS       = 3
 export JSI_SPARE_BAND_FLOPS  = 4
+
+# The spare registers' clock pins are tied low (tie) or joined to the
+# tree as balanced sinks (tree). On the tree of trial s2 the 189 spare
+# sinks cost 0.48 mW of clock network and 13 ps of spread at the tree
+# stage's global-route estimate (runs/spares.rst, section 5).
+export JSI_SPARE_CLOCK       = tie
 export JSI_SPARE_FLOP_CELL   = DFFHQNx1_ASAP7_75t_L
 export JSI_SPARE_CELLS       = NAND2x1_ASAP7_75t_R:2:hi \
                                BUFx2_ASAP7_75t_R:2:lo \
@@ -199,6 +205,8 @@ export JSI_GATE_COPY_SPAN     = 25
 export JSI_GATE_COPY_FAR      = 10
 export JSI_GATE_PART_CELL     = BUFx4_ASAP7_75t_SL
 export JSI_MACRO_CLOCK_CELL   = BUFx8_ASAP7_75t_SL
+export JSI_MACRO_LATE_WEIGHT  = 2
+export JSI_MACRO_LEAD_GRT     = 25
 
 # Leaf balancing. One SLVT buffer ahead of a tree cell adds about 20 ps
 # at SS. Leaves are raised toward the arrival below which

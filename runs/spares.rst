@@ -179,3 +179,82 @@ How much of the tree buffers' 1.19 mW rise the spare sinks cause, and how
 much the added copies, was not separated on the routed block; a rerun of
 the tree stage with the spare registers' clocks tied low is recorded in
 section 5.
+
+5 Clock of the spare registers, and the macro taps
+==================================================
+
+Two reruns of ``s2``'s tree stage measured what the spare registers cost
+on the tree and why the macro lead fell. Each ran ``make stage
+STEPS="do-4_1_cts do-4_cts"`` at 4 threads from a copy of ``s2``'s
+``3_place.odb`` in a work folder of its own. Run ``tie`` connected the
+clock pin of every spare register to its cluster's ``TIELO`` net in that
+copy first (a short OpenROAD script kept with the run, not in the
+project). Run ``lead`` weighed a macro tap later than its target three
+times as much as an early one (``JSI_MACRO_LATE_WEIGHT`` = 2 in
+``flow/scripts/macro_clock.tcl``). Power is the project's power groups on
+the tree stage's database, with the placement estimate of the flow's layer
+RC for the wires and the activity of ``s2``'s sign-off run, so it reads
+the changes between runs, not the sign-off figure. The tree-stage figures
+are listed below.
+
+=============================================  ============  ============  ============
+Figure                                         ``s2``        ``tie``       ``lead``
+=============================================  ============  ============  ============
+Register sinks of ``clk``                      11,247        11,082        11,247
+Balancing buffers                              286           225           236
+``clk`` arrivals, global-route estimate (ps)   334.6-399.8   345.7-397.8   335.6-396.6
+Spread on that estimate                        65.2 ps       52.1 ps       61.0 ps
+Macro lead on that estimate                    15.6 ps       16.5 ps       26.5 ps
+Macros tapped after the register mean          2             1             0
+Setup WNS on that estimate, before repair      -118.0 ps     -103.6 ps     -74.2 ps
+Clock network power, placement estimate        20.089 mW     19.600 mW     20.038 mW
+Total power, placement estimate                104.360 mW    103.877 mW    104.308 mW
+=============================================  ============  ============  ============
+
+On the tree, the 189 spare registers cost 0.48 mW of clock network and
+13 ps of spread, in tree and balancing buffers both. The spares' own
+group read 0.225 mW in ``s2`` and 0.228 mW in ``tie``, so its figure does
+not come from the clock pins' toggling and was not traced further. The
+specification therefore ties the spare registers' clocks (section 12.5),
+and the flow keeps both choices (``JSI_SPARE_CLOCK``).
+
+With the late taps weighed more, every macro was tapped ahead of the
+register mean. The lead on the estimate rose from 15.6 to 26.5 ps, and
+sign-off read about 6 ps less than that estimate in ``pass13`` and ``s2``.
+One tape buffer macro (``g_macro[5]``) took a tap 54 ps ahead of the mean,
+which costs setup into that macro; its paths were not timed. Neither run
+was routed or signed off.
+
+Run ``t3`` then combined the tie with two changes to the flow of commit
+ccc3881: the late taps weighed as in ``lead``, and a gate-copy part whose
+registers' box overlaps a macro split by the side of the macro that each
+register stands on, rather than halved down to single registers
+(``flow/scripts/clock_gate_clone.tcl``), so that a part across a macro
+costs one more copy. It started from the same tied placement as ``tie``
+at 6 threads. Its figures beside ``s2`` are listed below.
+
+=============================================  ============  ============
+Figure                                         ``s2``        ``t3``
+=============================================  ============  ============
+Gate copies                                    1,013         921
+Balancing buffers                              286           300
+``clk`` arrivals, global-route estimate (ps)   334.6-399.8   344.4-403.7
+Spread on that estimate                        65.2 ps       59.3 ps
+Macro lead on that estimate                    15.6 ps       18.9 ps
+Macros tapped after the register mean          2             0
+Setup WNS on that estimate, before repair      -118.0 ps     -139.2 ps
+Clock network power, placement estimate        20.089 mW     18.926 mW
+... gate copies                                5.938 mW      5.449 mW
+... tree buffers (``clk`` and ``pclk``)        12.875 mW     12.173 mW
+Total power, placement estimate                104.360 mW    103.185 mW
+=============================================  ============  ============
+
+The three changes together take 1.18 mW off ``s2``'s total at this
+estimate. If sign-off follows, the block would draw about 147.6 mW, and
+about 147.4 mW without the spares' group, under release 1.4's 147.85 mW.
+The macro lead of 18.9 ps on the estimate would read about 13 ps at
+sign-off by the offsets of ``pass13`` (4.7 ps) and ``s2`` (6.1 ps), short
+of 15 ps, so the tap goal on that estimate was raised from 20 to 25 ps
+(``JSI_MACRO_LEAD_GRT``). The setup figure before repair is that of the
+tree stage's trial route, which global routing then repairs; in ``s2`` it
+read -118.0 ps there and +12.8 ps after global routing.

@@ -84,7 +84,7 @@ proc jsi_copy_parts {registers span} {
 }
 
 
-# Whether the registers' box overlaps a macro
+# The first macro that the registers' box overlaps, or NULL
 proc jsi_copy_over_macro {registers} {
   set boxes [lmap iterm $registers {[$iterm getInst] getBBox}]
   set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
@@ -93,19 +93,49 @@ proc jsi_copy_over_macro {registers} {
   set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
   foreach macro $::jsi_macro_boxes {
     if {$x0 < [$macro xMax] && $x1 > [$macro xMin] && $y0 < [$macro yMax] && $y1 > [$macro yMin]} {
-      return 1
+      return $macro
     }
   }
-  return 0
+  return NULL
 }
 
-# Halves along the longer side until each part fits the span and fanout
-# and clears the macros
+# Splits the registers by the side of the macro they stand on, so that a
+# part across a macro costs one more copy, not a halving down to single
+# registers (trial s2 had 103 more copies than release 1.4 that way)
+proc jsi_copy_sides {registers macro} {
+  set sides [dict create]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < [$macro xMin]} {
+      set side west
+    } elseif {$x >= [$macro xMax]} {
+      set side east
+    } elseif {$y < [$macro yMin]} {
+      set side south
+    } else {
+      set side north
+    }
+    dict lappend sides $side $iterm
+  }
+  return [dict values $sides]
+}
+
+# Splits at a macro that the part's box overlaps, then halves along the
+# longer side until each part fits the span and fanout
 proc jsi_copy_groups {registers span fanout} {
   lassign [jsi_copy_box $registers] extent cx cy wide
   set fits [expr {$extent <= $span && [llength $registers] <= $fanout}]
-  if {($fits && ![jsi_copy_over_macro $registers]) || [llength $registers] < 2} {
+  set macro [expr {[llength $registers] < 2 ? "NULL" : [jsi_copy_over_macro $registers]}]
+  if {($fits && $macro eq "NULL") || [llength $registers] < 2} {
     return [list $registers]
+  }
+  if {$macro ne "NULL"} {
+    set parts [jsi_copy_sides $registers $macro]
+    if {[llength $parts] > 1} {
+      set groups {}
+      foreach part $parts { lappend groups {*}[jsi_copy_groups $part $span $fanout] }
+      return $groups
+    }
   }
   set keyed {}
   foreach iterm $registers {

@@ -70,11 +70,13 @@ jsi_grt_update
 # Macro clock pins
 # ------------------------------------------------------------------
 
-# The macro buffers choose their taps again, about 20 ps ahead of the
-# registers' mean as timed now
+# The macro buffers choose their taps again, JSI_MACRO_LEAD_GRT ps ahead
+# of the registers' mean on this estimate. Sign-off read 4.7 ps less lead
+# than this estimate in pass13 and 6.1 ps less in trial s2, so the aim
+# lies that much above the specification's 20 ps.
 source $::env(JSI_SCRIPTS)/macro_clock.tcl
 lassign [jsi_macro_taps] taps register_mean
-set goal [expr {$register_mean - 20.0}]
+set goal [expr {$register_mean - $::env(JSI_MACRO_LEAD_GRT)}]
 
 set buffers [dict create]
 set macro_pins [dict create]

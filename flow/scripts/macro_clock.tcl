@@ -58,6 +58,9 @@ proc jsi_macro_taps {} {
   return [list $taps [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 
+# A tap later than its target costs JSI_MACRO_LATE_WEIGHT times more than
+# an early one: weighed alike, two tape buffer macros of trial s2 took
+# taps after the register mean and the macro lead at SS fell to 9.5 ps
 proc jsi_pick_tap {taps used x y target wire_cost} {
   set best ""
   set best_cost 0
@@ -66,7 +69,8 @@ proc jsi_pick_tap {taps used x y target wire_cost} {
     if {[$net getName] in $used} { continue }
     lassign [$driver getLocation] tap_x tap_y
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    set cost [expr {abs($arrival - $target) + $wire_cost * $distance}]
+    set late [expr {max(0.0, $arrival - $target)}]
+    set cost [expr {abs($arrival - $target) + $::env(JSI_MACRO_LATE_WEIGHT) * $late + $wire_cost * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost

@@ -54,6 +54,9 @@ set macro_clear $::env(JSI_SPARE_MACRO_CLEAR)
 set flops       $::env(JSI_SPARE_FLOPS)
 set band_flops  $::env(JSI_SPARE_BAND_FLOPS)
 set flop_master $::env(JSI_SPARE_FLOP_CELL)
+if {$::env(JSI_SPARE_CLOCK) ni {tree tie}} {
+  utl::error FLW 1309 "JSI_SPARE_CLOCK is tree or tie, not $::env(JSI_SPARE_CLOCK)"
+}
 lassign $::env(TIEHI_CELL_AND_PORT) tiehi_master tiehi_port
 lassign $::env(TIELO_CELL_AND_PORT) tielo_master tielo_port
 
@@ -376,7 +379,10 @@ foreach centre $centres {
       if {$master eq $tielo_master} { [$inst findITerm $tielo_port] connect $lo_net }
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && $::env(JSI_SPARE_CLOCK) eq "tie"} {
+          $iterm connect $lo_net
+          if {$zone eq "apb" && $i % 2 == 0} { incr pclk_count }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
           if {$zone eq "apb" && $i % 2 == 0} {
             $iterm connect $pclk_net; incr pclk_count
           } else {

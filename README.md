@@ -53,6 +53,67 @@ tree, with the RTL frozen. Release 1.3 (commit dffbd25, run `pass12`) is
 superseded; 1.2 (commit b2ebf7c, run `pass8`), 1.1 (commit 6a9b208, run
 `pass5`) and 1.0 (commit 380f3b9, run `pass3`) before it.
 
+### Release 1.5 in preparation
+
+Release 1.5 adds spare cells to the base layers and a stage for
+metal-only changes (specification, section 12.5). It has not had its
+release run; release 1.4 above stays the current release. The candidate
+flow ran as trial `s2`, the steps of `make signoff` at 8 threads on a
+clean clone of commit ccc3881 (`runs/spares.rst`, section 4;
+`runs/runs.rst`). Its own sign-off run passed 29 checks and failed only
+`record`, since `runs/signoff.csv` holds release 1.4's figures; `--record`
+on the same block then passed. `runs/signoff.csv` still holds release
+1.4's figures, and the release commit will take those of `--record` on
+the last trial whose flow equals the release's.
+
+| Target of release 1.5 | Limit | Release 1.4, `pass13` | Trial `s2` |
+|---|---|---|---|
+| Setup WNS, func SS / TT / FF | SS at least +10 ps | +11.7 / +127.6 / +178.2 ps | +14.1 / +139.8 / +191.4 ps |
+| Setup WNS, shift SS / TT / FF | met | +5.27 / +5.51 / +5.64 ns | +5.30 / +5.53 / +5.65 ns |
+| Setup TNS, every mode and corner | 0 | 0 | 0 |
+| Hold WNS, SS / TT / FF (both modes) | FF at least +5 ps | +27.7 / +15.1 / +6.4 ps | +27.7 / +14.8 / +7.3 ps |
+| `clk` mean insertion, SS / TT / FF | | 292.2 / 219.8 / 180.6 ps | 288.2 / 216.6 / 177.8 ps |
+| `clk` spread, SS / TT / FF | at most 60 ps at SS | 48.6 / 44.0 / 42.9 ps | 59.4 / 50.0 / 45.2 ps |
+| Macro clock lead, SS / TT / FF | 15 to 25 ps at SS | 16.9 / 14.9 / 14.0 ps | **9.5** / 8.8 / 8.9 ps, missed |
+| Hold buffers (scan / macro / functional) | at most 4,000 | 1,312 (237 / 319 / 756) | 1,231 (196 / 310 / 725) |
+| Placed standard cells | about 67,300, within 5% | 67,484 | 68,534 (1.8% over) |
+| ... logic / buffers and inverters / registers | | 36,828 / 14,720 / 11,309 | 36,825 / 14,763 / 11,309 |
+| ... clock tree / clock gates / hold / ties / spares | | 1,861 / 910 / 1,312 / 544 / 0 | 1,598 / 1,013 / 1,231 / 544 / 1,251 |
+| Spares: clusters, cells, share | 1 to 2% | none | 59 clusters, 1,251 cells, 1.83% |
+| Spares: farthest site from a cluster | at most 25 um | | 22.50 um |
+| Spares: power of their own group | under 1 mW | | 0.225 mW |
+| Power without the spares, sign-off workload at TT | at most 147.85 mW | 147.85 mW | **148.59 mW**, missed by 0.74 mW |
+| ... clock network | | 19.26 mW | 19.96 mW |
+| Worst clock pin slew at TT | at most 55 ps | 57.2 ps | 51.0 ps |
+| Port register skew, worst corner | under 45.5 ps | 31.5 ps | 33.1 ps |
+| Static IR drop, worst rail | within 3% | 1.60% | 1.72% |
+| Routed ECO | | 255 hold buffers, 514 nets, 115 with own guides | 238 hold buffers, 474 nets, 0 with own guides, clean after 1 attempt |
+
+Two targets are missed on `s2`, each with its cause traced:
+
+- The macro clock lead at SS reads 9.5 ps against 15 to 25 ps. On the
+  tree stage's global-route estimate it read 15.6 ps, where `pass13`'s
+  read 21.6 ps, because two tape buffer macros took taps after the
+  register mean (364.4 and 366.8 ps against 360.8 ps): the tap choice
+  weighed lateness and earliness alike. Sign-off reads 4.7 to 6.1 ps less
+  lead than that estimate.
+- The power without the spares is 0.74 mW over release 1.4, 0.70 mW of
+  it in the clock network: 103 more gate copies (kept clear of the macros
+  by halving their parts down to single registers) and 189 more register
+  sinks (the spare registers on the tree) brought 54 more leaf buffers.
+  A rerun of `s2`'s tree stage with the spare clocks tied drew 0.48 mW
+  less (`runs/spares.rst`, section 5).
+
+The flow on `main` has changed since `s2`, and these changes have run only
+as far as the tree stage, from `s2`'s placement (`runs/spares.rst`,
+section 5): the spare registers' clocks are tied (specification, section
+12.5, reviewed again as findings 4.16 to 4.23 of `doc/design_review.rst`),
+a gate-copy part across a macro is split by the macro's sides, a late
+macro tap weighs three times an early one, and the taps aim 25 ps ahead
+of the register mean on the tree stage's estimate. Together the first
+three took 1.18 mW off `s2` at the tree stage's estimate. They need a
+routed trial before the release run.
+
 The figures below are those of `pass13` (the figures that
 `runs/signoff.csv` holds), with release 1.3 (`pass12`) beside each. The
 clock figures come from the clock table on the sign-off parasitics
@@ -187,6 +248,16 @@ What is closed:
   53fbeb7, e4a7975, dffbd25 (release 1.3), a66ce74 and 568fc28; the
   commits after 5879c42 change records only.
 
+- for release 1.5, on trial `s2`: the spare-cell plan (specification,
+  section 12.5, reviewed twice, `doc/design_review.rst`, section 4), its
+  59 clusters of 1,251 cells placed and fixed before global placement and
+  measured by `make check-spares` (1.83% of the placed cells, every site
+  within 22.50 um of a cluster, 14 checks, and 15 planted cases in
+  `make check-spares-bad`), the sign-off command's checks passing with no
+  entry for the spares, the worst TT clock pin at 51.0 ps after the gate
+  copies were kept clear of the macros (`runs/clock_tree.rst`, section
+  15), and the routed ECO with every changed net routed by the router;
+
 What is open, with the cause found for each:
 - the capacitance correlation (47.0%), limited by the spread of the
   per-micron capacitance of single nets (`runs/rc_fit.rst`), listed;
@@ -201,18 +272,22 @@ What is open, with the cause found for each:
   worst clock pin at TT against the 55 ps goal);
 - the release commit's pending list did not name `record`, so the sign-off
   run inside `make signoff` ended SIGNOFF FAIL on that check alone;
-- the routed ECO judges changed nets on placement estimates, which read
-  30 to 40% over the extraction on short nets beside the input buffer's
-  macro pins; the hold margin of 8 ps covers the 3.2 ps gap measured on a
-  trial, and the cause of the over-estimate was not traced
-  (`runs/eco.rst`, section 19.1);
+- release 1.4's routed ECO judged changed nets on placement estimates
+  30 to 40% over the extraction on short nets, and gave 115 of its 514
+  changed nets no route of the router's own. Both causes are traced
+  (`runs/eco.rst`, section 20) and fixed in the flow on `main`; on trial
+  `s2` every changed net had the router's guides and the ECO's view of
+  hold lay 0.7 ps over sign-off (section 21);
 - the routed ECO's branches for a pin without access (`DRT-1231`) and for
   a cell that must move both worked on a planted copy of the release 1.3
   block, clean after 4 attempts, but moving a cell did not cure a stop
   caused by a wire end on the pin's own net, and only the first reported
-  pin is handled per attempt (`runs/eco.rst`, section 18); why some new
-  nets of the ECO get no global route was not found (section 17; 115 of
-  514 in `pass13`).
+  pin is handled per attempt (`runs/eco.rst`, section 18);
+- release 1.5 (spare cells and the metal-only ECO stage): no release run
+  yet. Trial `s2` misses the macro lead at SS and the power target; the
+  flow changes made for both have run only to the tree stage (above). The
+  DRC seeds and the hand-off views have not been run on a block with
+  spares.
 
 ## Building
 
@@ -231,6 +306,8 @@ flow. The flow writes everything under `build/`.
 | `make signoff` | a clean build to GDS, the sign-off extraction (`make eco-parasitics`), the routed ECO, the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
 | `make cell-classes` | the placed cells of the final database by class (judges nothing) |
 | `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
+| `make check-spares`, `make check-spares-bad` | the spare cells of a database (`SPARE_ODB`, default the final one) against the plan of the specification, section 12.5, and on 15 planted faults |
+| `make spare-picture SPARE_RUN=name` | the spare clusters of the routed block with their 25 um reach, in `runs/spares_name.png` |
 | `make check-scan`, `make check-scan-bad` | the scan shift simulation of the final netlist, and on two planted chain faults |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check |
