@@ -248,3 +248,9 @@ ci-floorplan:
 -include checks/tech.mk
 -include flow/views/views.mk
 -include checks/mutant_equiv/mutant_equiv.mk
+
+# ------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------
+
+-include eco/metal.mk

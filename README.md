@@ -257,6 +257,14 @@ What is closed:
   entry for the spares, the worst TT clock pin at 51.0 ps after the gate
   copies were kept clear of the macros (`runs/clock_tree.rst`, section
   15), and the routed ECO with every changed net routed by the router;
+- the metal-only ECO stage (`flow/scripts/eco_metal.tcl`), rehearsed on a
+  copy of `s2`'s routed block with two spare inverters driving the far
+  loads of one net: `frozen` (base layers, pins, outline), `equiv` and
+  `routing` of the sign-off command passed, routing clean after 1 attempt
+  (`runs/eco.rst`, section 22); the router also moved 15 nets outside the
+  patch, the `clk` and `pclk` trunks among them, each within 0.7 um of its
+  length, and their timing was not judged; `make eco-metal-bad` stops on
+  both bad patches;
 
 What is open, with the cause found for each:
 - the capacitance correlation (47.0%), limited by the spread of the
@@ -308,6 +316,8 @@ flow. The flow writes everything under `build/`.
 | `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
 | `make check-spares`, `make check-spares-bad` | the spare cells of a database (`SPARE_ODB`, default the final one) against the plan of the specification, section 12.5, and on 15 planted faults |
 | `make spare-picture SPARE_RUN=name` | the spare clusters of the routed block with their 25 um reach, in `runs/spares_name.png` |
+| `make eco-metal ECO_METAL_PATCH=eco/NAME.patch` | a metal-only change on the signed-off block (`ECO_METAL_BASE`, default the final database): each new gate on the nearest free spare within `ECO_METAL_REACH` um, only the changed nets routed, finished in the flow variant `metal`; judged by `signoff run signoff/jsi_metal.toml` |
+| `make eco-metal-bad` | the stage on a gate that no spare provides and on a line that does not parse, each of which must stop it |
 | `make check-scan`, `make check-scan-bad` | the scan shift simulation of the final netlist, and on two planted chain faults |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check |
@@ -329,6 +339,7 @@ flow. The flow writes everything under `build/`.
 | `tb/` | the self-checking top-level bench |
 | `tests/` | directed cases and planted faults |
 | `flow/` | technology set-up, constraints, synthesis and physical design scripts |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration (`jsi.toml`, and `jsi_metal.toml` for a metal-only change, both on `jsi_common.toml`), locked limits and open items |
+| `eco/` | metal-only changes as netlist patches, and the stage's make targets |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records and the layout picture |
