@@ -206,7 +206,7 @@ export JSI_GATE_COPY_FAR      = 10
 export JSI_GATE_PART_CELL     = BUFx4_ASAP7_75t_SL
 export JSI_MACRO_CLOCK_CELL   = BUFx8_ASAP7_75t_SL
 export JSI_MACRO_LATE_WEIGHT  = 2
-export JSI_MACRO_LEAD_GRT     = 25
+export JSI_MACRO_LEAD_GRT     = 22
 
 # Leaf balancing. One SLVT buffer ahead of a tree cell adds about 20 ps
 # at SS. Leaves are raised toward the arrival below which

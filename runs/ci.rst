@@ -109,3 +109,12 @@ open for writing. Why it was open was not traced. Nothing in the project
 writes the file. The same commit passed the check on the
 next run, 2 of 2 items. The failure is listed as an intermittent fault of
 the sign-off command under load; it was seen once and not reproduced.
+
+CI runs during release 1.5
+==========================
+
+``.ci/run`` passed on a clean clone of commit 69ed071 (888 s, beside a
+tree-stage trial at 8 threads), the commit that holds the spare cells, the
+metal-only ECO stage and the flow changes after trial ``s2``. Its
+placement through global placement carried the spare clusters, and its
+early sign-off and floorplan check passed on them.

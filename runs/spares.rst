@@ -254,7 +254,24 @@ estimate. If sign-off follows, the block would draw about 147.6 mW, and
 about 147.4 mW without the spares' group, under release 1.4's 147.85 mW.
 The macro lead of 18.9 ps on the estimate would read about 13 ps at
 sign-off by the offsets of ``pass13`` (4.7 ps) and ``s2`` (6.1 ps), short
-of 15 ps, so the tap goal on that estimate was raised from 20 to 25 ps
-(``JSI_MACRO_LEAD_GRT``). The setup figure before repair is that of the
-tree stage's trial route, which global routing then repairs; in ``s2`` it
-read -118.0 ps there and +12.8 ps after global routing.
+of 15 ps, so the tap goal on that estimate was raised
+(``JSI_MACRO_LEAD_GRT``). Runs ``t4`` and ``t5`` repeated ``t3`` at 8
+threads with goals of 25 and 22 ps. Their figures are listed below. The
+setup figure before repair is that of the tree stage's trial route, which
+global routing then repairs; in ``s2`` it read -118.0 ps there and
++12.8 ps after global routing.
+
+===========================================  ===========  ===========  ===========
+Figure                                       ``t3``       ``t4``       ``t5``
+===========================================  ===========  ===========  ===========
+Tap goal on the estimate                     20 ps        25 ps        22 ps
+Macro lead on the estimate                   18.9 ps      29.4 ps      23.9 ps
+Macro taps on the estimate (ps)              not read     314.3-349.4  316.8-357.4
+Macros tapped after the register mean        0            0            0
+Total power, placement estimate              103.185 mW   103.183 mW   103.186 mW
+===========================================  ===========  ===========  ===========
+
+By the offsets of 4.7 and 6.1 ps, ``t5``'s lead would read about 18 to
+19 ps at sign-off, in the middle of 15 to 25 ps, and ``t4``'s about 23 to
+25 ps, at the top of it. The flow takes 22 ps. None of these runs was
+routed.

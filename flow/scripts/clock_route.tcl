@@ -72,8 +72,9 @@ jsi_grt_update
 
 # The macro buffers choose their taps again, JSI_MACRO_LEAD_GRT ps ahead
 # of the registers' mean on this estimate. Sign-off read 4.7 ps less lead
-# than this estimate in pass13 and 6.1 ps less in trial s2, so the aim
-# lies that much above the specification's 20 ps.
+# than this estimate in pass13 and 6.1 ps less in trial s2, and with late
+# taps weighed more an aim of 22 ps gave 23.9 ps on s2's placement (run
+# t5), about 18 to 19 ps at sign-off.
 source $::env(JSI_SCRIPTS)/macro_clock.tcl
 lassign [jsi_macro_taps] taps register_mean
 set goal [expr {$register_mean - $::env(JSI_MACRO_LEAD_GRT)}]

@@ -109,7 +109,7 @@ as far as the tree stage, from `s2`'s placement (`runs/spares.rst`,
 section 5): the spare registers' clocks are tied (specification, section
 12.5, reviewed again as findings 4.16 to 4.23 of `doc/design_review.rst`),
 a gate-copy part across a macro is split by the macro's sides, a late
-macro tap weighs three times an early one, and the taps aim 25 ps ahead
+macro tap weighs three times an early one, and the taps aim 22 ps ahead
 of the register mean on the tree stage's estimate. Together the first
 three took 1.18 mW off `s2` at the tree stage's estimate. They need a
 routed trial before the release run.
