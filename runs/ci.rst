@@ -118,3 +118,6 @@ tree-stage trial at 8 threads), the commit that holds the spare cells, the
 metal-only ECO stage and the flow changes after trial ``s2``. Its
 placement through global placement carried the spare clusters, and its
 early sign-off and floorplan check passed on them.
+
+It passed again on a clean clone of commit 491d0b7 (764 s), after the
+macro tap aim changed in the flow.

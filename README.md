@@ -243,10 +243,13 @@ What is closed:
 - the hand-off views of the release block: `make views`, 14 of 14 checks in `make check-views`, and `make check-views-bad` with every case failing as expected (`runs/views.rst`, section 10);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of the release commit ff6e494
-  (12.8 min, beside run `pass13`) and of commit 5879c42 (16.5 min), and before it on clean clones of commits
-  53fbeb7, e4a7975, dffbd25 (release 1.3), a66ce74 and 568fc28; the
-  commits after 5879c42 change records only.
+- CI (`make ci`), passed on a clean clone of commit 491d0b7 (12.7 min),
+  the flow of release 1.5's next trial with the spare clusters in its
+  placement, and of commit 69ed071 (14.8 min); for release 1.4 on the
+  release commit ff6e494 (12.8 min, beside run `pass13`) and commit
+  5879c42 (16.5 min), and before them on clean clones of commits 53fbeb7,
+  e4a7975, dffbd25 (release 1.3), a66ce74 and 568fc28; the commit after
+  491d0b7 changes records only.
 
 - for release 1.5, on trial `s2`: the spare-cell plan (specification,
   section 12.5, reviewed twice, `doc/design_review.rst`, section 4), its
