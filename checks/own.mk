@@ -30,7 +30,7 @@ BAD          = $(OWN_WORK)/bad
 CASES        = tests/cases
 
 OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures check-spares
-BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line \
+BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line bad-wns-flow-mode \
              bad-wns-no-timing good-wns-near bad-figures check-spares-bad
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
@@ -136,6 +136,12 @@ bad-wns-no-line:
 	@$(call expect,2,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \
 	  --grt-log $(CASES)/wns_grt_no_line.log --signoff-report $(CASES)/signoff_report_near.json \
 	  --record $(BAD)/wns_no_line.txt --pending none,has no FLW-0980 line)
+
+# A post-CTS line timed under the flow's constraints, not the sign-off mode's
+bad-wns-flow-mode:
+	@$(call expect,2,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts_flow_mode.log \
+	  --grt-log $(CASES)/wns_grt.log --signoff-report $(CASES)/signoff_report_near.json \
+	  --record $(BAD)/wns_flow_mode.txt --pending none,unparsed line)
 
 bad-wns-no-timing:
 	@$(call expect,2,python3 -B checks/wns_correlation.py --cts-log $(CASES)/wns_cts.log \

@@ -32,9 +32,12 @@ args = parser.parse_args()
 # Flow logs
 # ------------------------------------------------------------------
 
-# The hooks print, for example:
-#   [INFO FLW-0965] post-CTS setup WNS -3.2 ps
-# A log that holds the stage twice keeps the last, which made the database.
+# The stages print, at their end and under the sign-off mode's constraints
+# (flow/scripts/signoff_wns.tcl), for example:
+#   [INFO FLW-0965] post-CTS setup WNS in mode func -3.2 ps
+# A line without "in mode func" was timed under the flow's constraints and
+# is not read. A log that holds the stage twice keeps the last, which made
+# the database.
 def flow_slack_ps(path, message_id, text):
     need_file(path, "flow log")
     pattern = re.compile(r"^\[INFO FLW-0*" + str(message_id) + r"\]\s+" + re.escape(text)
@@ -115,10 +118,10 @@ def signoff_slack_ps():
 
 try:
     signoff_ps, corner = signoff_slack_ps()
-    cts_ps, cts_count = flow_slack_ps(args.cts_log, 965, "post-CTS setup WNS")
-    cts_hold_ps, _ = flow_slack_ps(args.cts_log, 966, "post-CTS hold WNS")
-    grt_ps, grt_count = flow_slack_ps(args.grt_log, 980, "global-route setup WNS")
-    grt_hold_ps, _ = flow_slack_ps(args.grt_log, 981, "global-route hold WNS")
+    cts_ps, cts_count = flow_slack_ps(args.cts_log, 965, f"post-CTS setup WNS in mode {MODE}")
+    cts_hold_ps, _ = flow_slack_ps(args.cts_log, 966, f"post-CTS hold WNS in mode {MODE}")
+    grt_ps, grt_count = flow_slack_ps(args.grt_log, 980, f"global-route setup WNS in mode {MODE}")
+    grt_hold_ps, _ = flow_slack_ps(args.grt_log, 981, f"global-route hold WNS in mode {MODE}")
 except CannotRun as error:
     cannot_run(KEY, SCRIPT, str(error), args.record, args.pending)
 

@@ -125,7 +125,7 @@ module jsi_registers
 
   assign clear_busy  = clear_tag != view_clear_tag;
   assign error_valid = (view_error_code != ERROR_NONE) & !clear_busy;
-  assign length_busy = length_pending | length_request | length_acknowledge_seen;
+  assign length_busy = length_pending | length_request | length_acknowledge_seen | reset_flag_seen;
 
   // ------------------------------------------------------------------
   // Address decode and read data

@@ -13,6 +13,7 @@ module jsi_reset_sync (
   logic first_stage_n;
   logic second_stage_n;
   logic reset_held;
+  logic port_reset_held;
 
   // Asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge reset_n) begin
@@ -28,12 +29,16 @@ module jsi_reset_sync (
   // Test bypass
   assign reset_held = test_mode ? !reset_n : !second_stage_n;
 
-  // The logic reset follows the port reset by one cycle on assertion, but
-  // both release at the same edge, so no port takes a transfer while the
-  // logic behind it is still held.
+  // The port reset is asserted with the synchronizer output, so no port
+  // completes a transfer at the first edge of a reset, and it is released
+  // one cycle after it. The logic reset follows one cycle later on
+  // assertion, and both release at the same edge, so no port takes a
+  // transfer while the logic behind it is still held.
   always_ff @(posedge clk) begin
-    port_reset  <= reset_held;
-    logic_reset <= port_reset & reset_held;
+    port_reset_held <= reset_held;
+    logic_reset     <= port_reset_held & reset_held;
   end
+
+  assign port_reset = reset_held | port_reset_held;
 
 endmodule

@@ -129,7 +129,9 @@ module jsi_status
         first_code <= ERROR_NONE;
       end
 
-      core_tag <= clear_tag_seen;
+      // Held at the APB tag's reset value while the APB reset is seen, since
+      // the tag and the reset reach this side through separate synchronizers
+      core_tag <= apb_reset_seen ? 1'b0 : clear_tag_seen;
     end
   end
 

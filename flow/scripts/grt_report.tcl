@@ -6,7 +6,7 @@ if {$::env(JSI_GRT_CLOCK)} {
   source $::env(JSI_SCRIPTS)/grt_repair.tcl
 }
 
-estimate_parasitics -global_routing
-utl::info FLW 980 "global-route setup WNS [format %.1f [sta::worst_slack -max]] ps"
-utl::info FLW 981 "global-route hold WNS [format %.1f [sta::worst_slack -min]] ps"
-report_tns
+# The global-route figure, on the database that the stage writes, under
+# the sign-off mode's constraints
+source $::env(JSI_SCRIPTS)/signoff_wns.tcl
+jsi_signoff_wns -global_routing 980 981 "global-route"

@@ -140,8 +140,6 @@ detailed_placement
 # check_placement stops the run on any violation
 check_placement -verbose
 estimate_parasitics -placement
-utl::info FLW 965 "post-CTS setup WNS [format %.1f [sta::worst_slack -max]] ps"
-utl::info FLW 966 "post-CTS hold WNS [format %.1f [sta::worst_slack -min]] ps"
 report_tns
 
 # ------------------------------------------------------------------
@@ -151,3 +149,12 @@ report_tns
 if {$::env(JSI_GRT_CLOCK)} {
   source $::env(JSI_SCRIPTS)/clock_route.tcl
 }
+
+# ------------------------------------------------------------------
+# Post-CTS figure
+# ------------------------------------------------------------------
+
+# Taken on the tree that the stage hands on, under the sign-off mode's
+# constraints, on placement parasitics
+source $::env(JSI_SCRIPTS)/signoff_wns.tcl
+jsi_signoff_wns -placement 965 966 "post-CTS"
