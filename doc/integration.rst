@@ -192,7 +192,11 @@ Clock      Functional mode                 Shift mode
 The block's timing already contains the clock uncertainty of the
 specification, section 8. ``pclk`` must not run faster than 100 MHz. It may
 run slower, and the crossing lags of the specification, section 10.6, then
-grow with its period. Both clocks must run while their resets are asserted
+grow with its period. ``clk`` must not run faster than 1.1 GHz, and at least
+three ``clk`` periods must fit in one ``pclk`` period: the first length
+transfer after an APB reset relies on the core dropping its acknowledge
+within three ``clk`` cycles, inside the one ``pclk`` cycle that the APB reset
+lasts at least. Both clocks must run while their resets are asserted
 and after they are released, because every flop outside the reset
 synchronizers is reset synchronously.
 
@@ -297,13 +301,16 @@ read 0 before it sends.
 -------------------
 
 An APB reset never stops the streams. ``pready`` stays low while the APB side
-is in reset, so no APB transfer completes. The reset returns ``MAX_LENGTH``
+is in reset, so no APB transfer completes. An access that completes at the
+first edge of the reset is abandoned, and one that starts during the reset
+or at its release waits and acts after it (Outrigger-JSI Ports and
+Registers, section 8). The reset returns ``MAX_LENGTH``
 and ``IRQ_ENABLE`` to their reset values, so software must write them again
 before it relies on them. The counts are kept in the core and read as 0
 until the first snapshot after the reset.
 
-For a short time after ``presetn`` rises the core still clears its first
-error, so an error of a document that completes then is counted but usually
+For up to three ``pclk`` periods and three ``clk`` periods after ``presetn``
+rises the core still clears its first error, so an error of a document that completes then is counted but usually
 not kept as the first error (the specification, section 9.3). Traffic whose
 first error matters should start a few ``pclk`` cycles after the reset, and
 the testbench waits 8 ``pclk`` cycles. Software that needs a known first

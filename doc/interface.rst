@@ -259,7 +259,7 @@ later one applies when the pin changes within the setup window of the first.
 ==================  ====================  ==================================
 Event               Port                  Behaviour
 ==================  ====================  ==================================
-``rst_n`` falls     ``s_axis_tready``,    Fall at ``clk`` edge 2 or 3. A
+``rst_n`` falls     ``s_axis_tready``,    Fall at ``clk`` edge 1 or 2. A
                     ``m_axis_tvalid``     transfer at that edge still takes
                                           place.
 ``rst_n`` low       ``s_axis_tready``,    Low
@@ -271,14 +271,17 @@ Event               Port                  Behaviour
 ``rst_n`` rises     ``m_axis_tvalid``     Low until the first beat of a new
                                           document
 ``rst_n`` any       APB ports, ``irq``    Unaffected
-``presetn`` falls   ``pready``            Low from ``pclk`` edge 2 or 3
+``presetn`` falls   ``pready``            Low from ``pclk`` edge 1 or 2. An
+                                          access that completes at that
+                                          edge is abandoned (below).
 ``presetn`` low     ``pready``            Low
 ``presetn`` falls   ``irq``               Low from ``pclk`` edge 5 at the
                                           latest
-``presetn`` rises   ``pready``            An access that starts at the
-                                          release gets 3 wait states, or 4
-                                          when the first synchronizer flop
-                                          goes metastable
+``presetn`` rises   ``pready``            An access whose setup phase ends
+                                          at the first edge after the rise
+                                          gets 3 wait states, or 4 when the
+                                          first synchronizer flop goes
+                                          metastable
 ``presetn`` any     Stream ports          Unaffected
 ==================  ====================  ==================================
 
@@ -286,10 +289,16 @@ The word transferred at the edge at which ``s_axis_tready`` falls is lost, as
 the specification, section 9.2, describes. A beat offered in the first cycle
 in which ``s_axis_tready`` is high after a core reset is accepted and starts a
 new document. Tape beats transferred up to the edge at which
-``m_axis_tvalid`` falls are complete and unchanged. An APB access in progress
-when ``presetn`` falls is abandoned and must be started again after the
-reset. An APB access whose setup phase falls in the first cycle after
-``presetn`` rises completes normally, within the wait states given above.
+``m_axis_tvalid`` falls are complete and unchanged. Call the edge from which ``pready`` is low after
+``presetn`` falls edge N (1 or 2 above). An APB access whose setup phase
+ends before edge N is abandoned: it may still complete at edge N, but the
+reset undoes a write, a read returns the value from before the reset, and the
+access must be started again after the reset. An access whose setup phase
+ends at edge N or later waits while the APB side is in reset and completes
+after it, with the wait states given above when its setup phase ends at the
+first edge after ``presetn`` rises. For a pulse shorter than one ``pclk``
+cycle that edge is edge N, so the access at the release waits and acts after
+the reset.
 
 9 Requests that meet
 ====================
@@ -336,8 +345,9 @@ correct. The lags are those of the specification, section 10.6.
        the first snapshot after it, never a mixture and never a cleared
        record.
    * - A core reset while a length transfer is open
-     - The core uses 0xFFFFFF after the reset. ``MAX_LENGTH_BUSY`` stays 1,
-       and the register is sent again once the core is out of reset.
+     - The core uses 0xFFFFFF, or the value of the open transfer, until the
+       register is sent again. ``MAX_LENGTH_BUSY`` stays 1, and the register
+       is sent again once the core is out of reset.
    * - A core reset while a clear is open
      - The reset clears the core's first error in any case. ``CLEAR_BUSY``
        reads 0 by the first snapshot after the reset.
@@ -360,4 +370,6 @@ correct. The lags are those of the specification, section 10.6.
      - The read returns the value from before or after the capture. Two reads
        in a row can fall on either side of a capture.
    * - Both resets at once
-     - Each domain has the outcome of its own reset.
+     - Each domain has the outcome of its own reset. Until
+       ``MAX_LENGTH_BUSY`` reads 0, the core may use 0xFFFFFF or the value
+       that was being sent.

@@ -213,7 +213,9 @@ under a continuous ``s_axis_tvalid`` and ``m_axis_tready`` always high, while
 both of these hold:
 
 * no word holds more than ``min(TAPE_LANES, 16)`` operators outside strings,
-  counted up to the document's first error, which is 12 operators at the
+  counted up to the document's first error, except that ``MISMATCH``,
+  ``UNDERFLOW`` and ``DEPTH_OVERFLOW`` do not end the count, because the depth
+  stack finds them after the compactor; this is 12 operators at the
   ``TAPE_LANES`` of 12 that the block is built with (section 6.5),
 * no document has more entries, its error entry included, than 16 times its
   number of words.
@@ -226,7 +228,7 @@ operators therefore takes two passes.
 -----------
 
 Latency is counted from the ``clk`` edge that accepts a word (edge 0) to the
-edge that transfers the tape beat holding an entry of that word. The error
+edge that transfers the tape beat holding the last entry of that word. The error
 entry found at the document end belongs to the document's last word. With
 ``m_axis_tready`` always high and the throughput condition met, the stage
 budget of section 6.2 bounds the latency at 19 cycles, within the limit that
@@ -607,12 +609,13 @@ Each domain has its own reset pin, ``rst_n`` for ``clk`` and ``presetn`` for
 reset synchronizer of flops with an asynchronous clear. These two flops are
 not scan flops and stay out of the scan chains. In ``test_mode`` the
 synchronizer is bypassed from the pin. Its output passes through two flops in
-series, which are scan flops in their own domain's chains. The first gives the
-port reset, which drops ``s_axis_tready`` and ``m_axis_tvalid`` in the core
-and ``pready`` on the APB side at the next edge. The second gives the logic
-reset, which resets all other control flops synchronously one cycle later,
-because the ASAP7 scan flop has no asynchronous reset. Both release at the
-same edge. Wide data registers that a valid bit qualifies, and the snapshot's
+series, which are scan flops in their own domain's chains. The port reset is
+the synchronizer output or the first flop: it is asserted with the
+synchronizer, drops ``s_axis_tready`` and ``m_axis_tvalid`` in the core and
+``pready`` on the APB side at the next edge, and releases one edge after the
+synchronizer. The second flop gives the logic reset, which resets all other
+control flops synchronously one cycle after the first flop, because the ASAP7
+scan flop has no asynchronous reset. Both release at the same edge. Wide data registers that a valid bit qualifies, and the snapshot's
 data registers, have no reset.
 
 The synchronizer holds its output for at least two edges after the pin is
@@ -649,8 +652,8 @@ after the reset. Until then the core keeps the value it holds. The counts in
 the core are kept, and the APB registers read them as 0 until the first
 snapshot after the reset.
 
-The core sees the APB reset through a synchronizer, for up to about 4 ``pclk``
-cycles after ``presetn`` rises. While it sees the reset, the core withdraws an
+The core sees the APB reset through a synchronizer, for up to ``3 Tp + 3 Tc``
+after ``presetn`` rises (section 10.6). While it sees the reset, the core withdraws an
 open snapshot request, loads no snapshot and clears its first error in every
 cycle, as a clear would, because the clear tag of the APB side starts again
 from its reset value. A document that completes in this time is counted, but
@@ -713,7 +716,9 @@ staging, into the tape buffer or straight into the output register, which is
 before its last beat leaves on the tape stream. The packer raises
 ``document_done`` as a registered pulse in the following cycle, with the
 document's error beside it, and the counts and the first error take the
-document at the edge that ends the pulse.
+document at the edge that ends the pulse. A document with an error is
+completed with the row that holds its error entry, which can be before its
+last word is accepted.
 
 10.3 Clear of the first error
 -----------------------------
@@ -793,8 +798,14 @@ Length written, one open       ``MAX_LENGTH_BUSY`` reads 0     ``11 Tp + 12 Tc``
 ``rst_n`` rises                ``CORE_RESET`` reads 0          ``5 Tp + 6 Tc``    55.5
 ``rst_n`` rises                Core holds the register value   ``6 Tp + 9 Tc``    68.2
 ``rst_n`` rises                First snapshot after the reset  ``9 Tp + 10 Tc``   99.1
+``rst_n`` rises                ``MAX_LENGTH_BUSY`` reads 0     ``11 Tp + 12 Tc``  120.9
 ``presetn`` rises              First snapshot after the reset  ``6 Tp + 3 Tc``    62.7
+``presetn`` rises              Core holds the register value   ``4 Tp + 3 Tc``    42.7
+``presetn`` rises              ``MAX_LENGTH_BUSY`` reads 0     ``9 Tp + 6 Tc``    95.5
 =============================  ==============================  =================  =====
+
+When the two resets overlap, each lag after a reset counts from the later of
+the rise of ``rst_n`` and ``3 Tp`` after the rise of ``presetn``.
 
 The largest lag is that of ``MAX_LENGTH_BUSY`` after a length written during
 an open transfer, about 12 ``pclk`` cycles. A stand-alone simulation of the

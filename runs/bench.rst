@@ -213,3 +213,38 @@ preparation of both copies, ``check-mutant-equiv`` took 41 minutes and
 
 The proof does not cover ``scan_en`` at 1, which the RTL cannot model without
 the scan chains of the layout.
+
+Reset mends of the APB side
+===========================
+
+Three reset faults were mended in the RTL of commit 53856c5, each at its
+cause: the port reset is now asserted with the reset synchronizer's output
+(``jsi_reset_sync``), ``MAX_LENGTH_BUSY`` also reads 1 while the core reset
+flag is seen (``jsi_registers``), and the core's copy of the clear tag is held
+at its reset value while the APB reset is seen (``jsi_status``). The locked
+bench's runs ``apb_reset`` (faults 1 and 3) and ``core_reset`` (fault 2) test
+them.
+
+Each mend was reverted alone in a copy of that commit's tree, and the bench
+was run on each copy (``signoff run signoff/jsi.toml --only design,bench``).
+The results are listed below.
+
+===========================================  ===========  ================================================
+Copy                                         Bench        Failing run and first message
+===========================================  ===========  ================================================
+53856c5 as committed                         16 of 16     none
+Port reset from its flop alone (fault 1)     15 of 16     ``apb_reset``: read of 008 got 00ffffff,
+                                                          expected 00000123
+``MAX_LENGTH_BUSY`` without the flag         15 of 16     ``core_reset``: STATUS 00000008 after a core
+(fault 2)                                                 reset, CORE_RESET set with MAX_LENGTH_BUSY clear
+Clear tag copy not held (fault 3)            15 of 16     ``apb_reset``: CLEAR_BUSY set at pclk edge 9
+                                                          after a short APB reset, with no clear written
+Core instance alone with the old port reset  16 of 16     none
+===========================================  ===========  ================================================
+
+The port reset mend also drops ``s_axis_tready`` and ``m_axis_tvalid`` one
+``clk`` edge earlier after ``rst_n`` falls (Outrigger-JSI Ports and
+Registers, section 8). The last copy gave the core's reset synchronizer the
+old port reset and the APB side the new one, and every run passed, so no
+bench run checks the stream ports at a short ``rst_n`` pulse. This is listed
+as an open weakness; the bench is locked.
