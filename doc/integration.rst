@@ -310,8 +310,9 @@ before it relies on them. The counts are kept in the core and read as 0
 until the first snapshot after the reset.
 
 For up to three ``pclk`` periods and three ``clk`` periods after ``presetn``
-rises the core still clears its first error, so an error of a document that completes then is counted but usually
-not kept as the first error (the specification, section 9.3). Traffic whose
+rises the core still clears its first error, so an error of a document that
+completes then is counted but usually not kept as the first error (the
+specification, section 9.3). Traffic whose
 first error matters should start a few ``pclk`` cycles after the reset, and
 the testbench waits 8 ``pclk`` cycles. Software that needs a known first
 error writes a clear once the reset has ended.
