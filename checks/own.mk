@@ -33,7 +33,7 @@ OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-co
 BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line bad-wns-flow-mode \
              bad-wns-no-timing good-wns-near bad-figures check-spares-bad
 
-.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
+.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES) check-stream-reset bad-stream-reset
 
 # ------------------------------------------------------------------
 # Checks on the current flow results
@@ -81,6 +81,39 @@ cell-classes:
 	grep -E '^(CLASS|PLACED)' $(OWN_WORK)/cell_classes.txt
 
 .PHONY: cell-classes
+
+# ------------------------------------------------------------------
+# Stream ports at short rst_n pulses
+# ------------------------------------------------------------------
+
+# The RTL with the kit's clock gate model, read where the kit lies. No word
+# may be taken and no tape beat offered from clk edge 2 after rst_n falls
+# (Outrigger-JSI Ports and Registers, section 8).
+STREAM_RESET_RTL  ?= rtl
+STREAM_RESET_WORK ?= $(OWN_WORK)/stream_reset
+RTL_FILES         := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CELL_SEQ_MODEL    := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-stream-reset:
+	rm -rf $(STREAM_RESET_WORK)
+	mkdir -p $(STREAM_RESET_WORK)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module stream_reset_tb \
+	  -Mdir $(STREAM_RESET_WORK)/obj $(patsubst rtl/%,$(STREAM_RESET_RTL)/%,$(RTL_FILES)) $(MACRO_MODELS) \
+	  $(CELL_SEQ_MODEL) checks/stream_reset_tb.sv > $(STREAM_RESET_WORK)/build.log 2>&1 \
+	  || { tail -20 $(STREAM_RESET_WORK)/build.log; exit 1; }
+	$(STREAM_RESET_WORK)/obj/Vstream_reset_tb > $(STREAM_RESET_WORK)/run.log 2>&1 || true
+	grep "^STREAM RESET" $(STREAM_RESET_WORK)/run.log || true
+	! grep -q "^STREAM RESET FAIL" $(STREAM_RESET_WORK)/run.log
+	grep -q "^STREAM RESET PASS" $(STREAM_RESET_WORK)/run.log
+
+# The port reset taken from its flop alone, as before the mend
+bad-stream-reset:
+	rm -rf $(BAD)/stream_reset_rtl
+	mkdir -p $(BAD)/stream_reset_rtl
+	cp -r rtl $(BAD)/stream_reset_rtl/
+	patch -s -d $(BAD)/stream_reset_rtl -p1 < $(CASES)/port_reset_registered.patch
+	@$(call expect,2,$(MAKE) --no-print-directory check-stream-reset STREAM_RESET_RTL=$(BAD)/stream_reset_rtl/rtl \
+	  STREAM_RESET_WORK=$(BAD)/stream_reset,s_axis_tready high at clk edge 2)
 
 # ------------------------------------------------------------------
 # Bad inputs

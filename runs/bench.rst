@@ -246,5 +246,20 @@ The port reset mend also drops ``s_axis_tready`` and ``m_axis_tvalid`` one
 ``clk`` edge earlier after ``rst_n`` falls (Outrigger-JSI Ports and
 Registers, section 8). The last copy gave the core's reset synchronizer the
 old port reset and the APB side the new one, and every run passed, so no
-bench run checks the stream ports at a short ``rst_n`` pulse. This is listed
-as an open weakness; the bench is locked.
+run of the locked bench checks the stream ports at a short ``rst_n`` pulse.
+
+The project's own check ``make check-stream-reset`` (in ``make ci``) covers
+them. It simulates the RTL with Verilator, sends a whole document in every
+word, and gives ``rst_n`` eight pulses of 100 ps at phases from 10% to 80% of
+the ``clk`` period. Neither ``s_axis_tready`` nor ``m_axis_tvalid`` may be
+high at ``clk`` edge 2 after the fall, and a run without words or tape beats
+fails. Its results are listed below.
+
+=======================================================  ============================================
+Input                                                    Result
+=======================================================  ============================================
+RTL of this commit                                       PASS: 8 pulses, 336 words, 208 tape beats
+Port reset from its flop alone                           FAIL: 16 failures in 8 pulses, both ports
+(``tests/cases/port_reset_registered.patch``,            at every pulse
+``make bad-stream-reset``)
+=======================================================  ============================================
