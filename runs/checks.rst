@@ -183,10 +183,16 @@ follows the layer RC.
 5 WNS correlation
 =================
 
-``checks/wns_correlation.py`` reads the setup WNS that the flow's hooks print
-after repair at the end of the clock tree stage (``FLW-0965`` in
-``4_1_cts.log``) and after global routing (``FLW-0980`` in ``5_1_grt.log``),
-together with the hold lines ``FLW-0966`` and ``FLW-0981`` for the record. The
+``checks/wns_correlation.py`` reads the setup WNS that each stage prints as
+its last step, on the database that it writes: ``FLW-0965`` in
+``4_1_cts.log``, after the tree has been balanced again on the trial global
+route, on placement parasitics, and ``FLW-0980`` in ``5_1_grt.log``, after
+repair, on global-route parasitics. Both are taken under the sign-off mode's
+constraints, with ``scan_en`` and ``test_mode`` held at 0
+(``flow/scripts/signoff_wns.tcl``), and the flow's constraints are read back
+before the stage writes its database. The check reads only lines that say
+``in mode func``. The hold lines ``FLW-0966`` and ``FLW-0981`` are kept for the
+record. The
 sign-off figure is ``setup_slack_func_CORNER_ns`` of ``report.json`` for the
 slow corner, whose name must start with SS, WC or slow. The report must list
 ``6_final.odb`` among its inputs with the hash of the current file, so that a

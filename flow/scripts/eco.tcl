@@ -323,6 +323,7 @@ utl::info FLW 1326 [format "port skew groups: %d, latest %.1f ps after the clk r
   [llength $port_groups] $port_worst $port_mean $port_undone $port_registers $::env(JSI_ECO_PORT_LATE)]
 if {$port_undone} { jsi_eco_slacks "port skew groups undone" }
 
+
 # Repair also estimates again every net on a cell that it resizes or
 # swaps, although its pins did not change. With global-route estimates
 # that gave 349 unchanged nets of pass3 a new estimate (median 1.14 times
@@ -393,6 +394,42 @@ proc jsi_eco_restore_parasitics {before spef_dir} {
   return [llength $changed]
 }
 
+# ------------------------------------------------------------------
+# Port capture registers one step later
+# ------------------------------------------------------------------
+
+# An input port budget counts from the register mean, and the capture
+# clock takes the early derate while the budget's reference takes the
+# late one, so a port path pays about a tenth of the insertion delay that
+# sizing cannot win back. In pass14 the paths from m_axis_tready into the
+# tape packer rows crossed about 160 um and read -32.2 ps on the sign-off
+# parasitics, and setup repair gained 2.7 ps on them. The tree stage's
+# step (flow/scripts/port_skew.tcl) therefore runs here twice on the
+# sign-off parasitics: each register whose port path is under the ECO's
+# setup margin, whose launched paths keep the step and the room, and which
+# stays within JSI_ECO_PORT_LATE ps of the mean takes one more balancing
+# buffer ahead of its clock pin. Hold repair below covers the capture
+# paths that the later clock shortens.
+set ::jsi_balance_prefix clkbal_eco_
+set ::jsi_balance_net_prefix clkbalnet_eco_
+proc jsi_balance_refresh {} {}
+source $::env(JSI_SCRIPTS)/clock_balance.tcl
+
+proc jsi_skew_refresh {} {
+  foreach net_name [jsi_eco_changed_nets $::jsi_eco_before] {
+    set net [sta::find_net $net_name]
+    if {$net ne "NULL" && $net ne ""} { est::estimate_parasitic_net $net }
+  }
+}
+set ::jsi_eco_before $before
+set ::env(JSI_PORT_SKEW_SLACK) $::env(JSI_SETUP_MARGIN_ECO)
+set ::env(JSI_PORT_SKEW_LATE) $::env(JSI_ECO_PORT_LATE)
+set register_mean $port_mean
+for {set pass 1} {$pass <= 2} {incr pass} {
+  source $::env(JSI_SCRIPTS)/port_skew.tcl
+  jsi_eco_slacks "port capture registers, pass $pass"
+}
+
 set rounds $::env(JSI_ECO_ROUNDS)
 # Hold repair runs on restored parasitics of its own, since setup repair
 # swaps cells beside hold paths and so estimates their nets again.
@@ -401,8 +438,11 @@ set rounds $::env(JSI_ECO_ROUNDS)
 set last_figures {}
 for {set round 1} {$round <= $rounds} {incr round} {
   log_cmd repair_design -verbose
+  # No buffer is removed: with the incremental global route open, merging
+  # two nets stopped pass14's ECO with GRT-0013 (a net not present in
+  # FastRouteCore structures)
   log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
-    -sequence "unbuffer,sizeup,swap,buffer" -verbose
+    -sequence "sizeup,swap,buffer" -verbose
   jsi_eco_slacks "round $round, setup repair, as repair saw it"
   jsi_eco_restore_parasitics $before $spef_dir
   log_cmd repair_timing -hold -hold_margin $::env(JSI_HOLD_MARGIN_ECO) -verbose
