@@ -410,6 +410,11 @@ proc jsi_eco_restore_parasitics {before spef_dir} {
 # stays within JSI_ECO_PORT_LATE ps of the mean takes one more balancing
 # buffer ahead of its clock pin. Hold repair below covers the capture
 # paths that the later clock shortens.
+# The estimator takes single nets only once a repair command has set it
+# up: est::estimate_parasitic_net stopped with signal 11 in
+# computeAverageCutResistance when called first. repair_design runs here
+# once ahead of the rounds for that reason.
+log_cmd repair_design -verbose
 set ::jsi_balance_prefix clkbal_eco_
 set ::jsi_balance_net_prefix clkbalnet_eco_
 proc jsi_balance_refresh {} {}
@@ -427,6 +432,10 @@ set ::env(JSI_PORT_SKEW_LATE) $::env(JSI_ECO_PORT_LATE)
 set register_mean $port_mean
 for {set pass 1} {$pass <= 2} {incr pass} {
   source $::env(JSI_SCRIPTS)/port_skew.tcl
+  # The new clock buffers reach the timing graph only with the constraints
+  # read again: before that the worst slack read -4730.8 ps on pass14,
+  # with no path under -1000 ps to report
+  read_sdc $::env(JSI_SDC_FILE)
   jsi_eco_slacks "port capture registers, pass $pass"
 }
 
