@@ -430,6 +430,7 @@ set ::jsi_eco_before $before
 set ::env(JSI_PORT_SKEW_SLACK) $::env(JSI_SETUP_MARGIN_ECO)
 set ::env(JSI_PORT_SKEW_LATE) $::env(JSI_ECO_PORT_LATE)
 set register_mean $port_mean
+set ::jsi_skew_gates 1
 for {set pass 1} {$pass <= 2} {incr pass} {
   source $::env(JSI_SCRIPTS)/port_skew.tcl
   # The new clock buffers reach the timing graph only with the constraints

@@ -47,6 +47,10 @@ set skew_room   [expr {$skew_step + $::env(JSI_PORT_SKEW_ROOM)}]
 set skew_mean $register_mean
 set skew_latest [expr {$skew_mean + $::env(JSI_PORT_SKEW_LATE)}]
 
+# The routed ECO also takes clock gate copies whose enable captures a slow
+# port path; the tree stage takes registers alone
+set skew_gates [expr {[info exists ::jsi_skew_gates] && $::jsi_skew_gates}]
+
 # Data inputs only: clocks, resets, and the test pins, which sign-off holds
 # by case analysis, are left out
 set skew_ports {}
@@ -78,23 +82,42 @@ foreach end $skew_ends {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
   if {$inst eq "NULL"} continue
   set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+  set gate [expr {$skew_gates && [string match ICG* $master]}]
+  if {!$gate && ![string match SDFH* $master] && ![string match DFF* $master]} continue
   # The scan input and enable are shift paths
   if {[regexp {/(SI|SE)$} $end_name]} continue
   dict incr skew_counts slow
 
+  # A clock gate's room is that of the registers behind it
+  set launchers [list $inst]
+  if {$gate} {
+    set launchers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend launchers [$iterm getInst] }
+    }
+  }
   set out_slack 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $out_slack} { set out_slack $slack }
+  foreach launcher $launchers {
+    foreach iterm [$launcher getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$launcher getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $out_slack} { set out_slack $slack }
+    }
   }
   if {$out_slack < $skew_room} continue
   dict incr skew_counts room
 
   set clock_pin [$inst findITerm CLK]
   set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  if {$gate} {
+    foreach launcher $launchers {
+      set launch_pin [get_pins -quiet "[$launcher getName]/CLK"]
+      if {$launch_pin eq ""} continue
+      set launch_arrival [get_property $launch_pin arrival_max_rise]
+      if {$launch_arrival ne "" && $launch_arrival > $arrival} { set arrival $launch_arrival }
+    }
+  }
   if {$arrival + $skew_step > $skew_latest} continue
   dict incr skew_counts late
 
