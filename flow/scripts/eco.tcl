@@ -428,38 +428,6 @@ proc jsi_skew_refresh {} {
 }
 set ::jsi_eco_before $before
 
-# Setup repair at global route leaves buffers that drive only the next
-# buffer beside them, so they add delay and drive no wire. On pass14 34
-# such buffers stood in the block, 30 of them rebuffer cells, and three in
-# series put 51 ps on the worst m_axis_tready path. Each is removed, and
-# its load joins its input net.
-set stacked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  if {[regexp {^(input|output|clk|spare_|hold)} $name]} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "SIGNAL"} continue
-  if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
-  set sinks {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
-  }
-  if {[llength $sinks] != 1 || ![string match BUF* [[[lindex $sinks 0] getMaster] getName]]} continue
-  lassign [$inst getLocation] x0 y0
-  lassign [[lindex $sinks 0] getLocation] x1 y1
-  if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 3.0]} continue
-  lappend stacked $name
-}
-if {[llength $stacked]} {
-  remove_buffers {*}$stacked
-  jsi_skew_refresh
-  read_sdc $::env(JSI_SDC_FILE)
-}
-utl::info FLW 1340 "[llength $stacked] stacked buffers removed"
-jsi_eco_slacks "stacked buffers removed"
-
 set ::env(JSI_PORT_SKEW_SLACK) $::env(JSI_SETUP_MARGIN_ECO)
 set ::env(JSI_PORT_SKEW_LATE) $::env(JSI_ECO_PORT_LATE)
 set register_mean $port_mean
