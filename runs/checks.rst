@@ -198,41 +198,34 @@ slow corner, whose name must start with SS, WC or slow. The report must list
 ``6_final.odb`` among its inputs with the hash of the current file, so that a
 stale report cannot pass. A missing line, figure or hash stops the check.
 
-The figures of this rebuild are listed below. The sign-off report is that of
-the full run of 2026-12-23 01:52 UTC (``signoff run signoff/jsi.toml
---record``), which timed the current ``6_final.odb``.
+The figures of ``pass14`` and of its routed ECO ``eco-p14`` are listed
+below (``runs/runs.rst``). The flow figures are those of ``pass14``'s logs,
+which both share. Each sign-off figure is that of the sign-off run on the
+block named, at func SS.
 
-====================  =========  ========  =================
-Source                Setup WNS  Hold WNS  Gap to sign-off
-====================  =========  ========  =================
-Post-CTS (repaired)   +10.4 ps   -19.5 ps  +103.2 ps
-Global route          +9.4 ps    +10.0 ps  +102.2 ps
-Sign-off, func, SS    -92.8 ps             
-====================  =========  ========  =================
+==========================================  ===========  ===========  ===================
+Source                                      Setup WNS    Hold WNS     Gap to ``eco-p14``
+==========================================  ===========  ===========  ===================
+Post-CTS, end of the tree stage             -46.2 ps     -45.6 ps     -26.1 ps
+Global route, end of the stage              -46.7 ps     -1.7 ps      -26.6 ps
+Sign-off, ``pass14`` as routed (no ECO)     -31.9 ps
+Sign-off, ``eco-p14``                       -20.1 ps
+==========================================  ===========  ===========  ===================
 
-Both gaps are four times the limit, so the row stays in ``signoff/pending``.
-The sign-off path runs from ``u_tape_packer.head[0]`` to
-``u_tape_output.keep[14]``. To find the cause, ``6_final.odb`` was timed in
-one session of its own at the slow corner with the func constraints, once with
-the flow's SPEF and once with the global-route estimate. The results are
-listed below.
+Against ``eco-p14`` both gaps exceed the limit of 25 ps, by 1.1 and 1.6
+ps, and the check failed (``runs/checks/wns_correlation.txt``); the row
+stands in ``signoff/pending``. The routed ECO gained 11.8 ps on the block
+as routed, and both flow figures lie below the routed block's.
 
-=============================================  ==========
-Session                                        Setup WNS
-=============================================  ==========
-``6_final.odb``, flow's OpenRCX SPEF           -92.8 ps
-``6_final.odb``, global-route estimate         -7.6 ps
-``5_1_grt.odb``, global-route estimate         -7.6 ps
-=============================================  ==========
-
-The SPEF session equals sign-off, and the estimate on the same layout is 85
-ps better. Most of the gap is therefore the estimated wire capacitance, which
-section 4.2 finds about 18% below OpenRCX. The remaining 17 ps, between -7.6
-ps and the flow's +9.4 ps, comes from how the flow's hooks time the stage:
-they leave ``scan_en`` and ``test_mode`` free and load both corners in one
-session. The WNS gap will not close until the layer RC of the flow matches
-extraction. The sign-off record (``runs/signoff.rst``) describes the failing
-paths.
+On the block as routed, before the ECO, the check passed with gaps of
+-14.3 and -14.8 ps. The tree stage's own figure on the trial global route
+before the new measurement, ``FLW-0993`` with ``scan_en`` free, read
+-120.1 ps in the same log. On the placement estimate at the end of the tree
+stage, 173 endpoints failed, every one of them on a path from the input
+port ``m_axis_tready`` (a session of its own on ``4_1_cts.odb`` at SS):
+the tree stage repairs setup before its balance on the trial global route,
+and nothing repairs after it, so its last figure is that of a tree which
+global routing then repairs.
 
 This run confirmed the figure name ``setup_slack_func_SS_ns`` and the listing
 of ``6_final.odb`` with its hash among the report's inputs, which the parser

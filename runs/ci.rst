@@ -121,3 +121,13 @@ early sign-off and floorplan check passed on them.
 
 It passed again on a clean clone of commit 491d0b7 (764 s), after the
 macro tap aim changed in the flow.
+
+CI runs during the reset mends
+==============================
+
+``.ci/run`` passed on a clean clone of commit 0075aac (1,216 s), the first
+with ``ci-stream-reset``, while the tree stage of ``pass14`` ran beside it
+at 8 threads. It passed again on a clean clone of commit cdd086a (1,325 s,
+beside the sign-off run of ``eco-p14``), whose flow holds the changed ECO.
+The commits after cdd086a change records, documents and the pending list
+only.

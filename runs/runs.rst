@@ -107,6 +107,11 @@ s2         tree         +11.0     0          -49.8      not run  n/a   not read 
 s2         global route +12.8     0          +6.4       0        n/a   not read        spares
 s2         ECO repair   +14.2     0          +8.0       n/a      0     not read        eco
 s2         routed       +14.1     0          +7.3       0        0     10,042 cells    spares
+pass14     tree         -46.2     -3,814     -45.6      not run  n/a   not read        eco
+pass14     global route -46.7     -4,683     -1.7       0        n/a   not read        eco
+pass14     routed       -31.9     -1,386     -1.7       0        0     not read        eco
+eco-p14    ECO repair   -6.1      -56        +7.9       n/a      0     not read        eco
+eco-p14    routed       -20.1     -373       +7.4       0        0     not read        eco
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -217,3 +222,14 @@ detailed routing started only after ``s1``'s ECO had stopped; its routed
 figures are those of its sign-off run, which passed every check but
 ``record``.
 
+``pass14`` is ``make signoff`` at 8 threads on a clean clone of commit
+53856c5, the RTL with the reset mends (``runs/bench.rst``). From this run
+on, the tree and global-route figures are taken at the end of each stage
+under the sign-off mode's constraints (``runs/checks.rst``, section 5), so
+they are not comparable with the rows above, which leave ``scan_en`` free
+and take the tree figure before the tree's balance on the trial global
+route. Its routed ECO stopped on ``GRT-0013`` (``runs/eco.rst``, section
+23), so its routed figures are those of its sign-off run on the block as
+routed. ``eco-p14`` is the routed ECO of commit cdd086a on a copy of that
+block, with the sign-off command's extraction of it; its routed figures
+are those of the sign-off run on the result.

@@ -27,7 +27,136 @@ Standard cells, fill and the power grid cover the rest of the core.
 
 ## Status
 
-The block is signed off: **SIGNOFF PASS**. Release 1.4 is commit
+**The head of `main` is not signed off.** Its RTL mends three reset faults
+of the APB side, and its layout, run `pass14` finished by the routed ECO
+`eco-p14`, ends at SIGNOFF FAIL: setup at func SS misses by 20.1 ps on
+paths from the input port `m_axis_tready`, and the routed ECO left three
+nets open. `signoff/pending` names each failing item. The last
+signed-off block is release 1.4 (commit ff6e494, run `pass13`,
+SIGNOFF PASS, below), which has those three faults.
+
+### Reset mends and the layout of `main`
+
+Three faults of the reset logic were mended at their cause in commit
+53856c5 (`runs/bench.rst`, section "Reset mends of the APB side"):
+
+- The port reset of each domain is now asserted with the reset
+  synchronizer's output, not one cycle after it. An APB access whose
+  setup phase ends at the first `pclk` edge after a short `presetn` pulse
+  now waits for the reset and acts after it, and `s_axis_tready` and
+  `m_axis_tvalid` fall one `clk` edge earlier after `rst_n` falls.
+- `MAX_LENGTH_BUSY` also reads 1 while the core reset flag is seen.
+- The core's copy of the clear tag is held at its reset value while the
+  APB reset is seen, so `CLEAR_BUSY` stays 0 after a short `presetn` pulse.
+
+The locked bench's runs `apb_reset` and `core_reset` test them; each fails
+with its mend reverted alone, and all 16 runs pass on the mended RTL. The
+stream-port side of the first mend has no run in the locked bench, so the
+project's own check `make check-stream-reset` (in `make ci`) tests it; it
+passes on the mended RTL and fails 16 times in 8 pulses on the old port
+reset. The documents were brought in line: Ports and Registers, sections 8
+and 9, the specification, sections 5.1, 5.2, 9.1, 9.3, 10.2 and 10.6, and
+the Integration Notes, sections 4.1 and 5.3.
+
+The post-CTS and global-route WNS of the correlation target are now taken
+at the end of each stage, on the database that it hands on, under the
+sign-off mode's constraints (`flow/scripts/signoff_wns.tcl`); before, the
+post-CTS figure came from a tree that the stage then balanced again, and
+both were timed with `scan_en` free. `checks/wns_correlation.py` reads only
+figures taken that way, and fails on the old lines (`bad-wns-flow-mode`).
+
+**Layout.** `pass14` is `make signoff` at 8 threads on a clean clone of
+commit 53856c5 beside the locked limits (2 h 23 min). Its stages ran to a
+routed block with 0 router violations, but the paths from `m_axis_tready`
+into the tape packer's rows, the tape buffer and the tape output read
+-31.9 ps at func SS on the sign-off parasitics, and its routed ECO stopped
+on `GRT-0013` (`runs/eco.rst`, section 23). The ECO was then changed to
+act on the cause: registers and clock gate copies that capture a slow
+port path are clocked one balancing step later on the sign-off
+parasitics, within 40 ps of the register mean, and setup repair no longer
+removes buffers. `eco-p14` is that ECO (commit cdd086a) on a copy of
+`pass14`'s routed block, followed by the sign-off command on the result.
+The flow up to routing is the same at 53856c5 and at cdd086a, so `make
+signoff` on cdd086a would repeat `pass14` up to the ECO; that was not run
+end to end.
+
+The routed block of `eco-p14` is in `runs/jsi_routed_eco_p14.png`. Its
+figures are those of the sign-off command on each block (`runs/eco.rst`,
+section 23; `runs/runs.rst`).
+
+| Figure (sign-off parasitics) | Limit or 1.4 | Release 1.4, `pass13` | `pass14`, no ECO | `eco-p14` |
+|---|---|---|---|---|
+| Setup WNS, func SS / TT / FF | met | +11.7 / +127.6 / +178.2 ps | **-31.9** / +91.7 / +154.3 ps | **-20.1** / +100.0 / +148.8 ps |
+| Setup endpoints missed at func SS | 0 | 0 | 123 (-1,386 ps in all) | 49 (-373 ps in all) |
+| Setup WNS, shift SS / TT / FF | met | +5.27 / +5.51 / +5.64 ns | +5.23 / +5.45 / +5.58 ns | +5.23 / +5.45 / +5.58 ns |
+| Hold WNS, func SS / TT / FF | met | +27.7 / +15.1 / +6.4 ps | +19.1 / +8.0 / **-1.7** ps | +27.4 / +14.6 / +7.4 ps |
+| Routing and LVS opens | 0 | 0 | 0 | **3** (`beat_data[236]`, `[298]`, `[313]`) |
+| Power, sign-off workload at TT | release 1.4: 147.85 mW | 147.85 mW | 146.97 mW | 147.13 mW |
+| ... clock power (sign-off command) | | not recorded | 18.39 mW | 18.52 mW |
+| Placed cells | | 67,484 (cell classes) | 68,208 (sign-off command) | 68,449 (sign-off command) |
+| Port register skew, worst corner | under 45.5 ps | 31.5 ps | 38.0 ps | 38.0 ps |
+| Static IR drop, worst rail | within 3% | 1.60% | 1.60% | 1.60% |
+| DRC in the sign-off draw | passed | passed | passed | passed |
+| Post-CTS / global-route WNS against sign-off | within 25 ps | 12.5 / 1.9 ps (old measure) | 14.3 / 14.8 ps | **26.1 / 26.6 ps** |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack, record | FAIL: slack, routing, lvs, parasitics, record |
+
+**Misses and their causes.**
+
+- **Setup at func SS**, -20.1 ps on 49 endpoints of `eco-p14` (-31.9 ps
+  on 123 before the ECO). Every failing path starts at the input port
+  `m_axis_tready` and ends in the tape packer's rows, the tape buffer, the
+  tape output's `keep` registers or the clock gate copies of its data
+  gate. In `pass14`'s placement these paths cross up to about 160 um
+  (from the pin at (197.7, 109.4) um to `row_error_offset[51]` at
+  (129.4, 15.4) um), the budget of 410 ps counts from the register mean,
+  and the capture clock takes the early derate while the budget's
+  reference takes the late one. Repair at global route ended at -43.8 ps
+  in the flow's view, where `pass13` and `s2` had ended at +13.6 and
+  +12.8 ps. Both the mended RTL's new netlist and the flow changes made
+  after `s2` (tied spare clocks, gate copies split at macros, earlier
+  macro taps) changed this run, and which of them moved these paths was
+  not found; they have been the binding paths in every run. The ECO's
+  port capture step moved 164 registers and gate copies one or two balancing steps later, up to 36.2
+  ps after the mean, and setup repair gained the rest; the remaining
+  `keep` registers already sat 35 ps after the mean. The ECO's own view
+  read -6.1 ps, 14 ps over sign-off, on placement estimates of the
+  changed nets.
+- **Three open nets** after the ECO (`routing` and `lvs` opens,
+  `parasitics`): `beat_data[236]`, `[298]` and `[313]`, each on a pin
+  that setup repair swapped on a commutative cell (pins swapped on 50
+  instances in the three rounds). The ECO kept those nets' extracted
+  parasitics and wires as if unchanged (`STA-1651`, "_087611_ not connected to net
+  beat_data[236]", in its log), so its change list misses a pin swap. Not
+  mended; it needs a rerun of the ECO.
+- **Hold at FF** before the ECO, -1.7 ps on 4 endpoints (`pass14`), which
+  the ECO repaired (+7.4 ps).
+- **WNS correlation**, now measured at each stage's end under the
+  sign-off mode: 14.3 and 14.8 ps against `pass14` as routed, met; 26.1
+  and 26.6 ps against `eco-p14`, over the 25 ps limit by about 1 ps,
+  because the ECO gained 11.8 ps over the routed block. The post-CTS
+  figure is taken after the tree's balance on the trial global route,
+  which no repair follows in that stage (`runs/checks.rst`, section 5).
+- **Clock spread**: the `clk` arrivals of `eco-p14` span 65.3 ps at SS
+  (260.5 to 325.8 ps, `checks/figures.py`), over the 60 ps target of the
+  tree; the clock table, which measured release 1.4's 48.6 ps, and the
+  macro clock lead were not run on it.
+- **Record**: `runs/signoff.csv` holds release 1.4's figures; `eco-p14`
+  differs in setup slack and in the count of excepted endpoints (732
+  against 660).
+
+The patch `eco/validator_repeater.patch` of the metal-only ECO stage names
+nets of trial `s2`'s routed block, which no later layout has. It runs with
+the stage of commit 69ed071 on that block (built from commit ccc3881,
+`runs/eco.rst`, section 22), stays in the tree, and is outside the build
+and CI.
+
+The trial `s2` of the spare cells and the metal-only ECO stage is
+recorded in `runs/spares.rst`; its figures are superseded by `pass14`,
+whose flow adds the tied spare clocks and the other changes listed there.
+
+### Release 1.4
+
+Release 1.4 is signed off: **SIGNOFF PASS**. It is commit
 ff6e494, run `pass13`: one `make signoff` on a clean clone of commit
 ff6e494, placed beside the locked limits, with an empty build folder
 (1 h 58 min at 8 threads, started 48 minutes into a session), then in the
@@ -52,67 +181,6 @@ Release 1.4 recovers area and power on a shallower and balanced clock
 tree, with the RTL frozen. Release 1.3 (commit dffbd25, run `pass12`) is
 superseded; 1.2 (commit b2ebf7c, run `pass8`), 1.1 (commit 6a9b208, run
 `pass5`) and 1.0 (commit 380f3b9, run `pass3`) before it.
-
-### Release 1.5 in preparation
-
-Release 1.5 adds spare cells to the base layers and a stage for
-metal-only changes (specification, section 12.5). It has not had its
-release run; release 1.4 above stays the current release. The candidate
-flow ran as trial `s2`, the steps of `make signoff` at 8 threads on a
-clean clone of commit ccc3881 (`runs/spares.rst`, section 4;
-`runs/runs.rst`). Its own sign-off run passed 29 checks and failed only
-`record`, since `runs/signoff.csv` holds release 1.4's figures; `--record`
-on the same block then passed. `runs/signoff.csv` still holds release
-1.4's figures, and the release commit will take those of `--record` on
-the last trial whose flow equals the release's.
-
-| Target of release 1.5 | Limit | Release 1.4, `pass13` | Trial `s2` |
-|---|---|---|---|
-| Setup WNS, func SS / TT / FF | SS at least +10 ps | +11.7 / +127.6 / +178.2 ps | +14.1 / +139.8 / +191.4 ps |
-| Setup WNS, shift SS / TT / FF | met | +5.27 / +5.51 / +5.64 ns | +5.30 / +5.53 / +5.65 ns |
-| Setup TNS, every mode and corner | 0 | 0 | 0 |
-| Hold WNS, SS / TT / FF (both modes) | FF at least +5 ps | +27.7 / +15.1 / +6.4 ps | +27.7 / +14.8 / +7.3 ps |
-| `clk` mean insertion, SS / TT / FF | | 292.2 / 219.8 / 180.6 ps | 288.2 / 216.6 / 177.8 ps |
-| `clk` spread, SS / TT / FF | at most 60 ps at SS | 48.6 / 44.0 / 42.9 ps | 59.4 / 50.0 / 45.2 ps |
-| Macro clock lead, SS / TT / FF | 15 to 25 ps at SS | 16.9 / 14.9 / 14.0 ps | **9.5** / 8.8 / 8.9 ps, missed |
-| Hold buffers (scan / macro / functional) | at most 4,000 | 1,312 (237 / 319 / 756) | 1,231 (196 / 310 / 725) |
-| Placed standard cells | about 67,300, within 5% | 67,484 | 68,534 (1.8% over) |
-| ... logic / buffers and inverters / registers | | 36,828 / 14,720 / 11,309 | 36,825 / 14,763 / 11,309 |
-| ... clock tree / clock gates / hold / ties / spares | | 1,861 / 910 / 1,312 / 544 / 0 | 1,598 / 1,013 / 1,231 / 544 / 1,251 |
-| Spares: clusters, cells, share | 1 to 2% | none | 59 clusters, 1,251 cells, 1.83% |
-| Spares: farthest site from a cluster | at most 25 um | | 22.50 um |
-| Spares: power of their own group | under 1 mW | | 0.225 mW |
-| Power without the spares, sign-off workload at TT | at most 147.85 mW | 147.85 mW | **148.59 mW**, missed by 0.74 mW |
-| ... clock network | | 19.26 mW | 19.96 mW |
-| Worst clock pin slew at TT | at most 55 ps | 57.2 ps | 51.0 ps |
-| Port register skew, worst corner | under 45.5 ps | 31.5 ps | 33.1 ps |
-| Static IR drop, worst rail | within 3% | 1.60% | 1.72% |
-| Routed ECO | | 255 hold buffers, 514 nets, 115 with own guides | 238 hold buffers, 474 nets, 0 with own guides, clean after 1 attempt |
-
-Two targets are missed on `s2`, each with its cause traced:
-
-- The macro clock lead at SS reads 9.5 ps against 15 to 25 ps. On the
-  tree stage's global-route estimate it read 15.6 ps, where `pass13`'s
-  read 21.6 ps, because two tape buffer macros took taps after the
-  register mean (364.4 and 366.8 ps against 360.8 ps): the tap choice
-  weighed lateness and earliness alike. Sign-off reads 4.7 to 6.1 ps less
-  lead than that estimate.
-- The power without the spares is 0.74 mW over release 1.4, 0.70 mW of
-  it in the clock network: 103 more gate copies (kept clear of the macros
-  by halving their parts down to single registers) and 189 more register
-  sinks (the spare registers on the tree) brought 54 more leaf buffers.
-  A rerun of `s2`'s tree stage with the spare clocks tied drew 0.48 mW
-  less (`runs/spares.rst`, section 5).
-
-The flow on `main` has changed since `s2`, and these changes have run only
-as far as the tree stage, from `s2`'s placement (`runs/spares.rst`,
-section 5): the spare registers' clocks are tied (specification, section
-12.5, reviewed again as findings 4.16 to 4.23 of `doc/design_review.rst`),
-a gate-copy part across a macro is split by the macro's sides, a late
-macro tap weighs three times an early one, and the taps aim 22 ps ahead
-of the register mean on the tree stage's estimate. Together the first
-three took 1.18 mW off `s2` at the tree stage's estimate. They need a
-routed trial before the release run.
 
 The figures below are those of `pass13` (the figures that
 `runs/signoff.csv` holds), with release 1.3 (`pass12`) beside each. The
@@ -204,7 +272,8 @@ section 13; `runs/hold.rst`, sections 8 to 10; `runs/eco.rst`, section 19):
 
 The RTL was frozen at commit c4ea246 and changed once after freeze, in the
 depth stack's enable, by a form proven equivalent (specification,
-section 1). The outline is fixed at a core of 196.614 x 163.890 um in a die
+section 1). It changed once more after release 1.4, in the three reset
+mends above (commit 53856c5). The outline is fixed at a core of 196.614 x 163.890 um in a die
 of 200.934 x 168.210 um (33,799 um2), derived in the specification,
 section 12.1. The block is one flat level, so no timing across a hierarchy
 is needed. Macro timing (typical view with a 10% derate) and macro power
@@ -220,16 +289,25 @@ standard cells (specification, section 6.5; `runs/sizing.rst`). Release
 The records are `runs/release.rst`, `runs/signoff.rst`, `runs/clock_tree.rst`,
 `runs/scan.rst`, `runs/eco.rst`, `runs/drc.rst`, `runs/power_grid.rst`,
 `runs/rc_fit.rst`, `runs/hold.rst`, `runs/sizing.rst`, `runs/views.rst`,
-`runs/runs.rst` (the run table) and `runs/checks.rst`.
+`runs/bench.rst`, `runs/spares.rst`, `runs/runs.rst` (the run table) and
+`runs/checks.rst`.
 
 What is closed:
 - the specification, interface, review table and integration notes
   (`doc/`), with the changed clocking plan of release 1.4 (specification,
   section 8.1) and the four faults that its review reported
   (`doc/design_review.rst`, section 3);
-- the RTL of every unit, frozen and changed once since, with a form proven
-  equivalent; the reference model and the self-checking bench (both
-  locked), whose twelve runs pass, with mutants (29 of 30; the survivor
+- the three reset mends of the APB side (commit 53856c5), each tested by
+  a run of the locked bench that fails with its mend reverted alone, and
+  the stream-port side by `make check-stream-reset` (in CI), which fails
+  on the old port reset; the document changes of the same work;
+- the stage-end WNS figures under the sign-off mode's constraints
+  (`flow/scripts/signoff_wns.tcl`), with `bad-wns-flow-mode` failing on a
+  figure of the old kind;
+- the RTL of every unit, frozen and changed twice since, once with a form
+  proven equivalent and once by the reset mends; the reference model and
+  the self-checking bench (both locked), whose sixteen runs pass on the
+  RTL of `main`, with mutants (29 of 30; the survivor
   proven unobservable by `make check-mutant-equiv`), coverage (lines and
   branches 100%) and the planted throughput fault passing;
 - the sign-off of the routed block of `pass13`: SIGNOFF PASS in `--record` and `--release` (lock passed): setup and hold in both modes at every corner, clocks (clock pin slew, port register skew), electrical (slew and capacitance), gate-level simulation, equivalence and RTL comparison, structure, crossings, placement, macros, grid, routing, corners, parasitics, power, IR drop, DRC in its draw, LVS (traced, the kit has no deck), SDC, constraints, exceptions, record and the lock;
@@ -243,7 +321,9 @@ What is closed:
 - the hand-off views of the release block: `make views`, 14 of 14 checks in `make check-views`, and `make check-views-bad` with every case failing as expected (`runs/views.rst`, section 10);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`), passed on a clean clone of commit 491d0b7 (12.7 min),
+- CI (`make ci`), passed on a clean clone of commit 0075aac (20.3 min),
+  the first with the stream reset check, and of commit cdd086a (22.1 min), the ECO of `eco-p14`; before them on
+  a clean clone of commit 491d0b7 (12.7 min),
   the flow of release 1.5's next trial with the spare clusters in its
   placement, and of commit 69ed071 (14.8 min); for release 1.4 on the
   release commit ff6e494 (12.8 min, beside run `pass13`) and commit
@@ -294,11 +374,19 @@ What is open, with the cause found for each:
   block, clean after 4 attempts, but moving a cell did not cure a stop
   caused by a wire end on the pin's own net, and only the first reported
   pin is handled per attempt (`runs/eco.rst`, section 18);
-- release 1.5 (spare cells and the metal-only ECO stage): no release run
-  yet. Trial `s2` misses the macro lead at SS and the power target; the
-  flow changes made for both have run only to the tree stage (above). The
-  DRC seeds and the hand-off views have not been run on a block with
-  spares.
+- the layout of `main` is not signed off (above): setup at func SS
+  -20.1 ps on `m_axis_tready` paths, three open nets left by the ECO's
+  pin swaps, the WNS correlation 1.1 and 1.6 ps over its limit on the
+  ECO's result, and `record`; `signoff/pending` names each failing item;
+- `eco-p14` is not one run of `make signoff`: its stages up to routing
+  come from `pass14` (commit 53856c5) and its ECO from commit cdd086a,
+  whose flow before the ECO is the same; no end-to-end run of cdd086a was
+  made;
+- the macro clock lead, the clock tables, the cell and power groups, the
+  DRC seeds beyond the sign-off draw and the hand-off views were not run
+  on `pass14` or `eco-p14`;
+- `eco/validator_repeater.patch` applies only to trial `s2`'s block
+  (above).
 
 ## Building
 
@@ -310,12 +398,13 @@ flow. The flow writes everything under `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench and mutants, technology set-up check, flow through global placement, early sign-off, floorplan check with the chains stitched on a copy |
+| `make ci` | the test command: bench and mutants, the stream reset check and its bad input, technology set-up check, flow through global placement, early sign-off, floorplan check with the chains stitched on a copy |
 | `make` (`make final`) | the block to GDS (`6_final.odb`, `.gds`, `.v`) from the committed files |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | the flow stages, a database saved after each |
 | `make stage STEPS="do-5_1_grt ..."` | the named ORFS steps again on the saved databases, without remaking what they read |
 | `make signoff` | a clean build to GDS, the sign-off extraction (`make eco-parasitics`), the routed ECO, the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
 | `make cell-classes` | the placed cells of the final database by class (judges nothing) |
+| `make check-stream-reset`, `make bad-stream-reset` | the stream ports at eight short `rst_n` pulses in an RTL simulation, and the same on the RTL from before the port reset mend, which must fail |
 | `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
 | `make check-spares`, `make check-spares-bad` | the spare cells of a database (`SPARE_ODB`, default the final one) against the plan of the specification, section 12.5, and on 15 planted faults |
 | `make spare-picture SPARE_RUN=name` | the spare clusters of the routed block with their 25 um reach, in `runs/spares_name.png` |
