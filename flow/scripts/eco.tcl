@@ -451,9 +451,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   log_cmd repair_design -verbose
   # No buffer is removed: with the incremental global route open, merging
   # two nets stopped pass14's ECO with GRT-0013 (a net not present in
-  # FastRouteCore structures)
+  # FastRouteCore structures). No pins are swapped: the change list did
+  # not see the nets of swapped pins on eco-p14, whose wires were kept and
+  # left three nets open (STA-1651 on the unchanged nets' SPEF).
   log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
-    -sequence "sizeup,swap,buffer" -verbose
+    -sequence "sizeup,buffer" -verbose
   jsi_eco_slacks "round $round, setup repair, as repair saw it"
   jsi_eco_restore_parasitics $before $spef_dir
   log_cmd repair_timing -hold -hold_margin $::env(JSI_HOLD_MARGIN_ECO) -verbose
