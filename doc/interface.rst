@@ -289,8 +289,8 @@ The word transferred at the edge at which ``s_axis_tready`` falls is lost, as
 the specification, section 9.2, describes. A beat offered in the first cycle
 in which ``s_axis_tready`` is high after a core reset is accepted and starts a
 new document. Tape beats transferred up to the edge at which
-``m_axis_tvalid`` falls are complete and unchanged. Call the edge from which ``pready`` is low after
-``presetn`` falls edge N (1 or 2 above). An APB access whose setup phase
+``m_axis_tvalid`` falls are complete and unchanged. Call the edge from which
+``pready`` is low after ``presetn`` falls edge N (1 or 2 above). An APB access whose setup phase
 ends before edge N is abandoned: it may still complete at edge N, but the
 reset undoes a write, a read returns the value from before the reset, and the
 access must be started again after the reset. An access whose setup phase

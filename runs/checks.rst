@@ -210,6 +210,7 @@ Post-CTS, end of the tree stage             -46.2 ps     -45.6 ps     -26.1 ps
 Global route, end of the stage              -46.7 ps     -1.7 ps      -26.6 ps
 Sign-off, ``pass14`` as routed (no ECO)     -31.9 ps
 Sign-off, ``eco-p14``                       -20.1 ps
+Sign-off, ``eco-p14b``                      -15.7 ps                  gaps -30.5 and -31.0 ps
 ==========================================  ===========  ===========  ===================
 
 Against ``eco-p14`` both gaps exceed the limit of 25 ps, by 1.1 and 1.6

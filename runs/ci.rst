@@ -129,5 +129,6 @@ CI runs during the reset mends
 with ``ci-stream-reset``, while the tree stage of ``pass14`` ran beside it
 at 8 threads. It passed again on a clean clone of commit cdd086a (1,325 s,
 beside the sign-off run of ``eco-p14``), whose flow holds the changed ECO.
-The commits after cdd086a change records, documents and the pending list
-only.
+It passed on a clean clone of commit 4320475 (1,333 s), whose ECO swaps no
+pins, beside that ECO's run on ``pass14``'s block. The commits after
+4320475 change records, documents and the pending list only.

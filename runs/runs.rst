@@ -112,6 +112,8 @@ pass14     global route -46.7     -4,683     -1.7       0        n/a   not read 
 pass14     routed       -31.9     -1,386     -1.7       0        0     not read        eco
 eco-p14    ECO repair   -6.1      -56        +7.9       n/a      0     not read        eco
 eco-p14    routed       -20.1     -373       +7.4       0        0     not read        eco
+eco-p14b   ECO repair   -6.9      -30        +8.0       n/a      0     not read        eco
+eco-p14b   routed       -15.7     -174       +7.4       0        0     not read        eco
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -231,5 +233,6 @@ and take the tree figure before the tree's balance on the trial global
 route. Its routed ECO stopped on ``GRT-0013`` (``runs/eco.rst``, section
 23), so its routed figures are those of its sign-off run on the block as
 routed. ``eco-p14`` is the routed ECO of commit cdd086a on a copy of that
-block, with the sign-off command's extraction of it; its routed figures
-are those of the sign-off run on the result.
+block, with the sign-off command's extraction of it, and ``eco-p14b`` the
+ECO of commit 4320475, without pin swaps, on the same block; their routed
+figures are those of the sign-off run on each result.

@@ -451,9 +451,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   log_cmd repair_design -verbose
   # No buffer is removed: with the incremental global route open, merging
   # two nets stopped pass14's ECO with GRT-0013 (a net not present in
-  # FastRouteCore structures). No pins are swapped: the change list did
-  # not see the nets of swapped pins on eco-p14, whose wires were kept and
-  # left three nets open (STA-1651 on the unchanged nets' SPEF).
+  # FastRouteCore structures). No pins are swapped: on pass14's block the
+  # ECO without swaps ended at -15.7 ps at sign-off against -20.1 ps with
+  # them. Both left the same three nets open (runs/eco.rst, section 23).
   log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
     -sequence "sizeup,buffer" -verbose
   jsi_eco_slacks "round $round, setup repair, as repair saw it"

@@ -29,9 +29,10 @@ Standard cells, fill and the power grid cover the rest of the core.
 
 **The head of `main` is not signed off.** Its RTL mends three reset faults
 of the APB side, and its layout, run `pass14` finished by the routed ECO
-`eco-p14`, ends at SIGNOFF FAIL: setup at func SS misses by 20.1 ps on
+`eco-p14b`, ends at SIGNOFF OPEN: setup at func SS misses by 15.7 ps on
 paths from the input port `m_axis_tready`, and the routed ECO left three
-nets open. `signoff/pending` names each failing item. The last
+nets open. `signoff/pending` names each failing item, which is all that
+makes the verdict OPEN rather than FAIL. The last
 signed-off block is release 1.4 (commit ff6e494, run `pass13`,
 SIGNOFF PASS, below), which has those three faults.
 
@@ -80,14 +81,18 @@ The flow up to routing is the same at 53856c5 and at cdd086a, so `make
 signoff` on cdd086a would repeat `pass14` up to the ECO; that was not run
 end to end.
 
-The routed block of `eco-p14` is in `runs/jsi_routed_eco_p14.png`. Its
+The routed blocks of `eco-p14` and `eco-p14b` are in `runs/jsi_routed_eco_p14.png` and `runs/jsi_routed_eco_p14b.png`. Their
 figures are those of the sign-off command on each block (`runs/eco.rst`,
 section 23; `runs/runs.rst`).
 
-| Figure (sign-off parasitics) | Limit or 1.4 | Release 1.4, `pass13` | `pass14`, no ECO | `eco-p14` |
-|---|---|---|---|---|
-| Setup WNS, func SS / TT / FF | met | +11.7 / +127.6 / +178.2 ps | **-31.9** / +91.7 / +154.3 ps | **-20.1** / +100.0 / +148.8 ps |
-| Setup endpoints missed at func SS | 0 | 0 | 123 (-1,386 ps in all) | 49 (-373 ps in all) |
+The last column, `eco-p14b`, is the ECO of commit 4320475 on the same
+block, without pin swaps; its sign-off figures other than those below
+equal `eco-p14`'s within 0.2 ps, 0.01 mW and 2 placed cells (`runs/eco.rst`, section 23.4).
+
+| Figure (sign-off parasitics) | Limit or 1.4 | Release 1.4, `pass13` | `pass14`, no ECO | `eco-p14` | `eco-p14b` |
+|---|---|---|---|---|---|
+| Setup WNS, func SS / TT / FF | met | +11.7 / +127.6 / +178.2 ps | **-31.9** / +91.7 / +154.3 ps | **-20.1** / +100.0 / +148.8 ps | **-15.7** / +99.3 / +147.2 ps |
+| Setup endpoints missed at func SS | 0 | 0 | 123 (-1,386 ps in all) | 49 (-373 ps in all) | 31 (-174 ps in all) |
 | Setup WNS, shift SS / TT / FF | met | +5.27 / +5.51 / +5.64 ns | +5.23 / +5.45 / +5.58 ns | +5.23 / +5.45 / +5.58 ns |
 | Hold WNS, func SS / TT / FF | met | +27.7 / +15.1 / +6.4 ps | +19.1 / +8.0 / **-1.7** ps | +27.4 / +14.6 / +7.4 ps |
 | Routing and LVS opens | 0 | 0 | 0 | **3** (`beat_data[236]`, `[298]`, `[313]`) |
@@ -98,12 +103,13 @@ section 23; `runs/runs.rst`).
 | Static IR drop, worst rail | within 3% | 1.60% | 1.60% | 1.60% |
 | DRC in the sign-off draw | passed | passed | passed | passed |
 | Post-CTS / global-route WNS against sign-off | within 25 ps | 12.5 / 1.9 ps (old measure) | 14.3 / 14.8 ps | **26.1 / 26.6 ps** |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack, record | FAIL: slack, routing, lvs, parasitics, record |
+| Routing and LVS opens, `eco-p14b` | 0 | | | | **3**, the same nets |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack, record | FAIL: slack, routing, lvs, parasitics, record | OPEN: the same five, each on the pending list |
 
 **Misses and their causes.**
 
-- **Setup at func SS**, -20.1 ps on 49 endpoints of `eco-p14` (-31.9 ps
-  on 123 before the ECO). Every failing path starts at the input port
+- **Setup at func SS**, -15.7 ps on 31 endpoints of `eco-p14b` and -20.1
+  ps on 49 of `eco-p14` (-31.9 ps on 123 before the ECO). Every failing path starts at the input port
   `m_axis_tready` and ends in the tape packer's rows, the tape buffer, the
   tape output's `keep` registers or the clock gate copies of its data
   gate. In `pass14`'s placement these paths cross up to about 160 um
@@ -126,14 +132,17 @@ section 23; `runs/runs.rst`).
   that setup repair swapped on a commutative cell (pins swapped on 50
   instances in the three rounds). The ECO kept those nets' extracted
   parasitics and wires as if unchanged (`STA-1651`, "_087611_ not connected to net
-  beat_data[236]", in its log), so its change list misses a pin swap. Not
-  mended; it needs a rerun of the ECO.
+  beat_data[236]", in its log). Commit 4320475 took pin swaps out of the
+  ECO's setup repair, but `eco-p14b` left the same three nets open with
+  the same warnings, so swaps are not the cause; why the ECO's change
+  list misses these nets was not found (`runs/eco.rst`, section 23.4).
 - **Hold at FF** before the ECO, -1.7 ps on 4 endpoints (`pass14`), which
   the ECO repaired (+7.4 ps).
 - **WNS correlation**, now measured at each stage's end under the
   sign-off mode: 14.3 and 14.8 ps against `pass14` as routed, met; 26.1
-  and 26.6 ps against `eco-p14`, over the 25 ps limit by about 1 ps,
-  because the ECO gained 11.8 ps over the routed block. The post-CTS
+  and 26.6 ps against `eco-p14` and 30.5 and 31.0 ps against `eco-p14b`,
+  over the 25 ps limit, because the ECO gained 11.8 and 16.2 ps over the
+  routed block. The post-CTS
   figure is taken after the tree's balance on the trial global route,
   which no repair follows in that stage (`runs/checks.rst`, section 5).
 - **Clock spread**: the `clk` arrivals of `eco-p14` span 65.3 ps at SS
@@ -322,7 +331,10 @@ What is closed:
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
 - CI (`make ci`), passed on a clean clone of commit 0075aac (20.3 min),
-  the first with the stream reset check, and of commit cdd086a (22.1 min), the ECO of `eco-p14`; before them on
+  the first with the stream reset check, of commit cdd086a (22.1 min),
+  the ECO of `eco-p14`, and of commit 4320475 (22.2 min), the ECO without
+  pin swaps; the commits after 4320475 change records, documents and the
+  pending list only; before them on
   a clean clone of commit 491d0b7 (12.7 min),
   the flow of release 1.5's next trial with the spare clusters in its
   placement, and of commit 69ed071 (14.8 min); for release 1.4 on the
@@ -375,13 +387,14 @@ What is open, with the cause found for each:
   caused by a wire end on the pin's own net, and only the first reported
   pin is handled per attempt (`runs/eco.rst`, section 18);
 - the layout of `main` is not signed off (above): setup at func SS
-  -20.1 ps on `m_axis_tready` paths, three open nets left by the ECO's
-  pin swaps, the WNS correlation 1.1 and 1.6 ps over its limit on the
-  ECO's result, and `record`; `signoff/pending` names each failing item;
-- `eco-p14` is not one run of `make signoff`: its stages up to routing
-  come from `pass14` (commit 53856c5) and its ECO from commit cdd086a,
-  whose flow before the ECO is the same; no end-to-end run of cdd086a was
-  made;
+  -15.7 ps on `m_axis_tready` paths (`eco-p14b`), three open nets left by
+  the routed ECO for a cause not found, the WNS correlation over its limit
+  on the ECO's result, and `record`; `signoff/pending` names each failing
+  item;
+- `eco-p14` and `eco-p14b` are not runs of `make signoff`: their stages
+  up to routing come from `pass14` (commit 53856c5) and their ECOs from
+  commits cdd086a and 4320475, whose flow before the ECO is the same; no
+  end-to-end run of either was made;
 - the macro clock lead, the clock tables, the cell and power groups, the
   DRC seeds beyond the sign-off draw and the hand-off views were not run
   on `pass14` or `eco-p14`;
