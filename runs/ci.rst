@@ -131,4 +131,5 @@ at 8 threads. It passed again on a clean clone of commit cdd086a (1,325 s,
 beside the sign-off run of ``eco-p14``), whose flow holds the changed ECO.
 It passed on a clean clone of commit 4320475 (1,333 s), whose ECO swaps no
 pins, beside that ECO's run on ``pass14``'s block. The commits after
-4320475 change records, documents and the pending list only.
+4320475 change records, documents, the pending list and one comment in
+the ECO script only.

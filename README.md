@@ -333,8 +333,8 @@ What is closed:
 - CI (`make ci`), passed on a clean clone of commit 0075aac (20.3 min),
   the first with the stream reset check, of commit cdd086a (22.1 min),
   the ECO of `eco-p14`, and of commit 4320475 (22.2 min), the ECO without
-  pin swaps; the commits after 4320475 change records, documents and the
-  pending list only; before them on
+  pin swaps; the commits after 4320475 change records, documents, the
+  pending list and one comment in the ECO script only; before them on
   a clean clone of commit 491d0b7 (12.7 min),
   the flow of release 1.5's next trial with the spare clusters in its
   placement, and of commit 69ed071 (14.8 min); for release 1.4 on the
