@@ -367,6 +367,19 @@ proc jsi_eco_changed_nets {before} {
   return [dict keys $changed]
 }
 
+# Changed nets that still exist, are not special and are missing from
+# the dict of nets to route again
+proc jsi_eco_kept_changed {changed unwired} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach net_name $changed {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    if {![dict exists $unwired $net_name]} { lappend kept $net_name }
+  }
+  return $kept
+}
+
 proc jsi_eco_restore_parasitics {before spef_dir} {
   set changed [jsi_eco_changed_nets $before]
   set list_file $::env(OBJECTS_DIR)/eco_changed_nets.txt
@@ -451,9 +464,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   log_cmd repair_design -verbose
   # No buffer is removed: with the incremental global route open, merging
   # two nets stopped pass14's ECO with GRT-0013 (a net not present in
-  # FastRouteCore structures). No pins are swapped: on pass14's block the
-  # ECO without swaps ended at -15.7 ps at sign-off against -20.1 ps with
-  # them. Both left the same three nets open (runs/eco.rst, section 23).
+  # FastRouteCore structures). Swaps are not in the sequence, but repair
+  # still swaps pins in a later phase (RSZ-0043): in eco-p14b, on 21 cells.
+  # Their nets are routed again like every other changed net.
   log_cmd repair_timing -setup -setup_margin $::env(JSI_SETUP_MARGIN_ECO) \
     -sequence "sizeup,buffer" -verbose
   jsi_eco_slacks "round $round, setup repair, as repair saw it"
@@ -598,9 +611,14 @@ dict for {name record} $before {
     dict lappend reroute moved {*}[dict values [jsi_eco_pins $inst]]
   }
 }
+# Net names are kept as list elements: expanded from a plain string, a
+# name such as beat_data\[236\] lost its escapes, matched no net and kept
+# its wires, which left three nets open in eco-p14 and eco-p14b
 foreach change $repinned {
   lassign $change name pin old_net new_net
-  dict lappend reroute pins {*}[concat $old_net $new_net]
+  foreach net_name [list $old_net $new_net] {
+    if {$net_name ne ""} { dict lappend reroute pins $net_name }
+  }
 }
 
 # Nets named on the command line also lose their wires, for a marker of
@@ -644,6 +662,15 @@ dict for {net_name wire} $wires {
 }
 utl::info FLW 974 "$kept nets keep their wires, [dict size $unwired] are routed again,\
   by cause: [join $counts {, }]"
+
+# Every net whose pins changed since the ECO began must have lost its
+# wires, or the router leaves the old wire on it and the moved pin open
+set kept_changed [jsi_eco_kept_changed [jsi_eco_changed_nets $before] $unwired]
+if {[llength $kept_changed]} {
+  utl::error FLW 1336 "[llength $kept_changed] changed nets keep their wires:\
+    [join [lrange $kept_changed 0 9] {, }]"
+}
+utl::info FLW 1337 "every changed net is routed again"
 
 # Guides of the nets to route. With the incremental global route started
 # before repair every changed net has them. A net that still has none

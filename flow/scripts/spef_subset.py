@@ -6,11 +6,14 @@
 # Usage: spef_subset.py SPEF NET_LIST OUTPUT
 #
 # Copies SPEF to OUTPUT and leaves out the *D_NET section of every net
-# named in NET_LIST (one name a line, as the database spells it). The
-# routed ECO reads the result back after each repair, so that every net
-# whose pins did not change has its sign-off parasitics again, while the
-# changed nets keep their global-route estimates. Names are compared with
-# the SPEF's escapes removed. Exits with 1 on a file that does not parse.
+# named in NET_LIST (one name a line, as the database spells it, escapes
+# included). The routed ECO reads the result back after each repair, so
+# that every net whose pins did not change has its sign-off parasitics
+# again, while the changed nets keep their placement estimates. Names of
+# both files are compared with their escapes removed. Until eco-p14b the
+# list's names were compared as the database spells them
+# (beat_data\[236\]), so no changed bus bit was left out. Exits with 1 on
+# a file that does not parse.
 
 import os
 import sys
@@ -38,7 +41,7 @@ def main():
         sys.exit("usage: spef_subset.py SPEF NET_LIST OUTPUT")
     spef_path, list_path, out_path = sys.argv[1:]
     with open(list_path) as handle:
-        dropped_names = {line.strip() for line in handle if line.strip()}
+        dropped_names = {unescape(line.strip()) for line in handle if line.strip()}
 
     name_map = {}
     sections = 0
