@@ -29,11 +29,13 @@ MACRO_MODELS = macros/fakeram7_64x256.sv macros/fakeregfile_128x64.sv
 BAD          = $(OWN_WORK)/bad
 CASES        = tests/cases
 
-OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures check-spares
+OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures check-spares \
+             check-rtl-equiv
 BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line bad-wns-flow-mode \
-             bad-wns-no-timing good-wns-near bad-figures check-spares-bad
+             bad-wns-no-timing good-wns-near bad-figures check-spares-bad bad-rtl-equiv
 
-.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES) check-stream-reset bad-stream-reset
+.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES) check-stream-reset bad-stream-reset \
+        check-rtl-equiv bad-rtl-equiv
 
 # ------------------------------------------------------------------
 # Checks on the current flow results
@@ -114,6 +116,25 @@ bad-stream-reset:
 	patch -s -d $(BAD)/stream_reset_rtl -p1 < $(CASES)/port_reset_registered.patch
 	@$(call expect,2,$(MAKE) --no-print-directory check-stream-reset STREAM_RESET_RTL=$(BAD)/stream_reset_rtl/rtl \
 	  STREAM_RESET_WORK=$(BAD)/stream_reset,s_axis_tready high at clk edge 2)
+
+# The tape modules restructured for the late m_axis_tready, proved equal
+# to the RTL of RTL_EQUIV_BASE (the RTL of pass14, which has the reset
+# mends but not the restructure)
+RTL_EQUIV_BASE ?= 53856c5
+RTL_EQUIV_RTL  ?= rtl
+RTL_EQUIV_WORK ?= $(OWN_WORK)/rtl_equiv
+
+check-rtl-equiv:
+	checks/rtl_equiv.sh $(RTL_EQUIV_BASE) $(RTL_EQUIV_RTL) $(RTL_EQUIV_WORK)
+
+# A stalled output whose next kept lanes are taken from a new beat anyway
+bad-rtl-equiv:
+	rm -rf $(BAD)/rtl_equiv_rtl
+	mkdir -p $(BAD)/rtl_equiv_rtl
+	cp -r rtl $(BAD)/rtl_equiv_rtl/
+	patch -s -d $(BAD)/rtl_equiv_rtl -p1 < $(CASES)/keep_stall_overwrite.patch
+	@$(call expect,2,$(MAKE) --no-print-directory check-rtl-equiv RTL_EQUIV_RTL=$(BAD)/rtl_equiv_rtl/rtl \
+	  RTL_EQUIV_WORK=$(BAD)/rtl_equiv,RTL EQUIV FAIL)
 
 # ------------------------------------------------------------------
 # Bad inputs

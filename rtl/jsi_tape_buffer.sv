@@ -52,6 +52,18 @@ module jsi_tape_buffer
   assign read       = (stored != 8'd0) & (~read_held | beat_ready);
 
   assign beat_valid = read_held | (row_valid & empty);
+
+  // The count is formed for a ready and for a stalled output, since
+  // beat_ready follows the port m_axis_tready, which arrives late in the
+  // cycle; beat_ready chooses between them last. With beat_ready at 1 a
+  // row is written unless it bypasses (empty) or the buffer is full, and
+  // a stored row is read whenever there is one; at 0 no row bypasses,
+  // and a stored row is read only into an empty output register.
+  (* keep *) logic [7:0] stored_ready;
+  (* keep *) logic [7:0] stored_stall;
+
+  assign stored_ready = stored + 8'(row_valid & ~empty & ~full) - 8'(stored != 8'd0);
+  assign stored_stall = stored + 8'(row_valid & ~full) - 8'((stored != 8'd0) & ~read_held);
   assign beat_data  = read_held ? read_data : row_data;
   assign beat_last  = read_held ? read_last : row_last;
 
@@ -68,7 +80,7 @@ module jsi_tape_buffer
       if (read) begin
         read_pointer <= read_pointer + 7'd1;
       end
-      stored <= stored + 8'(write) - 8'(read);
+      stored <= beat_ready ? stored_ready : stored_stall;
       if (read) begin
         read_held <= 1'b1;
       end else if (beat_ready) begin

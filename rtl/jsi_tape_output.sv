@@ -48,13 +48,22 @@ module jsi_tape_output
     end
   end
 
+  // Kept lanes and last flag. load follows m_axis_tready, which arrives
+  // late in the cycle, so the next value is formed for a ready and for a
+  // stalled output, and m_axis_tready chooses between them last. The kept
+  // nets stop synthesis from merging it back into the lane reduction.
+  (* keep *) logic [ROW_ENTRIES:0] next_ready;
+  (* keep *) logic [ROW_ENTRIES:0] next_stall;
+
+  assign next_ready = beat_valid ? {beat_last, lane_kept} : {m_axis_tlast, keep};
+  assign next_stall = (beat_valid & ~m_axis_tvalid) ? {beat_last, lane_kept} : {m_axis_tlast, keep};
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       keep         <= '0;
       m_axis_tlast <= 1'b0;
-    end else if (load) begin
-      keep         <= lane_kept;
-      m_axis_tlast <= beat_last;
+    end else begin
+      {m_axis_tlast, keep} <= m_axis_tready ? next_ready : next_stall;
     end
   end
 

@@ -87,8 +87,9 @@ module jsi_tape_packer
   logic [2:0] full_rows;
   logic [3:0] remainder;
   logic       close_end;
+  logic       timeout_due;
   logic       timeout;
-  logic [2:0] ready_add;
+  logic [2:0] ready_add_base;
 
   assign append    = entry_valid & entry_ready;
   assign fill_end  = append ? offered_end : 6'(column);
@@ -98,18 +99,24 @@ module jsi_tape_packer
 
   // A partial tail row has waited at least the current cycle. It closes
   // early only while the tape buffer is empty and the output can take it.
-  assign timeout = (column != 4'd0) & ~close_end & (full_rows == 3'd0)
-                 & (ready_count == 3'd0) & tape_idle;
+  // tape_idle follows the port m_axis_tready, which arrives late in the
+  // cycle, and a timeout closes the tail row alone (full_rows is 0). So
+  // the rows closed, the tail and the count are formed without a timeout
+  // and for the timeout apart, and tape_idle chooses between them last.
+  assign timeout_due = (column != 4'd0) & ~close_end & (full_rows == 3'd0)
+                     & (ready_count == 3'd0);
+  assign timeout     = timeout_due & tape_idle;
 
+  // Rows closed without a timeout
   always_comb begin
     if (close_end) begin
       if (remainder == 4'd0 && fill_end != 6'd0) begin
-        ready_add = full_rows;
+        ready_add_base = full_rows;
       end else begin
-        ready_add = full_rows + 3'd1;
+        ready_add_base = full_rows + 3'd1;
       end
     end else begin
-      ready_add = full_rows + 3'(timeout);
+      ready_add_base = full_rows;
     end
   end
 
@@ -171,12 +178,25 @@ module jsi_tape_packer
     end
   end
 
-  // Rows closed at this edge
+  // Rows closed at this edge. The kept nets stop synthesis from merging
+  // tape_idle back into the comparisons ahead of them.
+  (* keep *) logic [ROWS-1:0] close_base;
+  (* keep *) logic [ROWS-1:0] close_tail;
+  logic [ROWS-1:0]            row_close;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      close_base[r] = row_offset[r] < (POINTER_BITS+1)'(ready_add_base);
+      close_tail[r] = timeout_due & (row_offset[r] == '0);
+      row_close[r]  = close_base[r] | (close_tail[r] & tape_idle);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (row_offset[r] < (POINTER_BITS+1)'(ready_add)) begin
+      if (row_close[r]) begin
         row_fill[r]         <= (row_offset[r] < (POINTER_BITS+1)'(full_rows)) ? 5'd16 : 5'(remainder);
-        row_end[r]          <= close_end & (row_offset[r] == (POINTER_BITS+1)'(ready_add - 3'd1));
+        row_end[r]          <= close_end & (row_offset[r] == (POINTER_BITS+1)'(ready_add_base - 3'd1));
         row_error[r]        <= entry_error;
         row_error_code[r]   <= entry_error_code;
         row_error_offset[r] <= entry_error_offset;
@@ -184,7 +204,17 @@ module jsi_tape_packer
     end
   end
 
-  // Pointers
+  // Pointers, with the tail and the count formed for both cases
+  (* keep *) logic [POINTER_BITS-1:0] tail_base;
+  (* keep *) logic [POINTER_BITS-1:0] tail_timeout;
+  (* keep *) logic [2:0]              count_base;
+  (* keep *) logic [2:0]              count_timeout;
+
+  assign tail_base     = advance(tail, ready_add_base);
+  assign tail_timeout  = advance(tail, 3'd1);
+  assign count_base    = ready_count - 3'(row_ready) + ready_add_base;
+  assign count_timeout = ready_count - 3'(row_ready) + 3'd1;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head        <= '0;
@@ -193,9 +223,9 @@ module jsi_tape_packer
       ready_count <= '0;
     end else begin
       head        <= advance(head, 3'(row_ready));
-      tail        <= advance(tail, ready_add);
+      tail        <= timeout ? tail_timeout : tail_base;
       column      <= (close_end | timeout) ? 4'd0 : remainder;
-      ready_count <= ready_count - 3'(row_ready) + ready_add;
+      ready_count <= timeout ? count_timeout : count_base;
     end
   end
 
