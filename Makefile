@@ -204,14 +204,20 @@ signoff:
 CI_WORK    = build/ci
 CI_RESULTS = $(abspath $(CI_WORK))/results/asap7/jsi/base
 
-ci: ci-function ci-stream-reset ci-tech ci-place ci-early ci-floorplan
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-function ci-stream-reset ci-eco-nets ci-tech ci-place ci-early ci-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 # The stream ports at short rst_n pulses, and the check on the RTL from
 # before the port reset mend
 ci-stream-reset:
 	$(MAKE) --no-print-directory check-stream-reset STREAM_RESET_WORK=$(CI_WORK)/stream_reset
 	$(MAKE) --no-print-directory bad-stream-reset OWN_WORK=$(CI_WORK)/own
+
+# The routed ECO's net lists on an escaped bus-bit name, and the stop on
+# a list made as before eco-p14b
+ci-eco-nets:
+	$(MAKE) --no-print-directory check-eco-nets ECO_NETS_WORK=$(CI_WORK)/eco_nets
+	$(MAKE) --no-print-directory bad-eco-nets OWN_WORK=$(CI_WORK)/own
 
 # The technology set-up runs without design input, and the check fails
 # on a copy that reads the design
@@ -243,7 +249,7 @@ ci-floorplan:
 	JSI_ODB=$(CI_RESULTS)/3_3_place_gp_stitched.odb JSI_CONFIG=$(CI_WORK)/tech/tech.mk \
 	  openroad -no_init -exit -threads 4 flow/scripts/check_floorplan.tcl
 
-.PHONY: picture ci ci-function ci-stream-reset ci-tech ci-place ci-early ci-floorplan
+.PHONY: picture ci ci-function ci-stream-reset ci-eco-nets ci-tech ci-place ci-early ci-floorplan
 
 # ------------------------------------------------------------------
 # Checks of the project's own

@@ -32,10 +32,10 @@ CASES        = tests/cases
 OWN_CHECKS = check-four-state check-slvt-share check-rc-correlation check-wns-correlation check-figures check-spares \
              check-rtl-equiv
 BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wns-no-line bad-wns-flow-mode \
-             bad-wns-no-timing good-wns-near bad-figures check-spares-bad bad-rtl-equiv
+             bad-wns-no-timing good-wns-near bad-figures check-spares-bad bad-rtl-equiv bad-eco-nets
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES) check-stream-reset bad-stream-reset \
-        check-rtl-equiv bad-rtl-equiv
+        check-rtl-equiv bad-rtl-equiv check-eco-nets bad-eco-nets
 
 # ------------------------------------------------------------------
 # Checks on the current flow results
@@ -135,6 +135,30 @@ bad-rtl-equiv:
 	patch -s -d $(BAD)/rtl_equiv_rtl -p1 < $(CASES)/keep_stall_overwrite.patch
 	@$(call expect,2,$(MAKE) --no-print-directory check-rtl-equiv RTL_EQUIV_RTL=$(BAD)/rtl_equiv_rtl/rtl \
 	  RTL_EQUIV_WORK=$(BAD)/rtl_equiv,RTL EQUIV FAIL)
+
+# The routed ECO's net lists on an escaped bus-bit name: the nets of a
+# moved pin are all routed again (flow/scripts/eco_nets.tcl), and the
+# sign-off parasitics of changed nets are left out by their database
+# names (flow/scripts/spef_subset.py)
+ECO_NETS_WORK ?= $(OWN_WORK)/eco_nets
+
+check-eco-nets:
+	rm -rf $(ECO_NETS_WORK)
+	mkdir -p $(ECO_NETS_WORK)
+	openroad -no_init -no_splash -exit checks/eco_nets_test.tcl > $(ECO_NETS_WORK)/nets.log 2>&1 \
+	  || { cat $(ECO_NETS_WORK)/nets.log; exit 1; }
+	grep -q "^ECO NETS PASS" $(ECO_NETS_WORK)/nets.log
+	python3 flow/scripts/spef_subset.py $(CASES)/spef_escaped.spef $(CASES)/spef_escaped_nets.txt \
+	  $(ECO_NETS_WORK)/subset.spef
+	grep -c "^\*D_NET" $(ECO_NETS_WORK)/subset.spef | grep -qx 1
+	grep -q "^\*D_NET \*3 " $(ECO_NETS_WORK)/subset.spef
+	@echo "check-eco-nets: passed"
+
+# The list made as before eco-p14b: the stop names the net left with its
+# wires
+bad-eco-nets:
+	@$(call expect,1,env JSI_ECO_NETS_MODE=old openroad -no_init -no_splash -exit checks/eco_nets_test.tcl,\
+	  changed nets keep their wires: beat_data)
 
 # ------------------------------------------------------------------
 # Bad inputs

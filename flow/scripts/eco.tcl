@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(JSI_SCRIPTS)/eco_nets.tcl
 load_design $::env(JSI_ECO_INPUT) 5_route.sdc
 
 set db    [ord::get_db]
@@ -367,19 +368,6 @@ proc jsi_eco_changed_nets {before} {
   return [dict keys $changed]
 }
 
-# Changed nets that still exist, are not special and are missing from
-# the dict of nets to route again
-proc jsi_eco_kept_changed {changed unwired} {
-  set block [ord::get_db_block]
-  set kept {}
-  foreach net_name $changed {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    if {![dict exists $unwired $net_name]} { lappend kept $net_name }
-  }
-  return $kept
-}
-
 proc jsi_eco_restore_parasitics {before spef_dir} {
   set changed [jsi_eco_changed_nets $before]
   set list_file $::env(OBJECTS_DIR)/eco_changed_nets.txt
@@ -611,15 +599,7 @@ dict for {name record} $before {
     dict lappend reroute moved {*}[dict values [jsi_eco_pins $inst]]
   }
 }
-# Net names are kept as list elements: expanded from a plain string, a
-# name such as beat_data\[236\] lost its escapes, matched no net and kept
-# its wires, which left three nets open in eco-p14 and eco-p14b
-foreach change $repinned {
-  lassign $change name pin old_net new_net
-  foreach net_name [list $old_net $new_net] {
-    if {$net_name ne ""} { dict lappend reroute pins $net_name }
-  }
-}
+dict set reroute pins [jsi_eco_reroute_pins $repinned]
 
 # Nets named on the command line also lose their wires, for a marker of
 # the sign-off DRC deck that the router does not see
