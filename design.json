@@ -5,6 +5,7 @@
     "rtl/jsi_sync.sv",
     "rtl/jsi_reset_sync.sv",
     "rtl/jsi_clock_gate.sv",
+    "rtl/jsi_late_select.sv",
     "rtl/jsi_input_ram.sv",
     "rtl/jsi_tape_ram.sv",
     "rtl/jsi_input_stage.sv",

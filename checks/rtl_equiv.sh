@@ -7,7 +7,7 @@
 #
 # The tape packer, tape buffer and tape output were restructured for the
 # late port m_axis_tready (each next state formed for both of its values
-# and chosen last). This proves each module of RTL_DIR equal to the same
+# and chosen last, in rtl/jsi_late_select.sv). This proves each module of RTL_DIR equal to the same
 # module at BASE_COMMIT, register for register (Yosys equiv_make,
 # equiv_simple -seq 2, equiv_induct), with the packer at the top's
 # TAPE_LANES of 12. Prints RTL EQUIV PASS and exits 0 when every module
@@ -30,16 +30,23 @@ command -v yosys > /dev/null || { echo "RTL EQUIV: no yosys" >&2; exit 2; }
 rm -rf "$work"
 mkdir -p "$work/base"
 
-files=$(python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f not in ('rtl/jsi.sv', 'rtl/jsi_input_ram.sv')))") \
+# Each side reads the files that its own design.json lists
+list_files='import json, sys; print(" ".join(f for f in json.load(sys.stdin)["files"] if f not in ("rtl/jsi.sv", "rtl/jsi_input_ram.sv")))'
+base_list=$(git show "$base:design.json" 2> /dev/null | python3 -c "$list_files") \
+  || { echo "RTL EQUIV: cannot read design.json at $base" >&2; exit 2; }
+new_list=$(python3 -c "$list_files" < design.json) \
   || { echo "RTL EQUIV: cannot read design.json" >&2; exit 2; }
 base_files=""
-new_files=""
-for file in $files; do
+for file in $base_list; do
   name=$(basename "$file")
   git show "$base:$file" > "$work/base/$name" 2> /dev/null \
     || { echo "RTL EQUIV: no $file at $base" >&2; exit 2; }
-  [ -r "$rtl/$name" ] || { echo "RTL EQUIV: cannot read $rtl/$name" >&2; exit 2; }
   base_files="$base_files $work/base/$name"
+done
+new_files=""
+for file in $new_list; do
+  name=$(basename "$file")
+  [ -r "$rtl/$name" ] || { echo "RTL EQUIV: cannot read $rtl/$name" >&2; exit 2; }
   new_files="$new_files $rtl/$name"
 done
 
@@ -52,7 +59,7 @@ for entry in $modules; do
   log=$work/$module.log
   yosys -p "read_slang $stubs $base_files $args; hierarchy -top $module; proc; flatten; opt_clean; \
 rename $module gold; design -stash gold; \
-read_slang $stubs $new_files $args; hierarchy -top $module; proc; flatten; opt_clean; \
+read_slang $stubs $new_files $args; hierarchy -top $module; proc; setattr -mod -unset keep_hierarchy; flatten; opt_clean; \
 rename $module gate; design -stash gate; \
 design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
 equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_induct; equiv_status" \

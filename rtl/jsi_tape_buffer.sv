@@ -59,11 +59,21 @@ module jsi_tape_buffer
   // row is written unless it bypasses (empty) or the buffer is full, and
   // a stored row is read whenever there is one; at 0 no row bypasses,
   // and a stored row is read only into an empty output register.
-  (* keep *) logic [7:0] stored_ready;
-  (* keep *) logic [7:0] stored_stall;
+  logic [7:0] stored_ready;
+  logic [7:0] stored_stall;
+  logic [7:0] stored_next;
 
   assign stored_ready = stored + 8'(row_valid & ~empty & ~full) - 8'(stored != 8'd0);
   assign stored_stall = stored + 8'(row_valid & ~full) - 8'((stored != 8'd0) & ~read_held);
+
+  jsi_late_select #(
+    .WIDTH (8)
+  ) u_stored_select (
+    .select    (beat_ready),
+    .when_high (stored_ready),
+    .when_low  (stored_stall),
+    .chosen    (stored_next)
+  );
   assign beat_data  = read_held ? read_data : row_data;
   assign beat_last  = read_held ? read_last : row_last;
 
@@ -80,7 +90,7 @@ module jsi_tape_buffer
       if (read) begin
         read_pointer <= read_pointer + 7'd1;
       end
-      stored <= beat_ready ? stored_ready : stored_stall;
+      stored <= stored_next;
       if (read) begin
         read_held <= 1'b1;
       end else if (beat_ready) begin

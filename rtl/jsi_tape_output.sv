@@ -50,20 +50,29 @@ module jsi_tape_output
 
   // Kept lanes and last flag. load follows m_axis_tready, which arrives
   // late in the cycle, so the next value is formed for a ready and for a
-  // stalled output, and m_axis_tready chooses between them last. The kept
-  // nets stop synthesis from merging it back into the lane reduction.
-  (* keep *) logic [ROW_ENTRIES:0] next_ready;
-  (* keep *) logic [ROW_ENTRIES:0] next_stall;
+  // stalled output, and m_axis_tready chooses between them last.
+  logic [ROW_ENTRIES:0] next_ready;
+  logic [ROW_ENTRIES:0] next_stall;
+  logic [ROW_ENTRIES:0] next_kept;
 
   assign next_ready = beat_valid ? {beat_last, lane_kept} : {m_axis_tlast, keep};
   assign next_stall = (beat_valid & ~m_axis_tvalid) ? {beat_last, lane_kept} : {m_axis_tlast, keep};
+
+  jsi_late_select #(
+    .WIDTH (ROW_ENTRIES + 1)
+  ) u_kept_select (
+    .select    (m_axis_tready),
+    .when_high (next_ready),
+    .when_low  (next_stall),
+    .chosen    (next_kept)
+  );
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       keep         <= '0;
       m_axis_tlast <= 1'b0;
     end else begin
-      {m_axis_tlast, keep} <= m_axis_tready ? next_ready : next_stall;
+      {m_axis_tlast, keep} <= next_kept;
     end
   end
 

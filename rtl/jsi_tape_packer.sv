@@ -178,19 +178,27 @@ module jsi_tape_packer
     end
   end
 
-  // Rows closed at this edge. The kept nets stop synthesis from merging
-  // tape_idle back into the comparisons ahead of them.
-  (* keep *) logic [ROWS-1:0] close_base;
-  (* keep *) logic [ROWS-1:0] close_tail;
-  logic [ROWS-1:0]            row_close;
+  // Rows closed at this edge: without a timeout, and with the tail row as
+  // well if a timeout is due, chosen by tape_idle last
+  logic [ROWS-1:0] close_base;
+  logic [ROWS-1:0] close_tail;
+  logic [ROWS-1:0] row_close;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       close_base[r] = row_offset[r] < (POINTER_BITS+1)'(ready_add_base);
       close_tail[r] = timeout_due & (row_offset[r] == '0);
-      row_close[r]  = close_base[r] | (close_tail[r] & tape_idle);
     end
   end
+
+  jsi_late_select #(
+    .WIDTH (ROWS)
+  ) u_close_select (
+    .select    (tape_idle),
+    .when_high (close_base | close_tail),
+    .when_low  (close_base),
+    .chosen    (row_close)
+  );
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
@@ -204,16 +212,28 @@ module jsi_tape_packer
     end
   end
 
-  // Pointers, with the tail and the count formed for both cases
-  (* keep *) logic [POINTER_BITS-1:0] tail_base;
-  (* keep *) logic [POINTER_BITS-1:0] tail_timeout;
-  (* keep *) logic [2:0]              count_base;
-  (* keep *) logic [2:0]              count_timeout;
+  // Pointers, with the tail and the count formed without a timeout and
+  // with one if it is due, chosen by tape_idle last
+  logic [POINTER_BITS-1:0] tail_base;
+  logic [POINTER_BITS-1:0] tail_timeout;
+  logic [2:0]              count_base;
+  logic [2:0]              count_timeout;
+  logic [POINTER_BITS-1:0] tail_next;
+  logic [2:0]              count_next;
 
   assign tail_base     = advance(tail, ready_add_base);
   assign tail_timeout  = advance(tail, 3'd1);
   assign count_base    = ready_count - 3'(row_ready) + ready_add_base;
   assign count_timeout = ready_count - 3'(row_ready) + 3'd1;
+
+  jsi_late_select #(
+    .WIDTH (POINTER_BITS + 3)
+  ) u_pointer_select (
+    .select    (tape_idle),
+    .when_high (timeout_due ? {tail_timeout, count_timeout} : {tail_base, count_base}),
+    .when_low  ({tail_base, count_base}),
+    .chosen    ({tail_next, count_next})
+  );
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -223,9 +243,9 @@ module jsi_tape_packer
       ready_count <= '0;
     end else begin
       head        <= advance(head, 3'(row_ready));
-      tail        <= timeout ? tail_timeout : tail_base;
+      tail        <= tail_next;
       column      <= (close_end | timeout) ? 4'd0 : remainder;
-      ready_count <= timeout ? count_timeout : count_base;
+      ready_count <= count_next;
     end
   end
 

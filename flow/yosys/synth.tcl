@@ -62,6 +62,14 @@ setundef -zero
 abc -script $::env(SCRIPTS_DIR)/abc_speed.script -constr $::env(OBJECTS_DIR)/abc.constr \
   -D $::env(ABC_CLOCK_PERIOD_IN_PS) {*}$liberty_args {*}$dont_use_args
 
+# Modules with the keep_hierarchy attribute (rtl/jsi_late_select.sv) are
+# mapped on their own above, so that a signal late in the cycle keeps its
+# choice as the last logic ahead of the registers; they are flattened now,
+# and the netlist holds the top alone.
+setattr -mod -unset keep_hierarchy
+flatten
+hierarchy -top $::env(DESIGN_NAME)
+
 splitnets
 opt_clean -purge
 
