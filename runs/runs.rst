@@ -114,6 +114,8 @@ eco-p14    ECO repair   -6.1      -56        +7.9       n/a      0     not read 
 eco-p14    routed       -20.1     -373       +7.4       0        0     not read        eco
 eco-p14b   ECO repair   -6.9      -30        +8.0       n/a      0     not read        eco
 eco-p14b   routed       -15.7     -174       +7.4       0        0     not read        eco
+eco-p14c   ECO repair   -6.7      -29        +7.9       n/a      0     not read        eco
+eco-p14c   routed       -16.7     -209       +7.4       0        0     68,451 cells    eco
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -235,4 +237,6 @@ route. Its routed ECO stopped on ``GRT-0013`` (``runs/eco.rst``, section
 routed. ``eco-p14`` is the routed ECO of commit cdd086a on a copy of that
 block, with the sign-off command's extraction of it, and ``eco-p14b`` the
 ECO of commit 4320475, without pin swaps, on the same block; their routed
-figures are those of the sign-off run on each result.
+figures are those of the sign-off run on each result. ``eco-p14c`` is the
+ECO of commit 1826dcf, whose change list keeps escaped net names, on the
+same block (``runs/eco.rst``, section 24): no net is left open.
