@@ -309,6 +309,11 @@ The wrappers ``jsi_sync`` (two-flop synchronizer), ``jsi_reset_sync`` (reset
 synchronizer) and ``jsi_clock_gate`` (kit clock gate) hold every synchronizer
 and clock gate of the design.
 
+``jsi_late_select`` is a two-way choice that synthesis maps on its own. The
+tape packer, tape buffer and tape output form each next state that follows
+``m_axis_tready`` for both of its values and choose with it there, so that
+the port's late arrival meets only the choice and its fanout.
+
 The validator passes each word to the back with its operator mask, the
 document offset of its byte 0, its last flag, and the document's first error
 found by the front as a code and a position from 0 to 64 within the word.

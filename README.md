@@ -411,7 +411,7 @@ flow. The flow writes everything under `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench and mutants, the stream reset check and its bad input, technology set-up check, flow through global placement, early sign-off, floorplan check with the chains stitched on a copy |
+| `make ci` | the test command: bench and mutants, the stream reset check and its bad input, the routed ECO's net lists and their bad input, technology set-up check, flow through global placement, early sign-off, floorplan check with the chains stitched on a copy |
 | `make` (`make final`) | the block to GDS (`6_final.odb`, `.gds`, `.v`) from the committed files |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | the flow stages, a database saved after each |
 | `make stage STEPS="do-5_1_grt ..."` | the named ORFS steps again on the saved databases, without remaking what they read |
@@ -419,6 +419,8 @@ flow. The flow writes everything under `build/`.
 | `make cell-classes` | the placed cells of the final database by class (judges nothing) |
 | `make check-stream-reset`, `make bad-stream-reset` | the stream ports at eight short `rst_n` pulses in an RTL simulation, and the same on the RTL from before the port reset mend, which must fail |
 | `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
+| `make check-rtl-equiv`, `make bad-rtl-equiv` | the tape packer, tape buffer and tape output proved equal to their RTL at commit 53856c5 (Yosys, register for register), and the proof on a planted change, which must fail; part of `check-own` and `check-own-bad` |
+| `make check-eco-nets`, `make bad-eco-nets` | the routed ECO's net lists on an escaped bus-bit name (nets of swapped pins routed again, sign-off parasitics of changed nets left out), and the stop on a list made the old way, which must fire |
 | `make check-spares`, `make check-spares-bad` | the spare cells of a database (`SPARE_ODB`, default the final one) against the plan of the specification, section 12.5, and on 15 planted faults |
 | `make spare-picture SPARE_RUN=name` | the spare clusters of the routed block with their 25 um reach, in `runs/spares_name.png` |
 | `make eco-metal ECO_METAL_PATCH=eco/NAME.patch` | a metal-only change on the signed-off block (`ECO_METAL_BASE`, default the final database): each new gate on the nearest free spare within `ECO_METAL_REACH` um, only the changed nets routed, finished in the flow variant `metal`; judged by `signoff run signoff/jsi_metal.toml` |
