@@ -133,3 +133,8 @@ It passed on a clean clone of commit 4320475 (1,333 s), whose ECO swaps no
 pins, beside that ECO's run on ``pass14``'s block. The commits after
 4320475 change records, documents, the pending list and one comment in
 the ECO script only.
+
+It passed on a clean clone of commit 3ae4d6a (1,373 s), the first with
+``ci-eco-nets`` (seven targets) and the RTL of the tape modules with
+``jsi_late_select``, while detailed routing of ``pass15`` ran beside it at
+8 threads.
