@@ -95,12 +95,15 @@ probe-grt-incremental: $(TECH_MK)
 
 .PHONY: probe-grt-incremental
 
-# The sign-off command's extraction of the routed block alone, the
-# parasitics that the ECO of make signoff repairs on
+# The sign-off command's extraction of the routed block and its slack
+# check: the parasitics that the ECO of make signoff repairs on, and
+# whether it runs. The run's verdict is FAIL when slack misses, which is
+# what the ECO is for, so only a missing report or extraction stops here.
 ECO_PARASITICS = $(WORK_DIR)/eco_parasitics
 
 eco-parasitics:
-	signoff run signoff/jsi.toml --only parasitics --out $(ECO_PARASITICS)
+	signoff run signoff/jsi.toml --only parasitics,slack --out $(ECO_PARASITICS) || true
+	test -s $(ECO_PARASITICS)/report.json
 	test -s $(ECO_PARASITICS)/parasitics/SS.spef && test -s $(ECO_PARASITICS)/parasitics/FF.spef
 
 .PHONY: eco-parasitics
@@ -176,18 +179,24 @@ spare-picture:
 # Sign-off
 # ------------------------------------------------------------------
 
-# From a clean build to GDS, the routed ECO on the sign-off command's own
-# extraction of that block, then the sign-off command and the project's
-# own checks. Every step runs, and the target fails if any of them did.
-# When the ECO stops, its routed database is not written, so sign-off
-# judges the block as the flow routed it.
+# From a clean build to GDS, the sign-off command's own extraction and
+# slack of that block, the routed ECO on that extraction if the block
+# misses setup or hold there (flow/scripts/eco_needed.py), then the
+# sign-off command and the project's own checks. Every step runs, and the
+# target fails if any of them did. When the ECO stops, its routed database
+# is not written, so sign-off judges the block as the flow routed it.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final
 	status=0; \
 	$(MAKE) --no-print-directory eco-parasitics || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics || status=1; \
+	  need=0; python3 flow/scripts/eco_needed.py $(ECO_PARASITICS)/report.json || need=$$?; \
+	  if [ $$need -eq 0 ]; then \
+	    $(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics || status=1; \
+	  elif [ $$need -ne 1 ]; then \
+	    status=1; \
+	  fi; \
 	fi; \
 	$(MAKE) --no-print-directory picture || status=1; \
 	signoff run signoff/jsi.toml || status=1; \
@@ -213,11 +222,12 @@ ci-stream-reset:
 	$(MAKE) --no-print-directory check-stream-reset STREAM_RESET_WORK=$(CI_WORK)/stream_reset
 	$(MAKE) --no-print-directory bad-stream-reset OWN_WORK=$(CI_WORK)/own
 
-# The routed ECO's net lists on an escaped bus-bit name, and the stop on
-# a list made as before eco-p14b
+# The routed ECO's net lists on an escaped bus-bit name, the stop on a
+# list made as before eco-p14b, and the choice whether the ECO runs
 ci-eco-nets:
 	$(MAKE) --no-print-directory check-eco-nets ECO_NETS_WORK=$(CI_WORK)/eco_nets
 	$(MAKE) --no-print-directory bad-eco-nets OWN_WORK=$(CI_WORK)/own
+	$(MAKE) --no-print-directory check-eco-needed
 
 # The technology set-up runs without design input, and the check fails
 # on a copy that reads the design

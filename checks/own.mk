@@ -35,7 +35,7 @@ BAD_CASES  = bad-four-state bad-slvt-share bad-rc-correlation bad-wns-far bad-wn
              bad-wns-no-timing good-wns-near bad-figures check-spares-bad bad-rtl-equiv bad-eco-nets
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES) check-stream-reset bad-stream-reset \
-        check-rtl-equiv bad-rtl-equiv check-eco-nets bad-eco-nets
+        check-rtl-equiv bad-rtl-equiv check-eco-nets bad-eco-nets check-eco-needed
 
 # ------------------------------------------------------------------
 # Checks on the current flow results
@@ -153,6 +153,19 @@ check-eco-nets:
 	grep -c "^\*D_NET" $(ECO_NETS_WORK)/subset.spef | grep -qx 1
 	grep -q "^\*D_NET \*3 " $(ECO_NETS_WORK)/subset.spef
 	@echo "check-eco-nets: passed"
+
+# Whether make signoff runs the routed ECO: on a block that meets slack
+# it must not (exit 1), on one that misses it must (exit 0), and a report
+# without a passed extraction or without a slack check must stop (exit 2)
+check-eco-needed:
+	@for entry in met:1 missed:0 no_slack:2 no_parasitics:2; do \
+	  case_name=$${entry%%:*}; expected=$${entry#*:}; status=0; \
+	  python3 flow/scripts/eco_needed.py $(CASES)/eco_needed_$$case_name.json > /dev/null 2>&1 || status=$$?; \
+	  if [ $$status -ne $$expected ]; then \
+	    echo "check-eco-needed: $$case_name ended with $$status, expected $$expected"; exit 1; \
+	  fi; \
+	  echo "check-eco-needed: $$case_name ended with $$status as expected"; \
+	done
 
 # The list made as before eco-p14b: the stop names the net left with its
 # wires

@@ -415,11 +415,12 @@ flow. The flow writes everything under `build/`.
 | `make` (`make final`) | the block to GDS (`6_final.odb`, `.gds`, `.v`) from the committed files |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | the flow stages, a database saved after each |
 | `make stage STEPS="do-5_1_grt ..."` | the named ORFS steps again on the saved databases, without remaking what they read |
-| `make signoff` | a clean build to GDS, the sign-off extraction (`make eco-parasitics`), the routed ECO, the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
+| `make signoff` | a clean build to GDS, the sign-off extraction and slack of the routed block (`make eco-parasitics`), the routed ECO only if that block misses setup or hold there (`flow/scripts/eco_needed.py`), the picture, `signoff run signoff/jsi.toml` and the project's own checks; hours, outside CI |
 | `make cell-classes` | the placed cells of the final database by class (judges nothing) |
 | `make check-stream-reset`, `make bad-stream-reset` | the stream ports at eight short `rst_n` pulses in an RTL simulation, and the same on the RTL from before the port reset mend, which must fail |
 | `make check-own`, `make check-own-bad` | the project's own checks on the current results, and each on a bad input |
 | `make check-rtl-equiv`, `make bad-rtl-equiv` | the tape packer, tape buffer and tape output proved equal to their RTL at commit 53856c5 (Yosys, register for register), and the proof on a planted change, which must fail; part of `check-own` and `check-own-bad` |
+| `make check-eco-needed` | whether `make signoff` runs the routed ECO, on four reports: a block that meets slack (no ECO), one that misses it (ECO), and two that cannot serve (stop); in `make ci` |
 | `make check-eco-nets`, `make bad-eco-nets` | the routed ECO's net lists on an escaped bus-bit name (nets of swapped pins routed again, sign-off parasitics of changed nets left out), and the stop on a list made the old way, which must fire |
 | `make check-spares`, `make check-spares-bad` | the spare cells of a database (`SPARE_ODB`, default the final one) against the plan of the specification, section 12.5, and on 15 planted faults |
 | `make spare-picture SPARE_RUN=name` | the spare clusters of the routed block with their 25 um reach, in `runs/spares_name.png` |
