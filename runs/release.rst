@@ -8,7 +8,8 @@ Release runs
 
 Sections 1 to 4 are the run of release 1.2, sections 5 to 7 the attempts
 and the trial that led to release 1.3, section 8 the run of release 1.3,
-and section 9 the run of release 1.4, the current release.
+section 9 the run of release 1.4, and section 10 the run of release 1.5,
+the current release.
 
 1 Run
 =====
@@ -508,3 +509,158 @@ positive.
   figures passed; scan shift flushed 16 chains with 11,305 flops; the
   capacitance correlation failed, 47.0% of 8,375 nets within 10% (median
   1.022) against 95%, and is listed.
+
+10 Release 1.5, run pass15
+==========================
+
+Release 1.5 carries the three reset mends of the APB side (commit
+53856c5, ``runs/bench.rst``), the stage-end WNS figures under the
+sign-off mode's constraints (``runs/checks.rst``, section 5), the spare
+cells and the metal-only ECO stage of trials ``s1`` and ``s2``
+(``runs/spares.rst``), the routed ECO that routes again every net whose
+pins changed (``runs/eco.rst``, section 24), and the tape modules'
+choice by ``m_axis_tready`` last (10.1).
+
+10.1 The m_axis_tready paths
+----------------------------
+
+``pass14`` (``make signoff`` of commit 53856c5) missed setup at func SS
+by 31.9 ps on 123 endpoints as routed, and its best ECO by 15.7 to
+16.7 ps, every one on a path from the input port ``m_axis_tready``
+(``runs/eco.rst``, sections 23 and 24). At global route its repair
+stalled at -43.8 ps, where ``pass13`` and ``s2`` had ended at +13.6 and
++12.8 ps with the same RTL of these modules. Read on ``pass14``'s global
+route at SS, the worst path ran from the port through the tape output's
+``beat_ready`` and the tape buffer's ``tape_idle`` into the packer's
+timeout, the sum ``ready_add`` and the row comparisons, eight gates
+before the fanout to the rows' registers, and its capture register sat
+at the bottom of the core (y about 12 um) while the pin lies on the east
+edge at y = 75 um. Synthesis maps every input as if it arrived at the
+clock edge, so it had merged the late port deep into that logic.
+
+The tape packer, tape buffer and tape output now form each next state
+that follows ``m_axis_tready`` for both of its values and choose between
+them last: the rows closed, the tail and the count of the packer (with
+and without a timeout), the tape buffer's stored count, and the tape
+output's kept lanes and last flag. The first form (commit 0ffe32c) marked
+the two values as kept nets; Yosys hands a kept net to ABC as an output
+only, so the choice was merged back, and on the placement the path still
+ran through 11 gates at -8.1 ps (``pass14``'s placement read -15.1 ps the
+same way). In commit 6f4e9cd the choice is a module of its own,
+``jsi_late_select``, which synthesis maps apart (``keep_hierarchy``) and
+flattens after mapping (``flow/yosys/synth.tcl``); its placement read
++41.0 ps on the worst path from the port.
+
+Each of the three modules is proved equal to its RTL at 53856c5, register
+for register (``make check-rtl-equiv``: 7,200, 2,345 and 621 points; the
+packer at the top's ``TAPE_LANES`` of 12), and ``make bad-rtl-equiv``
+fails on a stalled output that takes a new beat anyway. The locked
+bench's 16 runs, coverage and mutants passed on the RTL of 6f4e9cd
+(``signoff run --only lock,design,bench,mutants,coverage``).
+
+10.2 Run
+--------
+
+Release 1.5 rests on run ``pass15``. A clean clone of commit 6f4e9cd was
+made in a folder beside the locked limits with an empty build folder, and
+``make signoff`` ran there at 8 threads from 19:47 UTC, about one hour
+into a session, on a machine with 15 cores and 47 GB; the ECO run
+``eco-p14c`` and a CI run shared the machine for part of it. Up to
+routing:
+
+- Synthesis: 61,887 cells (61,924 in ``pass14``), the four
+  ``jsi_late_select`` instances mapped apart.
+- Tree stage (21 min): post-CTS setup +2.8 ps and hold -37.6 ps in mode
+  func (``FLW-0965``, ``FLW-0966``); ``pass14`` read -46.2 ps.
+- Global route (19 min): setup +11.0 ps and hold +0.5 ps in mode func
+  (``FLW-0980``, ``FLW-0981``), no overflow.
+- Detailed route (52 min, 29.2 GB peak): 23,401 violations at the first
+  iteration, 0 at the end.
+
+``make signoff``'s extraction step (``signoff run --only parasitics``)
+then failed: its pending list, that of ``eco-p14b``, still named rows for
+the open nets and for setup, and on ``pass15`` nothing failed under them,
+which the sign-off command fails ("nothing fails under the pending row
+jsi:parasitics: remove the row"). The ECO was therefore skipped, as the
+make target does when that step fails, and the sign-off run judged the
+block as routed: setup func SS +3.6 ps, TT +116.3 ps, FF +169.2 ps; hold
+func SS +24.0 ps, TT +9.5 ps, FF +0.3 ps; no open net; every check
+passed but the four stale rows (``routing``, ``lvs``, ``parasitics``,
+``slack``) and ``record`` (on its pending row).
+
+The stale rows were removed (commit e6c3e7f), the clone was brought to
+that commit, and the rest of ``make signoff`` ran on the same routed
+block: extraction, then the routed ECO (``runs/eco.rst``, section 25). The
+ECO read setup +3.6 ps and hold +0.3 ps before it, sized up 2 cells and
+added 3 buffers for setup and 107 hold buffers, to +10.4 ps and +8.0 ps
+in its own view after one round; 220 nets were routed again, clean after
+1 attempt. At sign-off setup func SS read -8.4 ps on 3 endpoints: paths
+from the packer's ``column[2]`` to staging registers
+(``g_row[*].g_entry[10].entry_value[4]``) behind a buffer tree of 4 levels,
+18.7 ps under the ECO's own view; hold FF +8.0 ps. Which of its changes
+moved these paths was not traced.
+
+So ``make signoff`` now runs the ECO only when the routed block misses
+setup or hold in the sign-off command's own run: ``make eco-parasitics``
+runs the checks ``parasitics`` and ``slack``, and
+``flow/scripts/eco_needed.py`` decides (commit 49ab7ff; ``make
+check-eco-needed`` runs it on four reports). The routed database before
+the ECO (the copy of ``5_3_fillcell.odb`` that ``make eco`` had kept) was
+put back as ``5_route.odb`` with ``5_1_grt.sdc`` as ``5_route.sdc``, as the
+flow copies them, and ``make stage STEPS="do-finish do-gds"`` rebuilt fill,
+reports and GDS from it. The clone was brought to commit 49ab7ff, and the
+steps of ``make signoff`` after ``final`` ran on that block as the target
+writes them.
+
+Those steps (``make eco-parasitics``, the ECO's choice, ``make picture``,
+the sign-off run, ``make check-own`` and ``make check-scan``) gave:
+
+- ``eco-parasitics``: ``parasitics`` and ``slack`` passed (setup +3.6 ps,
+  hold +0.3 ps, the same figures as the first sign-off run of this
+  block), and ``eco_needed.py`` ended "the routed block passes slack
+  (setup 0.003621 ns, hold 0.000323 ns): no ECO".
+- The sign-off run: SIGNOFF OPEN, 29 passed, the lock check among them;
+  open: ``record`` alone, on its pending row (``runs/signoff.csv`` held
+  release 1.4's figures, and ``excepted_endpoints`` read 732 against 660).
+- ``check-own``: four-state reset, SLVT share (10.1%), WNS correlation
+  (post-CTS +2.8 ps and global route +11.0 ps against sign-off +3.6 ps,
+  gaps 0.8 and 7.4 ps), figures, spare cells (14 checks) and the RTL
+  proofs passed; the capacitance correlation failed, 47.0% against 95%
+  (listed). ``check-scan`` flushed 16 chains.
+
+=====  ======  ===================  ==================  =================
+Mode   Corner  Setup WNS            Setup TNS           Hold WNS
+=====  ======  ===================  ==================  =================
+func   SS      +3.6 ps (+11.7)      0                   +24.0 ps (+27.7)
+func   TT      +116.3 ps (+127.6)   0                   +9.5 ps (+15.1)
+func   FF      +169.2 ps (+178.2)   0                   +0.3 ps (+6.4)
+shift  SS      +5.31 ns (+5.27)     0                   +24.0 ps (+27.7)
+shift  TT      +5.52 ns (+5.51)     0                   +9.5 ps (+15.1)
+shift  FF      +5.64 ns (+5.64)     0                   +0.3 ps (+6.4)
+=====  ======  ===================  ==================  =================
+
+Release 1.4's figures are in parentheses. Setup at func SS ends at
+``u_compactor.pass_code[6]`` from ``c2_group_offset[43]``; the worst path
+from ``m_axis_tready`` reads +14.3 ps (``row_error_offset``), against
+-31.9 ps on ``pass14``. Hold at FF ends at the write data of tape buffer
+register file ``g_macro[3]`` from the packer's staging register
+``g_row[1].g_entry[7].entry_value[1]``.
+
+- Clocks (clock table on the sign-off parasitics, 11,082 registers and 20
+  macro clock pins): ``clk`` mean 291.0 / 219.0 / 180.0 ps, spread 56.5 /
+  48.9 / 44.9 ps and macro lead 19.1 / 15.9 / 14.5 ps at SS / TT / FF;
+  ``pclk`` spread 6.2 ps at SS. Worst clock pin slew at TT 25.3 ps; port
+  register skew 25.0 / 22.5 / 22.4 ps against 45.5 ps.
+- Slew 278 ps worst at SS against 320 ps; IR drop VDD 1.49%, VSS 1.60%;
+  power 147.50 mW (clock network 18.93 mW, registers 14.30 mW, logic
+  9.18 mW, hold buffers 0.18 mW, spares 0.001 mW, macros 60.91 + 44.00 mW).
+- Placed cells (``make cell-classes``): 68,507 standard cells, of which
+  logic 36,837, buffers and inverters 15,207, registers 11,309, clock tree
+  1,698, clock gates 877, hold buffers 784, ties 544 and spares 1,251;
+  besides them 5,691 taps, 12 macros and 91,517 fill cells. Hold buffers by
+  class (``checks/hold_classes.tcl``): scan 138, macro 15, functional 631.
+- DRC: 0 router violations and 0 judged markers in the sign-off draw.
+
+The clock table, cell classes, hold classes and power groups ran with the
+commands of section 9 and ``runs/clock_tree.rst``, section 14, on this
+block; the power groups read the sign-off run's power inputs at TT.

@@ -116,6 +116,12 @@ eco-p14b   ECO repair   -6.9      -30        +8.0       n/a      0     not read 
 eco-p14b   routed       -15.7     -174       +7.4       0        0     not read        eco
 eco-p14c   ECO repair   -6.7      -29        +7.9       n/a      0     not read        eco
 eco-p14c   routed       -16.7     -209       +7.4       0        0     68,451 cells    eco
+pass15     placement    +41.0     n/a        not read   not run  n/a   not read        release
+pass15     tree         +2.8      not read   -37.6      not run  n/a   not read        release
+pass15     global route +11.0     0          +0.5       0        n/a   not read        release
+pass15     routed       +3.6      0          +0.3       0        0     68,507 cells    release
+eco-p15    ECO repair   +10.4     0          +8.0       n/a      0     not read        release
+eco-p15    routed       -8.4      -19        +8.0       0        0     68,617 cells    release
 ========== ============ ========= ========== ========== ======== ===== =============== ==========
 
 Runs ``pass2`` and later use the layer RC fitted to ``pass1``
@@ -240,3 +246,14 @@ ECO of commit 4320475, without pin swaps, on the same block; their routed
 figures are those of the sign-off run on each result. ``eco-p14c`` is the
 ECO of commit 1826dcf, whose change list keeps escaped net names, on the
 same block (``runs/eco.rst``, section 24): no net is left open.
+
+``pass15`` is ``make signoff`` at 8 threads on a clean clone of commit
+6f4e9cd, whose tape modules choose by ``m_axis_tready`` last
+(``runs/release.rst``, section 10). Its placement figure is the worst
+path from ``m_axis_tready`` alone, at SS on the placement estimate with
+an ideal clock (a session of its own on ``3_place.odb``; ``pass14``'s
+placement read -15.1 ps the same way). Its routed figures are those of
+the sign-off run on the block as routed, without the ECO, which is the
+block of release 1.5. ``eco-p15`` is the routed ECO of commit e6c3e7f on
+that block, whose sign-off missed setup; since commit 49ab7ff ``make
+signoff`` runs the ECO only on a block that misses setup or hold.
