@@ -664,3 +664,40 @@ register file ``g_macro[3]`` from the packer's staging register
 The clock table, cell classes, hold classes and power groups ran with the
 commands of section 9 and ``runs/clock_tree.rst``, section 14, on this
 block; the power groups read the sign-off run's power inputs at TT.
+
+10.3 Steps and verdicts
+-----------------------
+
+All steps ran in the release clone at 8 threads; the wall times are those
+of this session.
+
+====  ===============================================  ===========  ==========================================
+Step  Command                                          Wall time    Result
+====  ===============================================  ===========  ==========================================
+1     ``make signoff`` (commit 6f4e9cd)                2 h 18 min   routed block, 0 router violations; extraction step failed on stale pending rows, ECO skipped; SIGNOFF FAIL (25 passed; failed: routing, lvs, parasitics, slack, each on a stale row alone; open: record); stopped in ``check-own``
+2     The steps after ``final`` at commit e6c3e7f      59 min       ``eco-p15``: ECO completed, clean after 1 attempt; SIGNOFF FAIL (28 passed; failed: slack, setup func SS -8.4 ps; open: record); stopped in ``check-own``
+3     Block before the ECO put back, ``do-finish``,    7 min        fill, reports and GDS of the routed block
+      ``do-gds``
+4     The steps after ``final`` at commit 49ab7ff      28 min       no ECO (slack passed); SIGNOFF OPEN (29 passed, lock passed; open: record); check-own failed on check-rc-correlation only (listed); check-scan passed
+5     ``signoff run signoff/jsi.toml --record``        17 min       SIGNOFF FAIL (29 passed; failed: record, on its pending row, which ``--record`` does not judge); wrote ``runs/signoff.csv`` with the figures of ``pass15``
+6     ``signoff run signoff/jsi.toml --release``       21 min       **SIGNOFF PASS** (30 passed, lock and record among them)
+      (commit 5fa5458, record row removed)
+====  ===============================================  ===========  ==========================================
+
+The verdict line of step 6::
+
+  SIGNOFF PASS jsi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Commit 5fa5458 differs from 6f4e9cd in no input of the stages up to the
+routed block (``flow/``, ``rtl/``, ``design.json``, ``macros/``, the
+sign-off configuration): it adds ``flow/scripts/eco_needed.py`` and
+changes ``Makefile``, checks, tests, documents, records and the pending
+list. ``make signoff`` at commit 5fa5458 runs the stages of step 1 and the
+steps of step 4; no such run was made end to end.
+
+10.4 Not run
+------------
+
+- DRC draws beyond the sign-off draw.
+- A second ``--record`` after the record row was removed; the first wrote
+  the figures, and ``--release`` compared the block with them.

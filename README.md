@@ -25,11 +25,15 @@ Standard cells, fill and the power grid cover the rest of the core.
 
 ## Status
 
-@VERDICT@
+**Release 1.5 is signed off: SIGNOFF PASS** (`signoff run
+signoff/jsi.toml --release`, 30 passed, the lock and the record among
+them). It is commit 5fa5458, run `pass15` (below). Its RTL has the three
+reset mends that release 1.4 lacked. The commits after 5fa5458 change the
+README and run records only.
 
 ### Release 1.5
 
-Release 1.5 is commit @RELEASE_COMMIT@, run `pass15`: `make signoff` at 8
+Release 1.5 is commit 5fa5458, run `pass15`: `make signoff` at 8
 threads on a clean clone of commit 6f4e9cd beside the locked limits, with
 an empty build folder, finished on the same block after two commits that
 change the pending list and the target's choice of the routed ECO, then
@@ -161,7 +165,12 @@ What is closed:
   planted change); the reference model and the self-checking bench (both
   locked), whose sixteen runs pass, with coverage, mutants and the
   stream reset check (`make check-stream-reset`, in CI);
-- the sign-off of the routed block of `pass15`: @SIGNOFF_CLOSED@;
+- the sign-off of the routed block of `pass15`: setup and hold in both modes at every corner, clocks (clock pin slew,
+  port register skew), electrical (slew and capacitance), gate-level
+  simulation, equivalence and RTL comparison, structure, crossings,
+  placement, macros, grid, routing, corners, parasitics, power, IR drop,
+  DRC in its draw, LVS (traced, the kit has no deck), SDC, constraints,
+  exceptions, faults, goals, record and the lock;
 - the routed ECO's net lists (`make check-eco-nets`, in CI) and the
   choice whether it runs (`make check-eco-needed`, in CI); the mended ECO
   left no net open on `pass14`'s block (`eco-p14c`);
@@ -175,7 +184,7 @@ What is closed:
   (@CI_TIME@); the commits after it change @CI_AFTER@ (`runs/ci.rst`).
 
 What is open:
-- the capacitance correlation (@RC@ against 95%), limited by the spread of
+- the capacitance correlation (47.0% against 95%), limited by the spread of
   the per-micron capacitance of single nets (`runs/rc_fit.rst`), listed;
 - hold at FF is +0.3 ps on the release block: met, with no margin, since
   the routed ECO that adds hold margin no longer runs on a block that
