@@ -138,3 +138,11 @@ It passed on a clean clone of commit 3ae4d6a (1,373 s), the first with
 ``ci-eco-nets`` (seven targets) and the RTL of the tape modules with
 ``jsi_late_select``, while detailed routing of ``pass15`` ran beside it at
 8 threads.
+
+CI runs during release 1.5
+==========================
+
+``.ci/run`` passed on a clean clone of commit 5fa5458 (1,554 s), the
+release commit, with ``check-eco-needed`` in ``ci-eco-nets``, while
+``--release`` and the hand-off views of ``pass15`` ran beside it. The
+commits after 5fa5458 change the README and run records only.

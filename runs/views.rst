@@ -554,3 +554,16 @@ faults), the GDS with its top cell renamed and an M1 shape in the
 keep-out (2 faults), the FF model of func against the block's port slacks
 at SS (1,803 faults) and the timing read-back with ideal clocks (setup
 -11.6 ps and hold +12.5 ps beyond 2 ps at func SS).
+
+11 Release 1.5 block, run pass15
+================================
+
+In the release clone, beside ``--release`` of run ``pass15``
+(``runs/release.rst``, section 10) and a CI run, ``make views``,
+``make check-views`` and ``make check-views-bad`` ran one after the other
+at 2 threads a tool on the release block, with the report of the sign-off
+run of step 4 there. All 19 files were built and all 14 checks passed
+(LEF, GDS, six models within +1 and -25 ps, six timing read-backs), and
+every bad case failed as expected (LEF with 7 faults, GDS with 2, a model
+with 1,773, a timing read-back). The three together took about 30
+minutes; their times were not taken one by one.

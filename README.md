@@ -180,8 +180,12 @@ What is closed:
   the figures and the spare cells on `pass15` (`make check-own`);
 - the technology set-up, checked to run without design input
   (`make check-tech`, in CI);
-- CI (`make ci`, seven targets) passed on a clean clone of commit @CI_COMMIT@
-  (@CI_TIME@); the commits after it change @CI_AFTER@ (`runs/ci.rst`).
+- the hand-off views of the release block: `make views`, 14 of 14 checks
+  in `make check-views`, and `make check-views-bad` with every case
+  failing as expected (`runs/views.rst`, section 11);
+- CI (`make ci`, seven targets) passed on a clean clone of the release
+  commit 5fa5458 (25.9 min); the commits after it change the README and
+  run records only (`runs/ci.rst`).
 
 What is open:
 - the capacitance correlation (47.0% against 95%), limited by the spread of
@@ -191,9 +195,9 @@ What is open:
   meets timing; the ECO judges the nets it changes on placement
   estimates and read 9 to 19 ps over sign-off on `pass14`'s and `pass15`'s
   blocks (`runs/eco.rst`, sections 23 to 25);
-- DRC beyond the sign-off draw, the hand-off views and their checks were
-  not run on `pass15`; release 1.4's views and 37 DRC draws are of
-  `pass13` (`runs/views.rst`, `runs/drc.rst`);
+- DRC beyond the sign-off draw was not run on `pass15`: its sign-off
+  draw is clean, and release 1.4's 37 clean draws are of `pass13`
+  (`runs/drc.rst`, section 16);
 - `eco-p14`, `eco-p14b` and `eco-p14c` are ECOs on a copy of `pass14`'s
   block, not runs of `make signoff`;
 - the sign-off command's `mutants` check failed once in CI with "Text
