@@ -803,20 +803,22 @@ Length written, one open       ``MAX_LENGTH_BUSY`` reads 0     ``11 Tp + 12 Tc``
 ``rst_n`` rises                ``CORE_RESET`` reads 0          ``5 Tp + 6 Tc``    55.5
 ``rst_n`` rises                Core holds the register value   ``6 Tp + 9 Tc``    68.2
 ``rst_n`` rises                First snapshot after the reset  ``9 Tp + 10 Tc``   99.1
-``rst_n`` rises                ``MAX_LENGTH_BUSY`` reads 0     ``11 Tp + 12 Tc``  120.9
+``rst_n`` rises                ``MAX_LENGTH_BUSY`` reads 0     ``13 Tp + 15 Tc``  143.6
 ``presetn`` rises              First snapshot after the reset  ``6 Tp + 3 Tc``    62.7
 ``presetn`` rises              Core holds the register value   ``4 Tp + 3 Tc``    42.7
 ``presetn`` rises              ``MAX_LENGTH_BUSY`` reads 0     ``9 Tp + 6 Tc``    95.5
 =============================  ==============================  =================  =====
 
-When the two resets overlap, each lag after a reset counts from the later of
-the rise of ``rst_n`` and ``3 Tp`` after the rise of ``presetn``.
+The lag of ``MAX_LENGTH_BUSY`` after the rise of ``rst_n`` covers a length
+written up to ``Tp + 3 Tc`` after ``rst_n`` falls, whose own transfer still
+runs before the register is sent again. When the two resets overlap, each lag
+after a reset counts from the later of the rise of ``rst_n`` and ``3 Tp``
+after the rise of ``presetn``.
 
-The largest lag is that of ``MAX_LENGTH_BUSY`` after a length written during
-an open transfer, about 12 ``pclk`` cycles. A stand-alone simulation of the
-status and register blocks, which is not part of the testbench, measured at
-most 88.4 ns from the counts taking a document to the APB registers showing
-it.
+The largest lag is that of ``MAX_LENGTH_BUSY`` after the rise of ``rst_n``,
+about 14 ``pclk`` cycles. A stand-alone simulation of the status and register
+blocks, which is not part of the testbench, measured at most 88.4 ns from the
+counts taking a document to the APB registers showing it.
 
 11 Scan and clock gating
 ========================

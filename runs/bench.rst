@@ -263,3 +263,40 @@ Port reset from its flop alone                           FAIL: 16 failures in 8 
 (``tests/cases/port_reset_registered.patch``,            at every pulse
 ``make bad-stream-reset``)
 =======================================================  ============================================
+
+Lag of MAX_LENGTH_BUSY after a core reset
+=========================================
+
+The specification's table of largest lags (section 10.6) gave ``11 Tp + 12
+Tc`` (120.9 ns) from the rise of ``rst_n`` until ``MAX_LENGTH_BUSY`` reads 0.
+That figure missed a write of ``MAX_LENGTH`` that ends shortly before or after
+a short core reset. At the ``pclk`` edge after such a write the APB side
+(``jsi_registers``) does not yet see the core reset flag, which rises up to
+``3 Tc`` after ``rst_n`` falls and reaches ``length_start`` through two
+``pclk`` flops. The write therefore starts its own transfer, which runs a whole
+handshake before the send that every core reset owes can start.
+
+The write can end up to ``Tp + 3 Tc`` after ``rst_n`` falls. Its transfer
+starts ``Tp`` after the write, its handshake takes ``6 Tp + 6 Tc``, and the
+owed send takes ``5 Tp + 6 Tc`` until ``MAX_LENGTH_BUSY`` reads 0. That is
+``12 Tp + 12 Tc`` after the write and up to ``13 Tp + 15 Tc`` after the rise
+of ``rst_n``. The flag only reads 1 for longer. The core holds the written
+value once it reads 0, and an upstream that waits for ``CORE_RESET`` and
+``MAX_LENGTH_BUSY`` both at 0 (Outrigger-JSI Integration Notes, section 5.2)
+is served, so the RTL is unchanged. The specification's row and its sentence
+on the largest lag were corrected as listed below.
+
+=====================================  ============================  ==============================
+Specification, section 10.6            Before                        After
+=====================================  ============================  ==============================
+``rst_n`` rises, ``MAX_LENGTH_BUSY``   ``11 Tp + 12 Tc``, 120.9 ns   ``13 Tp + 15 Tc``, 143.6 ns
+reads 0
+Largest lag                            Length written during an      ``MAX_LENGTH_BUSY`` after the
+                                       open transfer, about 12       rise of ``rst_n``, about 14
+                                       ``pclk`` cycles               ``pclk`` cycles
+=====================================  ============================  ==============================
+
+The new figure was derived by reading the RTL of ``jsi_registers`` and
+``jsi_status``. No simulation was run for this change. The locked bench
+waits up to 40 STATUS reads for the flag to clear and does not measure this
+lag, so the row rests on the derivation alone.

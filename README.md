@@ -28,8 +28,12 @@ Standard cells, fill and the power grid cover the rest of the core.
 **Release 1.5 is signed off: SIGNOFF PASS** (`signoff run
 signoff/jsi.toml --release`, 30 passed, the lock and the record among
 them). It is commit 5fa5458, run `pass15` (below). Its RTL has the three
-reset mends that release 1.4 lacked. The commits after 5fa5458 change the
-README and run records only.
+reset mends that release 1.4 lacked. The commits after 5fa5458 change
+documents and run records only. One of them corrects the specification's
+lag of `MAX_LENGTH_BUSY` after the rise of `rst_n` (section 10.6), which
+missed a length written just before or during a short core reset
+(`runs/bench.rst`, "Lag of MAX_LENGTH_BUSY after a core reset"). The RTL
+and the layout are unchanged by it.
 
 ### Release 1.5
 
@@ -158,7 +162,8 @@ The records are `runs/release.rst`, `runs/signoff.rst`, `runs/eco.rst`,
 
 What is closed:
 - the specification, interface, review table and integration notes
-  (`doc/`), with the document changes of the reset mends;
+  (`doc/`), with the document changes of the reset mends and the
+  corrected lag of `MAX_LENGTH_BUSY` after a core reset;
 - the RTL of every unit with the three reset mends and the tape modules'
   late choice, each module of the latter proved equal to its RTL at
   53856c5 (`make check-rtl-equiv`, with `make bad-rtl-equiv` failing on a
@@ -184,7 +189,7 @@ What is closed:
   in `make check-views`, and `make check-views-bad` with every case
   failing as expected (`runs/views.rst`, section 11);
 - CI (`make ci`, seven targets) passed on a clean clone of the release
-  commit 5fa5458 (25.9 min); the commits after it change the README and
+  commit 5fa5458 (25.9 min); the commits after it change documents and
   run records only (`runs/ci.rst`).
 
 What is open:
@@ -204,7 +209,11 @@ What is open:
   file busy" while starting a script it writes itself, and passed on the
   next run of the same commit (`runs/ci.rst`);
 - `eco/validator_repeater.patch` applies only to trial `s2`'s block
-  (below).
+  (below);
+- the lag of `MAX_LENGTH_BUSY` after the rise of `rst_n` in the
+  specification, section 10.6, rests on a derivation from the RTL: no
+  simulation here measures it, and the locked bench only waits up to 40
+  STATUS reads for the flag to clear.
 
 ### Earlier releases
 
